@@ -1,0 +1,451 @@
+Fethiye-LCF specification
+=========================
+
+Fethiye-LCF is the eight-lane capture front end of a scale-up link protocol analyzer. It taps
+accelerator links passively. Each lane partition receives one 106.25 Gb/s PAM4 lane from its SerDes
+as 128-bit words on the lane's recovered clock, finds the lane's markers, decodes RS(544,514),
+cuts one 640-byte flit out of every codeword and sends timestamped trace records to the top. The
+top writes the records into 128 KB of trace banks and drains them onto a 1,024-bit AXI4-Stream
+egress. Nothing in the design ever stalls a lane. When storage or egress falls behind, whole
+records are dropped and counted.
+
+The design has two levels, built in ASAP7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - macros
+   * - lane partition
+     - ``lcf_lane``
+     - 8 (``u_lane_0`` to ``u_lane_7``)
+     - 37,000
+     - 3 fakeregfile_32x46, 3 fakeregfile_128x64
+   * - top
+     - ``fethiye_lcf``
+     - 1
+     - 38,000 of its own
+     - 16 fakeram7_256x256
+
+Ports and registers are in the interface document. This document gives the function, the formats
+and the derivation of the main sizes.
+
+Lane stream
+-----------
+
+We number the bits of a lane in the order they arrive. Word ``w`` on ``rx_data`` carries stream bits
+``128w`` to ``128w+127``, with stream bit ``128w+i`` on ``rx_data[i]``. Symbol ``s`` is stream bits
+``10s`` to ``10s+9``, least significant bit first.
+
+Codewords follow each other with no gap. A codeword is 544 symbols (5,440 bits, 42.5 words), so
+consecutive codewords start alternately at two bit offsets that differ by 64. The first codeword
+starts at an unknown bit offset in an unknown word.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+* Field GF(2^10) with the primitive polynomial x^10 + x^3 + 1, and alpha = x.
+* Generator g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^29).
+* Message symbols m_0 to m_513 in the order they are sent. The codeword polynomial is
+  c(x) = m(x) x^30 + (m(x) x^30 mod g(x)), where m_0 is the coefficient of x^513. The sent
+  symbol ``j`` (0 to 543) is the coefficient of x^(543-j), so the 30 parity symbols come last.
+* The decoder corrects up to t = 15 symbol errors. Syndromes are S_i = r(alpha^i), i = 0 to 29.
+
+FEC lanes
+~~~~~~~~~
+
+The codeword is striped over four FEC lanes: codeword symbol ``j`` belongs to FEC lane ``j mod 4``.
+The transmitter sends every group of four symbols in a fixed order that is unknown to the receiver.
+``perm[k]`` is the FEC lane sent in slot ``k`` (0 to 3) of each group, so codeword symbol
+``4g + perm[k]`` is sent as stream symbol ``4g + k``. The permutation does not change while a lane
+is up.
+
+Marker codewords
+~~~~~~~~~~~~~~~~
+
+Every ``marker_spacing``-th codeword is a marker codeword. Its first 12 message symbols carry three
+marker symbols of each FEC lane. FEC lane ``f`` carries the pattern ``P_f`` of three symbols, sent in
+codeword symbols ``f``, ``f+4`` and ``f+8``. Message symbols 12 to 513 are zero, and the parity is
+computed as for any codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FEC lane
+     - first symbol
+     - second symbol
+     - third symbol
+   * - 0
+     - 0x2A5
+     - 0x1C3
+     - 0x0F6
+   * - 1
+     - 0x35A
+     - 0x0E9
+     - 0x2D1
+   * - 2
+     - 0x16C
+     - 0x3B2
+     - 0x074
+   * - 3
+     - 0x0D3
+     - 0x25E
+     - 0x39B
+
+``marker_spacing`` is a register, 4,096 in service and 16 at the least. Marker codeword ``k`` follows
+marker ``k-1`` by ``marker_spacing`` codewords, that is ``85 * marker_spacing / 2`` words. With an odd
+spacing the marker's bit offset moves by 64 from one marker to the next.
+
+Flits and idle flits
+~~~~~~~~~~~~~~~~~~~~
+
+Every codeword that is not a marker carries one flit, the first 5,120 bits of its message
+(symbols 0 to 511, codeword bit ``10j+b`` being flit bit ``10j+b``). The last two message symbols
+are not traced. A flit is idle when its bits 31:0 equal the idle code 0xC3C3C3C3.
+
+Lane partition
+--------------
+
+Lane front end
+~~~~~~~~~~~~~~
+
+The lane front end runs on ``rx_lane_clk``. Input registers at the south pins capture ``rx_data``.
+The marker search looks at a 256-bit window made of the previous word (bits 127:0 of the window)
+and the current word (bits 255:128). A candidate offset ``d`` (0 to 127) places a marker codeword's
+first bit at window bit ``d``, so its 12 marker symbols lie in window bits ``d`` to ``d+119``.
+
+Search
+  Each word, the search tests ``SEARCH_OFFSETS`` (N) candidate offsets. For each offset it takes the
+  four stream slots of the first three groups, forms each slot's 30-bit sequence of three symbols and
+  compares it with all four patterns. An offset hits when the four slots match four different
+  patterns. The hit gives ``perm``.
+
+  The search counts its periods in half words. A search period is ``85 * marker_spacing`` half words
+  long, one marker period. In search period ``p`` the tested offsets are
+  ``(N * (p mod ceil(128/N)) + i + 64 * (p mod 2) * (marker_spacing mod 2)) mod 128`` for
+  i = 0 to N-1. The term in 64 follows the marker's move at an odd spacing, so that every offset
+  is tested within ``ceil(128/N)`` marker periods for every spacing. Lock is declared on the first
+  hit.
+
+Locked operation
+  From the hit on, the front end counts words and codewords. It knows where every codeword starts
+  and which codewords are markers, from the count alone. At every marker codeword it compares the
+  12 marker symbols with the patterns in the locked order. The marker is a miss when more than three
+  of the 12 symbols differ, so that the errors that the decoder corrects do not cost lock. Three
+  misses in a row lose lock, and the search starts again at period 0. Markers are flagged from the
+  count, whether they match or not.
+
+Slip
+  A pipelined barrel shifter re-bases the stream at the locked offset. Its output word ``v`` is window
+  bits ``d`` to ``d+127``, so every codeword starts at bit 0 or bit 64 of an output word.
+
+Only words after lock are written to the elastic buffer. Its entry is 138 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:0
+     - the slipped word
+   * - 128
+     - a codeword starts in this word
+   * - 129
+     - that codeword starts at bit 64 (0: at bit 0)
+   * - 130
+     - that codeword is a marker
+   * - 136:131
+     - ``perm[2]``, ``perm[1]``, ``perm[0]`` (two bits each, ``perm[0]`` lowest); ``perm[3]`` follows
+   * - 137
+     - first word after lock
+
+Elastic buffer and deskew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The elastic buffer holds 32 entries in three fakeregfile_32x46 macros, written on ``rx_lane_clk`` and
+read on ``core_clk``. Pointers are six-bit binary counters, and each side passes its pointer to the
+other in Gray code through a two-stage synchronizer. Occupancy on either side is its own pointer
+against the other side's synchronized pointer. A write into a full buffer is dropped and counted as
+a slip. The elastic buffer's high-water mark is the largest occupancy that the write side has seen.
+
+A reset of either side empties the buffer. The write side is held empty while the lane reset or the
+core reset is asserted and until its release has crossed to both sides.
+
+The read side reads one entry a core cycle at most, while the gearbox has room for it. What it reads
+also depends on deskew.
+
+Free running
+  With ``deskew_arm`` low, the lane reads whenever the buffer is not empty. This is the only state of
+  a lane of an x1 port.
+
+Armed
+  When ``deskew_arm`` rises, the lane holds at the next marker word (entry bit 130 and bit 128 set)
+  that reaches the head of the buffer. It leaves the word unread and raises ``deskew_marker`` as a
+  level.
+
+Release
+  On ``deskew_release`` the lane sets its threshold to its read-side occupancy of
+  ``DESKEW_RELEASE_LATENCY`` (3) cycles earlier, lowers ``deskew_marker`` and reads again. From then on
+  it reads an entry only while its occupancy is above the threshold. The words that came in during the
+  collection and release latency drain again, and each lane keeps exactly its skew against the last
+  lane in its buffer.
+
+Timeout
+  A lane that holds until its write-side occupancy reaches 28 releases itself, lowers
+  ``deskew_marker``, counts a deskew timeout and reads free running until ``deskew_arm`` falls.
+
+Later markers
+  Outside a hold, the lane pulses ``deskew_marker`` for one cycle as it reads each marker word.
+
+``deskew_release`` outside a hold is ignored. When ``deskew_arm`` falls the threshold is cleared.
+
+Gearbox and decoder
+~~~~~~~~~~~~~~~~~~~
+
+The gearbox turns 128-bit entries into groups of eight symbols (80 bits) a core cycle. It starts a
+codeword at each entry with bit 128 set, at bit 0 or bit 64 as bit 129 says, and puts the symbols of
+every group of four back into FEC lane order with the entry's ``perm``. It numbers codewords with a
+32-bit sequence number that starts at 0 after a core reset or a lane reset and counts marker codewords
+too. A codeword can be cut short in two ways: the lane reset reaches the core side while it is coming
+in, or the lane loses lock and locks again (entry bit 137). The gearbox then completes it with zero
+symbols at eight a cycle and flags it incomplete.
+
+The decoder takes one group a cycle at most and corrects up to 15 symbol errors.
+
+* Syndromes over the codeword at eight symbols a cycle, and a final sum.
+* Key equation solver: the reformulated inversionless Berlekamp-Massey algorithm, one iteration a
+  cycle, 30 iterations.
+* Chien search at eight positions a cycle.
+* Forney on two pipelined dividers that take codewords in turn, each fed by a 16-entry queue.
+* Delay buffer: three fakeregfile_128x64 used as one 192-bit row that holds two groups (160 bits)
+  and their tags, 128 rows deep.
+
+A codeword is uncorrectable when the error locator's degree exceeds 15 or differs from the number of
+roots found. This is known only at the end of the Chien search, when most of its groups have left.
+An uncorrectable codeword therefore leaves with the corrections made before detection and is flagged.
+
+Latency, from the decoder's input register to its output register, delay-buffer read included, is at
+most 150 core cycles. The derivation is below.
+
+Error accounting
+~~~~~~~~~~~~~~~~
+
+For every codeword, marker codewords included, the error accounting counts one codeword. A
+correctable codeword adds its corrected symbols to the counter of each symbol's FEC lane and steps the
+histogram bin of its corrected symbols (0 to 15). An uncorrectable codeword steps the uncorrectable
+counter and bin 16, and adds nothing to the FEC lane counters. An incomplete codeword counts only in
+its own counter. All counters are 32 bits, saturate, and clear when written.
+
+Flit stage and trace records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``capture_en`` is set, the flit stage makes one record of every flit, or of every run of idle
+flits when ``idle_suppress`` is set. Marker codewords give no record, and do not break a run.
+
+* A flit record is ``trace_length`` payload words (1 to 20) followed by a header word. Payload word
+  ``w`` is flit bits ``256w`` to ``256w+255``.
+* An idle run record is a header word alone. The run closes at the next flit that is not idle, when
+  ``capture_en`` or ``idle_suppress`` is cleared, or when it reaches 65,535 flits. The record carries
+  the timestamp and sequence number of the run's first flit.
+* A record starts only if the lane's credits cover all of its words. Otherwise it is dropped whole and
+  counted. The credits are taken when the record starts.
+
+Header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - timestamp, the value of ``timestamp`` when the codeword's first group left the decoder
+   * - 95:64
+     - codeword sequence number
+   * - 98:96
+     - ``lane_index``
+   * - 103:99
+     - payload words in this record (0 for an idle run)
+   * - 108:104
+     - corrected symbols (0 when uncorrectable)
+   * - 109
+     - uncorrectable
+   * - 110
+     - idle run
+   * - 111
+     - incomplete
+   * - 127:112
+     - idle flits in the run (0 for a flit record)
+   * - 255:128
+     - zero
+
+The header is sent last, after the decoder's verdict. The bank pair writes it into the record's first
+slot, and the reader sees the record only once its header is written.
+
+Trace port
+  A 256-bit word goes out as two 128-bit transfers on consecutive cycles, bits 127:0 first.
+  ``trace_last`` is high on the second transfer of a record's header. Words of one record are sent in
+  order, and records do not interleave. ``trace_credit`` gives one credit, one word of bank space, in
+  each cycle that it is high. The lane starts with no credits after a core reset.
+
+Ring node
+~~~~~~~~~
+
+Each partition is one node of the register ring, on ``ring_clk``, with one register stage from
+``ring_in`` to ``ring_out``. A request for the node's ``lane_index`` is taken off the ring, performed
+in the core domain through a request and acknowledge handshake, and answered with a response packet
+that the node sends on ``ring_out`` when its input is idle. Packets for other nodes pass unchanged.
+
+Top
+---
+
+Deskew controller
+~~~~~~~~~~~~~~~~~
+
+Lanes 0 to 3 and lanes 4 to 7 each form one x4 port, two x2 ports (lanes 0 and 1, lanes 2 and 3)
+or four x1 ports, as ``port_mode`` sets. For each bonded port:
+
+1. While any lane of the port is not locked (``lane_locked`` low, also during its lane reset),
+   ``deskew_arm`` is low.
+2. With all lanes locked, the controller watches ``deskew_marker`` pulses. When every lane of the port
+   has pulsed within 64 core cycles of the first pulse, all lanes have passed the same marker and
+   ``deskew_arm`` rises. Arming therefore never falls between the lanes' markers.
+3. When ``deskew_marker`` is high on every lane of the port, the controller raises ``deskew_release``
+   for one cycle. It leaves one controller flop and reaches every partition's input flop in one core
+   cycle.
+4. At each later marker, all lanes must pulse ``deskew_marker`` within 4 core cycles of the first
+   pulse (one word time plus a cycle of synchronizer uncertainty). Otherwise a deskew error is counted
+   and the port is armed again from step 2.
+5. A lane that lowers ``deskew_marker`` before the release (timeout) disarms the port, which starts
+   again from step 2.
+
+The lanes of one bonded port share one transmit rate. Their recovered clocks differ in phase only.
+The +/-100 ppm tolerance applies between ports and against ``core_clk``.
+
+Trace crossbar
+~~~~~~~~~~~~~~
+
+The crossbar takes 128-bit transfers from the eight lanes and sends each record to a bank pair,
+with two pipeline stages each way. ``trace_map[k]`` selects the pair of lane k.
+
+* A written ``trace_map[k]`` is applied at a record boundary of lane k at the crossbar input. A
+  record goes whole to the pair that was applied when its first transfer arrived.
+* A pair's owner is the lowest lane whose applied map selects it. Records of a lane that owns no pair
+  are dropped at the crossbar and counted, and a credit is returned to that lane for each dropped word.
+* The top keeps each lane's credit balance (credits sent, less words received) and each pair's pool
+  (words neither stored, on their way to it, nor held as credit by its owner). A pair sends its owner one
+  credit a cycle while its pool is not empty.
+* When an applied map changes, every pair's pool is computed again as 512 less its stored and
+  incoming words less its owner's balance. A change that would leave a pool below zero waits until
+  reads make room.
+
+Trace banks
+~~~~~~~~~~~
+
+Eight bank pairs of fakeram7_256x256. A pair is one 512-word ring buffer, even words in bank A and odd
+words in bank B. A record's first slot is reserved when it starts and filled by its header, which also
+commits the record. Writes take priority over reads.
+
+Reader and egress
+~~~~~~~~~~~~~~~~~
+
+Two engines, one for pairs 0 to 3 and one for pairs 4 to 7. An engine reads one pair in a cycle, both
+banks at one address, and two reads make one 1,024-bit beat of that pair's committed words in order.
+A beat carries one to four words, ``egress_tkeep`` marks them (32 bytes each, from the low end), and
+``egress_tdest`` names the pair. Every beat has ``egress_tlast`` set. A beat holds fewer than four
+words only when the pair has no more committed words.
+
+The egress register advances when ``egress_tready`` is high or ``egress_tvalid`` is low. Its load
+enable is a multiplexer at the data input of each output flop, with no clock gate, so the clock at the
+output flops is the plain tree that is held to the capture-memory controller's clock. A skid buffer
+behind it gives the reader a registered ready.
+
+Time base
+~~~~~~~~~
+
+A 64-bit count of core cycles from the core reset, sent on one bus to every partition with the same
+number of registers on every path.
+
+Ring master
+~~~~~~~~~~~
+
+The ring master bridges the chip ring (``ring_in``, ``ring_out``) onto the internal ring, which runs
+through partitions 0 to 7 and back to the master. Requests for nodes 0 to 7 go around the internal
+ring, requests for node 8 reach the top's registers through the same handshake as a partition, and
+all other packets pass from ``ring_in`` to ``ring_out``. The master has one request on the internal ring
+at a time. Further requests wait in a four-packet queue, and a request that finds the queue full is
+dropped and counted. A request with no response after 256 ring cycles is answered with an error.
+
+Ring packets
+------------
+
+A packet is three 16-bit flits on consecutive ``ring_clk`` cycles with ``ring_*_valid`` high, followed
+by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flit
+     - bits
+     - field
+   * - 0
+     - 15:12
+     - node: 0 to 7 a lane partition, 8 the top, 9 to 15 other blocks of the chip ring
+   * - 0
+     - 11
+     - write
+   * - 0
+     - 10
+     - response
+   * - 0
+     - 9
+     - error (response only): the node's core domain was in reset, or the address is not a register
+   * - 0
+     - 8
+     - zero
+   * - 0
+     - 7:0
+     - register address
+   * - 1
+     - 15:0
+     - data bits 15:0 (write data, or read data in a response)
+   * - 2
+     - 15:0
+     - data bits 31:16
+
+A response repeats the request's node, write bit and address. A write's response carries the written
+data. Registers live in the core domain.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in every domain and level
+that uses it. Every reset must be held low for at least 40 ns, ten ``ring_clk`` cycles, so that every
+synchronizer and handshake that it clears sees it. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted alone
+     - effect
+   * - ``rx_rst_n`` of one lane
+     - The lane's front end loses lock and its write side empties. The read side sees the reset,
+       empties and completes a codeword in progress as incomplete. ``lane_locked`` falls, so the top
+       disarms the lane's port. Configuration is kept in the core domain and sent again to the lane
+       domain after the reset ends. Other lanes, and partners in a bonded port, carry on.
+   * - ``core_rst_n``
+     - Every core-domain register of the top and of all partitions returns to its reset value, counters
+       clear, the bank pairs empty and the lanes' credits go to zero. The write sides of the elastic
+       buffers are held empty until the reset has crossed back. The front ends keep lock, and receive
+       the reset configuration after the reset. A ring request for a node whose core domain is in reset
+       gets an error response.
+   * - ``ring_rst_n``
+     - The ring nodes and master return to idle, and a packet on the ring is lost. A register access
+       under way in a core domain completes, and its response is discarded. Registers keep their
+       values.
+
+In shift mode the reset synchronizers' outputs are held inactive through ``test_mode``, so functional
+resets cannot disturb a shift.
