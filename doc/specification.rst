@@ -142,7 +142,9 @@ Slip
   A pipelined barrel shifter re-bases the stream at the locked offset. Its output word ``v`` is window
   bits ``d`` to ``d+127``, so every codeword starts at bit 0 or bit 64 of an output word.
 
-Only words after lock are written to the elastic buffer. Its entry is 138 bits wide.
+Only words after lock are written to the elastic buffer. The first word written after lock is the one
+in which the marker codeword that gave the lock starts, so that codeword is the first that the decoder
+sees. The entry is 138 bits wide.
 
 .. list-table::
    :header-rows: 1
