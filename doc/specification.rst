@@ -451,3 +451,210 @@ it is in reset.
 
 In shift mode the reset synchronizers' outputs are held inactive through ``test_mode``, so functional
 resets cannot disturb a shift.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - enters at
+     - period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - top north edge, centre; partition north edge
+     - 677.966 ps (1.475 GHz)
+     - 20 / 8 ps
+   * - ``rx_lane_clk`` (``rx_lane_clk_K`` at the top)
+     - partition south edge, centre, which is also a top south pin
+     - 1,204.58 ps (830.08 MHz + 100 ppm)
+     - 36 / 8 ps
+   * - ``ring_clk``
+     - top west edge; partition west edge
+     - 4,000 ps
+     - 120 / 8 ps
+   * - ``scan_clk``
+     - top east edge; partition north edge
+     - 5,000 ps, shift mode only
+     - 20 / 8 ps
+
+We time the lane clock at its fastest. Lane clocks are asynchronous to each other and to ``core_clk``,
+and ``ring_clk`` is asynchronous to all.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, and a
+clock multiplexer at the root of each domain of each level selects ``scan_clk``, so every flop and macro
+shifts on ``scan_clk``. Each partition has four scan chains and the top four, and every partition chain
+has its own top pins, 36 in all.
+
+Clock tree budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - budget
+   * - ``core_clk``, top pin to each partition pin
+     - balanced trunk along the crossbar strip, about 300 ps
+   * - ``core_clk``, partition pin to flops
+     - at most 250 ps, skew at most 60 ps
+   * - ``core_clk``, any flop at any level
+     - at most 650 ps from the root pin, skew across levels at most 120 ps
+   * - ``core_clk``, egress and ``egress_tready`` registers
+     - 550 ps +/- 25 ps at the slow corner, the controller's clock
+   * - ``rx_lane_clk``
+     - at most 380 ps from the partition pin, skew at most 60 ps
+
+Every Gray pointer bus is held to 600 ps from source flop to first synchronizer, and 150 ps between
+bits.
+
+Boundary timing
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - lane inputs
+     - 480 ps max, 0 ps min, from ``rx_lane_clk`` at the partition pin
+   * - ``deskew_release``, ``deskew_arm``, ``timestamp``
+     - one core cycle, top flop to partition input flop, up to 350 um
+   * - trace data, credits, ``deskew_marker``, ``lane_locked``
+     - a register at each end of every partition pin
+   * - egress outputs
+     - 340 ps output delay, flop under its pin
+   * - ``egress_tready``
+     - 305 ps input delay, then the enable multiplexers of the output register
+   * - ring in and out
+     - 2.0 ns input and output delay
+   * - shift mode ports
+     - 2.0 ns input and output delay against ``scan_clk``
+
+Where one delay is given it is the maximum, and the minimum is 0. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+
+The ``egress_tready`` path has 678 - 20 - 305 = 353 ps from the pin to the output flops' data inputs,
+with their clock at the controller's 550 ps. A buffer tree to about 1,160 multiplexer selects takes
+about 180 ps at the slow corner and the multiplexer and setup about 60 ps, which leaves about 110 ps for
+derates and the tree's tolerance. A clock gate in that path would also need its clock earlier than
+550 ps by its own delay, which is why the egress register has none.
+
+Sizes and margins
+-----------------
+
+Line rate and decoder throughput
+  A lane word is 1,204.7 ps at 830.08 MHz. A codeword is 42.5 words, 51.2 ns, which is 75.5 core
+  cycles. The decoder takes 8 symbols a cycle, one codeword every 68 cycles, so it has 10% in hand at
+  line rate.
+
+Decoder latency
+  From the decoder's input register to its output register, delay-buffer read included:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - stage
+       - cycles
+     * - input register, gearbox and reorder
+       - 3
+     * - syndromes at line rate (75.5 cycles) and the final sum
+       - 77.5
+     * - key equation solver
+       - 32
+     * - Chien search pipeline
+       - 5
+     * - Forney queue wait (worst, 15 errors in one codeword)
+       - 18
+     * - delay-buffer read, correction, output register
+       - 4
+     * - total, bound 150
+       - 139.5
+
+Delay buffer
+  A group must stay in the delay buffer for at most 150 cycles, and at most one group arrives a cycle.
+  128 rows of two groups hold 256 groups, so the buffer cannot be overrun.
+
+Elastic buffer occupancy
+  The figures are the leading lane's occupancy as its write side sees it, which is what a slip depends
+  on, for a 25 ns skew inside an x4 port.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - item
+       - during the first hold
+       - after release
+     * - 25 ns of skew at 1.2047 ns a word
+       - 20.8
+       - 20.8
+     * - marker collection and release, about 7 core cycles
+       - 3.9
+       - drained
+     * - write pointer synchronization into the core domain
+       - 1.7
+       - 1.7
+     * - read pointer back into the lane domain
+       - 2.6
+       - 2.6
+     * - threshold dither
+       -
+       - 1
+     * - total, of 32
+       - 29
+       - 26
+
+  The hold timeout at 28 lies between the 26 of normal operation and the 32 at which a word is lost.
+
+Trace and egress bandwidth
+  A record is at most 21 words (20 payload words and the header) for each codeword, one every 75.5
+  cycles, so a lane needs at most 0.28 words a cycle. The trace port carries 0.5. Eight lanes need at
+  most 2.2 words a cycle, 0.56 beats of four words, and the two reader engines give one beat a cycle.
+  A bank is written in at most 14% of cycles, so writes taking priority do not starve the reader.
+
+Crossbar wiring
+  The crossbar carries 8 x 128 data wires and their valid and last flags, about 1,040 wires across the
+  crossbar strip. With each reader engine's 512-bit bus and the narrow buses, about 2,250 horizontal
+  wires cross the centre, about 60% of the M2, M4 and M6 tracks there. We judge it at global routing,
+  and widen the crossbar strip, not the channels, if it overflows.
+
+Floorplan
+---------
+
+Lane partition, 1:2 tall, its outline computed from the synthesized area at 62% starting utilization:
+
+* South 40%: input registers on the lane pins, the comparator array directly above them next to the
+  lane clock entry, then the search control and the slip shifter.
+* A band with the three elastic-buffer macros, pins facing the logic, and the Gray pointer source flops
+  and first synchronizer stages within a few microns of each other.
+* North 60%: gearbox and syndromes at the band, the key equation solver, Chien and Forney, the delay
+  buffer macros near the east edge (two stacked facing west and the third beside them), error
+  accounting, the flit stage and the trace and deskew port registers along the north edge. The ring
+  node sits at the west edge.
+* Routing M1 to M6, supply pins on M6.
+
+Top, about 2.5:1:
+
+* The eight partitions abut the south edge in a row, with channels of 8 um (12 um at most) and no cells
+  in them.
+* A crossbar strip above them holds the crossbar and credit pipelines, with the deskew controller and
+  time base at the centre and the ring master at the west end.
+* The bank row holds the eight pairs at their own pitch, pair K nearest partition K. Bank A is mirrored
+  (pins east) and bank B is not (pins west), around a 15 um channel with the pair's logic.
+* A north strip holds the reader's beat assembly and the egress skid buffer at the centre, under the
+  egress pins. Egress pins and ``core_clk`` are in the middle of the north edge, ring pins on the west
+  edge, scan pins on the east edge.
+* Routing to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+* Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6, and macro grids onto the register
+  files' M4 supply pins.
+* Top: M7 straps join the partitions' M6 pins and the top's own M5 and M6 grid to an M8 and M9 mesh,
+  fed at bump points on a 40 um pitch per rail.
+* Static IR drop is at most 3% per rail in total. The drops of the two levels add, so the partition
+  gets 1.2% and the top 1.8%.
+* Macro power, all estimates: 4 mW per fakeram7_256x256, 1.5 mW per fakeregfile_128x64 and 1.0 mW
+  per fakeregfile_32x46. Figures that rest on them are estimates too.
+* Vt: LVT by default, SLVT only where a path needs it and at most 25% of the cells of each level.

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by three passes that had no part in it: ordinary operation,
+limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Each fault
+below was shown with a concrete case and the plan was changed. The last column names the test or run
+that shows the fix, and says where that test does not pass yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The deskew threshold ratcheted. Each lane took its occupancy again at every marker, so the words
+       gathered in each hold were never read. A 25 ns x4 port's leading lane went 27, 29.8, 32.6 words
+       and slipped at the third marker.
+     - high
+     - Deskew once per arming, threshold taken from the occupancy three cycles before the release.
+       Later markers are only checked. x1 lanes never hold.
+     - top bench ``workload`` (``eb_max_occupancy``, no growth from marker to marker)
+   * - R2
+     - A locked lane held while its partners still searched, and filled its buffer in about 48 cycles.
+       A lane reset alone slipped the other three lanes of its port.
+     - high
+     - A port is armed only while all its lanes are locked and out of reset, and is disarmed otherwise.
+       A hold that reaches occupancy 28 releases itself and counts a timeout.
+     - top bench ``deskew_late``; lane bench ``deskew``
+   * - R3
+     - Bonded lanes at +100 and -100 ppm drift 35 words a marker period at spacing 4,096.
+     - high
+     - The lanes of one bonded port share one transmit rate. The tolerance applies between ports.
+     - top bench ``workload`` (one port at +100 ppm, the other at -100 ppm)
+   * - R4
+     - A registered ``egress_tready`` cannot stop the output register in the cycle it is sampled, so a
+       beat is sent twice or lost.
+     - high
+     - The output register's enable comes from the pin in the same cycle through a buffer tree, with a
+       skid buffer behind it for the reader.
+     - top bench ``egress_stall``; the tready path in placed timing
+   * - R5
+     - One Forney divider overflows when 15 errors end one codeword and 15 start the next.
+     - high
+     - Two pipelined dividers take codewords in turn, each with a 16-entry queue.
+     - decoder unit bench; lane bench ``decode``
+   * - R6
+     - An uncorrectable codeword is known too late to be held, and so is the header's error count.
+     - medium
+     - The codeword leaves with the corrections made before detection and is flagged. The header is
+       sent last and written into the record's first slot.
+     - lane bench ``decode`` (16 and 17 errors)
+   * - R7
+     - ``cw_cycles`` counted records, and marker codewords give none.
+     - medium
+     - The figure divides by the difference of codeword sequence numbers.
+     - lane bench ``capacity``
+   * - R8
+     - The latency table took a 68-cycle arrival instead of 75.5 at line rate.
+     - medium
+     - Table corrected to 139.5 of 150 cycles.
+     - latency assertion at every codeword
+   * - R9
+     - Three delay-buffer macros stacked are 101 um, taller than the region for them.
+     - medium
+     - Two stacked at the east edge facing west, the third beside them.
+     - floorplan check in CI; placed picture
+   * - R10
+     - The occupancy table counted only the read side's view.
+     - medium
+     - Table restated as the write side sees it: 29 during the first hold, 26 after.
+     - ``eb_max_occupancy`` is the write side's high-water mark
+   * - S1
+     - Markers were compared before correction and had to match exactly. With 15 correctable errors a
+       codeword, about 29% of markers miss, and three misses in a row cost lock about every 12 ms.
+     - high
+     - While locked, a marker misses only when more than three of its 12 symbols differ, and markers
+       are flagged from the codeword count.
+     - lane bench ``lock_search``; front-end unit bench
+   * - S2
+     - Arming between the lanes' markers left a bonded port hung: a lagging lane held alone at marker
+       m, the others at m+1, and nothing re-armed the port.
+     - high
+     - New partition input ``deskew_arm``. The controller arms a port only after every lane has
+       pulsed within 64 cycles, so all lanes hold at the same marker. A timeout disarms the port.
+     - top bench ``deskew_late``
+   * - S3
+     - A ``trace_map`` change sent one lane's credits to another, giving a lane 812 credits for a
+       512-word pair, so unread records were overwritten.
+     - high
+     - Maps apply at record boundaries, credits are kept per lane and per pair at the top and pools are
+       computed again on every change. Dropped words return their credits.
+     - top bench ``crossbar``; crossbar unit bench (no pair over 512 words)
+   * - S4
+     - The ``egress_tready`` budget left under 30 ps for a clock gate ahead of the output flops.
+     - high
+     - No clock gate on the egress register. Its enable is a multiplexer at each flop's data input.
+     - tready path in placed timing, and after the clock tree
+   * - S5
+     - At odd spacing the marker's offset alternates by 64, so N = 64 or 40 never tested some offsets.
+     - high
+     - At odd spacing the tested offsets move by 64 in every other search period, counted in half
+       words.
+     - front-end unit bench (N = 64 and 40); lane bench ``lock_search`` (spacing 17)
+
+Lesser points, each settled in the specification:
+
+* An odd ``marker_spacing`` puts every other marker at bit 64. The entry's start flag carries its half.
+* N that does not divide 128 locks within ``ceil(128/N)`` marker periods.
+* Reset synchronizers are held inactive in shift mode.
+* A reset of either side of the elastic buffer empties both pointer pairs, and lane configuration is
+  sent again after a lane reset.
+* The kit's macro models OR each write into the old contents and some have the wrong ports, so the
+  project has its own macro models.
+* Top wiring near the centre is about 2,250 horizontal wires. The crossbar strip is widened, not the
+  channels, if global routing overflows.
+* Lane inputs with a 0 ps minimum need hold delay at the fast corner.
