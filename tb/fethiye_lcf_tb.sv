@@ -1,0 +1,1099 @@
+module fethiye_lcf_tb;
+
+  import fethiye_lcf_tb_pkg::*;
+
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  localparam int LANES = 8;
+  localparam int PAIRS = 8;
+  localparam int NODE_TOP = 8;
+  localparam real RING_PERIOD_PS = 4000.0;
+  localparam real SCAN_PERIOD_PS = 5000.0;
+  localparam real RESET_MIN_PS = 40000.0;
+  localparam real MARKER_PERIOD_PS = 85.0 * MARKER_SPACING / 2.0 * LANE_PERIOD_PS;
+
+  // LANE REGISTERS
+  localparam logic [7:0] REG_LANE_ID = 8'h00;
+  localparam logic [7:0] REG_LANE_CONTROL = 8'h01;
+  localparam logic [7:0] REG_MARKER_SPACING = 8'h02;
+  localparam logic [7:0] REG_TRACE_LENGTH = 8'h03;
+  localparam logic [7:0] REG_LANE_STATUS = 8'h04;
+  localparam logic [7:0] REG_EB_SLIPS = 8'h07;
+  localparam logic [7:0] REG_DESKEW_TIMEOUTS = 8'h08;
+  localparam logic [7:0] REG_UNCORRECTABLE = 8'h0E;
+  localparam logic [7:0] REG_HISTOGRAM_16 = 8'h20;
+  localparam logic [7:0] REG_RECORDS = 8'h21;
+  localparam logic [7:0] REG_RECORDS_DROPPED = 8'h22;
+
+  // TOP REGISTERS
+  localparam logic [7:0] REG_TOP_ID = 8'h00;
+  localparam logic [7:0] REG_PORT_MODE = 8'h01;
+  localparam logic [7:0] REG_TRACE_MAP = 8'h02;
+  localparam logic [7:0] REG_TRACE_MAP_APPLIED = 8'h03;
+  localparam logic [7:0] REG_DESKEW_STATUS = 8'h04;
+  localparam logic [7:0] REG_DESKEW_ERRORS_0 = 8'h08;
+  localparam logic [7:0] REG_CROSSBAR_DROPPED_0 = 8'h10;
+  localparam logic [7:0] REG_EGRESS_BEATS = 8'h18;
+
+  // CLOCKS AND PORTS
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [LANES-1:0] rx_lane_clk = '0;
+  logic [LANES-1:0] rx_rst_n = '0;
+  logic [127:0] rx_data [LANES];
+
+  logic [1023:0] egress_tdata;
+  logic [127:0] egress_tkeep;
+  logic egress_tlast;
+  logic [2:0] egress_tdest;
+  logic egress_tvalid;
+  logic egress_tready = 1'b0;
+
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic [35:0] scan_out;
+
+  fethiye_lcf dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .egress_tdata (egress_tdata),
+    .egress_tkeep (egress_tkeep),
+    .egress_tlast (egress_tlast),
+    .egress_tdest (egress_tdest),
+    .egress_tvalid (egress_tvalid),
+    .egress_tready (egress_tready),
+    .ring_clk (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .rx_lane_clk_0 (rx_lane_clk[0]),
+    .rx_rst_n_0 (rx_rst_n[0]),
+    .rx_data_0 (rx_data[0]),
+    .rx_lane_clk_1 (rx_lane_clk[1]),
+    .rx_rst_n_1 (rx_rst_n[1]),
+    .rx_data_1 (rx_data[1]),
+    .rx_lane_clk_2 (rx_lane_clk[2]),
+    .rx_rst_n_2 (rx_rst_n[2]),
+    .rx_data_2 (rx_data[2]),
+    .rx_lane_clk_3 (rx_lane_clk[3]),
+    .rx_rst_n_3 (rx_rst_n[3]),
+    .rx_data_3 (rx_data[3]),
+    .rx_lane_clk_4 (rx_lane_clk[4]),
+    .rx_rst_n_4 (rx_rst_n[4]),
+    .rx_data_4 (rx_data[4]),
+    .rx_lane_clk_5 (rx_lane_clk[5]),
+    .rx_rst_n_5 (rx_rst_n[5]),
+    .rx_data_5 (rx_data[5]),
+    .rx_lane_clk_6 (rx_lane_clk[6]),
+    .rx_rst_n_6 (rx_rst_n[6]),
+    .rx_data_6 (rx_data[6]),
+    .rx_lane_clk_7 (rx_lane_clk[7]),
+    .rx_rst_n_7 (rx_rst_n[7]),
+    .rx_data_7 (rx_data[7]),
+    .scan_clk (scan_clk),
+    .scan_en (1'b0),
+    .test_mode (1'b0),
+    .scan_in (36'd0),
+    .scan_out (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real core_period_ps;
+  real lane_period_ps [LANES];
+  real lane_phase_ps [LANES];
+  bit clocks_ready;
+  int errors;
+  LaneSource source [LANES];
+  Random rng;
+
+  initial begin
+    real period_ns;
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period_ps = period_ns * 1000.0;
+    else
+      core_period_ps = 677.966;
+    rng = new(longint'(seed));
+    build_tables();
+    for (int k = 0; k < LANES; k++) begin
+      source[k] = new(k, seed);
+      lane_period_ps[k] = LANE_PERIOD_PS;
+      lane_phase_ps[k] = 0.0;
+    end
+  end
+
+  // CLOCK GENERATORS
+  initial begin
+    wait (core_period_ps > 0.0);
+    forever #(core_period_ps / 2.0) core_clk = ~core_clk;
+  end
+
+  always #(RING_PERIOD_PS / 2.0) ring_clk = ~ring_clk;
+  always #(SCAN_PERIOD_PS / 2.0) scan_clk = ~scan_clk;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    initial begin
+      wait (clocks_ready);
+      #(lane_phase_ps[k]);
+      forever #(lane_period_ps[k] / 2.0) rx_lane_clk[k] = ~rx_lane_clk[k];
+    end
+
+    always @(posedge rx_lane_clk[k])
+      rx_data[k] <= source[k].next_word();
+  end
+
+  // ERRORS AND WATCHDOG
+  function automatic void fail(string message);
+    errors++;
+    $display("%0t ERROR %s", $realtime, message);
+    if (errors > 20) begin
+      $display("BENCH FAIL (too many errors)");
+      $finish;
+    end
+  endfunction
+
+  real watchdog_ps = 120.0e6;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ps)
+      #(1.0e6);
+    $display("%0t ERROR watchdog expired in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic wait_ps(real delay);
+    #(delay);
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // RING MASTER MODEL
+  // Every packet leaving ring_out is queued whole; a request waits for its own response.
+  typedef struct packed {
+    logic [15:0] flit0;
+    logic [15:0] flit1;
+    logic [15:0] flit2;
+  } packet_t;
+
+  packet_t ring_received [$];
+  logic [15:0] ring_flits [3];
+  int ring_flit_count;
+  bit ring_busy;
+  bit ring_idle_seen = 1'b1;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_flit_count <= 0;
+    end else if (ring_out_valid) begin
+      if (ring_flit_count == 0 && !ring_idle_seen)
+        fail("ring_out: packet without an idle cycle before it");
+      ring_flits[ring_flit_count] = ring_out_data;
+      if (ring_flit_count == 2) begin
+        ring_received.push_back({ring_flits[0], ring_flits[1], ring_out_data});
+        ring_flit_count <= 0;
+      end else begin
+        ring_flit_count <= ring_flit_count + 1;
+      end
+      ring_idle_seen <= 1'b0;
+    end else begin
+      if (ring_flit_count != 0 && ring_rst_n)
+        fail($sformatf("ring_out: packet cut after %0d flits", ring_flit_count));
+      ring_flit_count <= 0;
+      ring_idle_seen <= 1'b1;
+    end
+  end
+
+  task automatic ring_send(packet_t packet);
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= packet.flit0;
+    @(posedge ring_clk);
+    ring_in_data <= packet.flit1;
+    @(posedge ring_clk);
+    ring_in_data <= packet.flit2;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  function automatic packet_t make_request(int node, bit write, logic [7:0] address, logic [31:0] data);
+    packet_t packet;
+    packet.flit0 = {node[3:0], write, 1'b0, 1'b0, 1'b0, address};
+    packet.flit1 = data[15:0];
+    packet.flit2 = data[31:16];
+    return packet;
+  endfunction
+
+  // Returns 1 when a response came; error_bit and data are its fields.
+  task automatic ring_access(input int node, input bit write, input logic [7:0] address,
+                             input logic [31:0] write_data, output logic [31:0] read_data,
+                             output bit error_bit, input int timeout_cycles = 600,
+                             input bit send_now = 1'b0);
+    packet_t request;
+    packet_t response;
+    bit found;
+    int waited;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    request = make_request(node, write, address, write_data);
+    if (send_now) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= request.flit0;
+      @(posedge ring_clk);
+      ring_in_data <= request.flit1;
+      @(posedge ring_clk);
+      ring_in_data <= request.flit2;
+      @(posedge ring_clk);
+      ring_in_valid <= 1'b0;
+      ring_in_data <= '0;
+    end else begin
+      ring_send(request);
+    end
+    found = 1'b0;
+    waited = 0;
+    read_data = '0;
+    error_bit = 1'b1;
+    while (!found && waited < timeout_cycles) begin
+      @(posedge ring_clk);
+      waited++;
+      while (ring_received.size() > 0 && !found) begin
+        response = ring_received.pop_front();
+        if (response.flit0[10] && response.flit0[15:12] == node[3:0] && response.flit0[7:0] == address
+            && response.flit0[11] == write) begin
+          found = 1'b1;
+          error_bit = response.flit0[9];
+          read_data = {response.flit2, response.flit1};
+          if (response.flit0[8])
+            fail("ring response: bit 8 set");
+          if (write && !error_bit && read_data != write_data)
+            fail($sformatf("ring write response to node %0d address %02h carries %08h, wrote %08h",
+                           node, address, read_data, write_data));
+          if (error_bit && read_data != 0)
+            fail($sformatf("ring error response from node %0d carries data %08h", node, read_data));
+        end else begin
+          fail($sformatf("ring_out: unexpected packet %04h %04h %04h", response.flit0,
+                         response.flit1, response.flit2));
+        end
+      end
+    end
+    ring_busy = 1'b0;
+    if (!found) begin
+      fail($sformatf("ring: no response from node %0d address %02h after %0d cycles", node, address,
+                     timeout_cycles));
+      error_bit = 1'b1;
+    end
+  endtask
+
+  task automatic reg_write(int node, logic [7:0] address, logic [31:0] data);
+    logic [31:0] echo;
+    bit error_bit;
+    ring_access(node, 1'b1, address, data, echo, error_bit);
+    if (error_bit)
+      fail($sformatf("write of node %0d address %02h answered with an error", node, address));
+  endtask
+
+  task automatic reg_read(input int node, input logic [7:0] address, output logic [31:0] data);
+    bit error_bit;
+    ring_access(node, 1'b0, address, 32'd0, data, error_bit);
+    if (error_bit)
+      fail($sformatf("read of node %0d address %02h answered with an error", node, address));
+  endtask
+
+  task automatic reg_expect(int node, logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(node, address, data);
+    if (data != expected)
+      fail($sformatf("%s: node %0d address %02h reads %0h, expected %0h", what, node, address, data,
+                     expected));
+  endtask
+
+  // EGRESS SINK
+  typedef enum {READY_ALWAYS, READY_RANDOM, READY_DROPS, READY_STALL} ready_mode_t;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 70;
+  bit egress_checking;
+  bit held_valid;
+  logic [1023:0] held_data;
+  logic [127:0] held_keep;
+  logic [2:0] held_dest;
+  int beats_taken;
+  int core_cycle_count;
+  int reset_cycles;
+
+  always @(posedge core_clk) begin
+    core_cycle_count <= core_cycle_count + 1;
+    reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+
+    if (egress_checking && !core_rst_n && reset_cycles >= 1 && egress_tvalid !== 1'b0)
+      fail("egress_tvalid not low during the core reset");
+
+    if (egress_checking && core_rst_n) begin
+      if (held_valid && egress_tvalid !== 1'b1)
+        fail("egress_tvalid fell before the beat was taken");
+      else if (held_valid && (egress_tdata !== held_data || egress_tkeep !== held_keep
+                              || egress_tdest !== held_dest))
+        fail("egress beat changed while egress_tready was low");
+
+      if (egress_tvalid === 1'b1 && egress_tready)
+        take_beat();
+      held_valid <= egress_tvalid === 1'b1 && !egress_tready;
+      held_data <= egress_tdata;
+      held_keep <= egress_tkeep;
+      held_dest <= egress_tdest;
+    end else begin
+      held_valid <= 1'b0;
+    end
+
+    case (ready_mode)
+      READY_ALWAYS: egress_tready <= 1'b1;
+      READY_RANDOM: egress_tready <= rng.below(100) < ready_percent;
+      READY_DROPS: egress_tready <= rng.below(6) != 0;
+      default: egress_tready <= 1'b0;
+    endcase
+  end
+
+  // SCOREBOARD
+  logic [255:0] pair_words [PAIRS][$];
+  bit pair_broken [PAIRS];
+  int trace_length [LANES];
+  bit [PAIRS-1:0] allowed_pairs [LANES];
+  bit base_valid [LANES];
+  bit restart_pending [LANES];
+  int base [LANES];
+  int last_seq [LANES];
+  longint unsigned last_timestamp [LANES];
+  int records_seen [LANES];
+  int uncorrectable_seen [LANES];
+  int incomplete_seen [LANES];
+  int gaps [LANES];
+  bit seen [LANES][int];
+  bit expect_incomplete [LANES];
+
+  function automatic void take_beat();
+    int count;
+    logic [127:0] keep;
+    keep = egress_tkeep;
+    beats_taken++;
+    if (egress_tlast !== 1'b1)
+      fail("egress_tlast low on a beat");
+    count = 0;
+    while (count < 4 && keep[32*count +: 32] == 32'hFFFF_FFFF)
+      count++;
+    if (count == 0 || (keep >> (32 * count)) != '0)
+      fail($sformatf("egress_tkeep %032h is not whole words from the low end", keep));
+    for (int w = 0; w < count; w++)
+      pair_words[egress_tdest].push_back(egress_tdata[256*w +: 256]);
+    parse_pair(int'(egress_tdest));
+  endfunction
+
+  function automatic void parse_pair(int pair);
+    logic [255:0] header;
+    logic [255:0] payload [$];
+    int count;
+    while (!pair_broken[pair] && pair_words[pair].size() > 0) begin
+      header = pair_words[pair][0];
+      if (header[255:128] != '0) begin
+        fail($sformatf("pair %0d: word where a header belongs has bits 255:128 set", pair));
+        pair_broken[pair] = 1'b1;
+        return;
+      end
+      count = header[110] ? 0 : int'(header[103:99]);
+      if (pair_words[pair].size() < count + 1)
+        return;
+      void'(pair_words[pair].pop_front());
+      payload.delete();
+      for (int w = 0; w < count; w++)
+        payload.push_back(pair_words[pair].pop_front());
+      check_record(pair, header, payload);
+    end
+  endfunction
+
+  function automatic void check_record(int pair, logic [255:0] header, logic [255:0] payload [$]);
+    int lane;
+    int sequence_number;
+    int words;
+    int corrected;
+    int index;
+    int error_count;
+    int tag_index;
+    longint unsigned timestamp;
+    logic [FLIT_BITS-1:0] flit;
+    lane = int'(header[98:96]);
+    sequence_number = int'(header[95:64]);
+    words = int'(header[103:99]);
+    corrected = int'(header[108:104]);
+    timestamp = header[63:0];
+
+    if (!allowed_pairs[lane][pair])
+      fail($sformatf("record of lane %0d in pair %0d", lane, pair));
+    if (header[110])
+      fail($sformatf("lane %0d: idle run record, but no idle flit was sent", lane));
+    if (header[127:112] != '0)
+      fail($sformatf("lane %0d: run length %0d in a flit record", lane, header[127:112]));
+    if (words != trace_length[lane])
+      fail($sformatf("lane %0d: record of %0d words, trace_length is %0d", lane, words,
+                     trace_length[lane]));
+    if (payload.size() == 0)
+      return;
+    if (header[111]) begin
+      if (!expect_incomplete[lane])
+        fail($sformatf("lane %0d: incomplete record with no reset", lane));
+      incomplete_seen[lane]++;
+      return;
+    end
+
+    // codeword of this record
+    if (!base_valid[lane] || (restart_pending[lane] && sequence_number <= last_seq[lane])) begin
+      tag_index = flit_tag_index(payload[0][31:0], lane);
+      if (tag_index < 0 || header[109]) begin
+        fail($sformatf("lane %0d: first record (sequence %0d) names no codeword", lane, sequence_number));
+        return;
+      end
+      base[lane] = tag_index - sequence_number;
+      base_valid[lane] = 1'b1;
+      restart_pending[lane] = 1'b0;
+      last_timestamp[lane] = 0;
+    end else if (sequence_number <= last_seq[lane]) begin
+      fail($sformatf("lane %0d: sequence %0d after %0d", lane, sequence_number, last_seq[lane]));
+      return;
+    end else begin
+      for (int s = last_seq[lane] + 1; s < sequence_number; s++)
+        if (!source[lane].is_marker(base[lane] + s))
+          gaps[lane]++;
+    end
+    index = base[lane] + sequence_number;
+    last_seq[lane] = sequence_number;
+
+    if (source[lane].is_marker(index)) begin
+      fail($sformatf("lane %0d: record for marker codeword %0d", lane, index));
+      return;
+    end
+    if (!source[lane].errors.exists(index)) begin
+      fail($sformatf("lane %0d: record for codeword %0d, never sent", lane, index));
+      return;
+    end
+    error_count = source[lane].errors[index];
+    if (error_count <= 15) begin
+      if (header[109] || corrected != error_count)
+        fail($sformatf("lane %0d codeword %0d: %0d errors sent, header says %0d corrected, uncorrectable %0b",
+                       lane, index, error_count, corrected, header[109]));
+      flit = flit_content(seed, lane, index);
+      for (int w = 0; w < words; w++)
+        if (payload[w] != flit[256*w +: 256]) begin
+          fail($sformatf("lane %0d codeword %0d: payload word %0d differs", lane, index, w));
+          break;
+        end
+    end else begin
+      uncorrectable_seen[lane]++;
+      if (!header[109] || corrected != 0)
+        fail($sformatf("lane %0d codeword %0d: %0d errors sent, header says %0d corrected, uncorrectable %0b",
+                       lane, index, error_count, corrected, header[109]));
+    end
+    if (timestamp <= last_timestamp[lane])
+      fail($sformatf("lane %0d codeword %0d: timestamp %0d not after %0d", lane, index, timestamp,
+                     last_timestamp[lane]));
+    last_timestamp[lane] = timestamp;
+    if (seen[lane].exists(index))
+      fail($sformatf("lane %0d: codeword %0d recorded twice", lane, index));
+    seen[lane][index] = 1'b1;
+    records_seen[lane]++;
+  endfunction
+
+  function automatic void scoreboard_reset();
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_words[p].delete();
+      pair_broken[p] = 1'b0;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      base_valid[k] = 1'b0;
+      restart_pending[k] = 1'b0;
+      last_timestamp[k] = 0;
+    end
+  endfunction
+
+  // flits of codewords first..last that the lane could decode, against those recorded
+  function automatic int lost_flits(int lane, int last_index);
+    int sent;
+    int recorded;
+    sent = 0;
+    recorded = 0;
+    if (!base_valid[lane])
+      return -1;
+    for (int index = base[lane] + 1; index <= last_index; index++)
+      if (!source[lane].is_marker(index)) begin
+        sent++;
+        if (seen[lane].exists(index))
+          recorded++;
+      end
+    return sent - recorded;
+  endfunction
+
+  // SET-UP
+  // Per lane: prefix bits and skew words. Quick lock puts the first marker at offsets 0 to 31,
+  // which the search tests in its first period.
+  task automatic set_lane_timing(int lane, real period_ps, real skew_ps, int offset_quarter);
+    int offset;
+    lane_period_ps[lane] = period_ps;
+    source[lane].skew_words = int'($floor(skew_ps / period_ps));
+    lane_phase_ps[lane] = skew_ps - source[lane].skew_words * period_ps;
+    offset = 32 * offset_quarter + rng.below(32);
+    source[lane].prefix_bits = (offset + 64) % 128;
+    if (source[lane].marker_offset() != offset)
+      fail("bench: marker offset arithmetic");
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rx_rst_n = '0;
+    clocks_ready = 1'b1;
+    wait_ps(100000.0);
+    egress_checking = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_cycles(4);
+  endtask
+
+  task automatic configure_lane(int lane, bit capture);
+    reg_write(lane, REG_MARKER_SPACING, MARKER_SPACING);
+    if (trace_length[lane] != 20)
+      reg_write(lane, REG_TRACE_LENGTH, trace_length[lane]);
+    if (capture)
+      reg_write(lane, REG_LANE_CONTROL, 32'h1);
+  endtask
+
+  task automatic start_lanes(logic [LANES-1:0] lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        rx_rst_n[k] = 1'b1;
+        source[k].start();
+        restart_pending[k] = base_valid[k];
+      end
+  endtask
+
+  task automatic wait_deskew(logic [7:0] lanes, real limit_ps, output real released_at);
+    logic [31:0] status;
+    real give_up;
+    give_up = $realtime + limit_ps;
+    released_at = -1.0;
+    while ($realtime < give_up) begin
+      reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
+      if ((status[15:8] & lanes) == lanes) begin
+        released_at = $realtime;
+        return;
+      end
+    end
+    fail($sformatf("deskew of lanes %02h not released after %0.1f us (status %04h)", lanes,
+                   limit_ps / 1.0e6, status[15:0]));
+  endtask
+
+  task automatic wait_records(int lane, int count, real limit_ps);
+    real give_up;
+    give_up = $realtime + limit_ps;
+    while (records_seen[lane] < count && $realtime < give_up)
+      core_cycles(64);
+    if (records_seen[lane] < count)
+      fail($sformatf("lane %0d: %0d records after %0.1f us, expected %0d", lane, records_seen[lane],
+                     limit_ps / 1.0e6, count));
+  endtask
+
+  function automatic logic [31:0] map_word(int pairs [LANES]);
+    logic [31:0] value;
+    value = '0;
+    for (int k = 0; k < LANES; k++)
+      value[3*k +: 3] = pairs[k][2:0];
+    return value;
+  endfunction
+
+  function automatic void allow_map(int pairs [LANES]);
+    for (int k = 0; k < LANES; k++)
+      allowed_pairs[k][pairs[k]] = 1'b1;
+  endfunction
+
+  task automatic stop_capture(logic [LANES-1:0] lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        reg_write(k, REG_LANE_CONTROL, 32'h0);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real released_at;
+    real end_at;
+    logic [31:0] status;
+    int high_water [LANES];
+    int baseline [LANES];
+    int worst;
+    int lost;
+    int last_index [LANES];
+    logic [31:0] value;
+    logic [31:0] again;
+
+    for (int k = 0; k < LANES; k++) begin
+      // the two ports at +100 and -100 ppm, one lane of each port without skew and one at 23.5 ns
+      set_lane_timing(k, k < 4 ? LANE_PERIOD_PS / 1.0001 : LANE_PERIOD_PS / 0.9999,
+                      (k % 4 == 0) ? 0.0 : (k % 4 == 1) ? 23500.0 : 23500.0 * rng.below(1000) / 1000.0,
+                      0);
+      source[k].uncorrectable_period = (k == 0 || k == 5) ? 2 : 0;
+    end
+    reset_all();
+    reg_write(NODE_TOP, REG_PORT_MODE, 32'hA);
+    for (int k = 0; k < LANES; k++)
+      configure_lane(k, 1'b1);
+    start_lanes('1);
+
+    wait_deskew(8'hFF, 8.0 * MARKER_PERIOD_PS, released_at);
+    if (released_at < 0.0)
+      return;
+    $display("%0t deskew released on all lanes", $realtime);
+
+    // high-water marks of the first hold, then cleared
+    worst = 0;
+    for (int k = 0; k < LANES; k++) begin
+      reg_read(k, REG_LANE_STATUS, status);
+      high_water[k] = int'(status[13:8]);
+      if (high_water[k] > worst)
+        worst = high_water[k];
+      if (!status[0] || !status[2])
+        fail($sformatf("lane %0d status %08h after release: not locked or no threshold", k, status));
+      reg_write(k, REG_LANE_STATUS, 32'h0);
+    end
+    $display("%0t high water after the first hold: %p", $realtime, high_water);
+    wait_ps(MARKER_PERIOD_PS);
+    for (int k = 0; k < LANES; k++) begin
+      reg_read(k, REG_LANE_STATUS, status);
+      baseline[k] = int'(status[13:8]);
+      if (baseline[k] > worst)
+        worst = baseline[k];
+    end
+
+    // Occupancy must not grow from marker to marker. The mark may move by one word of threshold dither.
+    end_at = released_at + 10.5 * MARKER_PERIOD_PS;
+    while ($realtime < end_at) begin
+      for (int k = 0; k < LANES && $realtime < end_at; k++) begin
+        reg_read(k, REG_LANE_STATUS, status);
+        if (int'(status[13:8]) > worst)
+          worst = int'(status[13:8]);
+        if (int'(status[13:8]) > baseline[k] + 1)
+          fail($sformatf("lane %0d: elastic buffer high water grew from %0d to %0d", k, baseline[k],
+                         status[13:8]));
+        if (!status[0])
+          fail($sformatf("lane %0d lost lock", k));
+      end
+      reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
+      if (status[15:0] != 16'hFFFF)
+        fail($sformatf("deskew status %04h during the run", status[15:0]));
+    end
+
+    for (int k = 0; k < LANES; k++)
+      last_index[k] = source[k].index - 2;
+    wait_ps(700000.0);
+    lost = 0;
+    for (int k = 0; k < LANES; k++) begin
+      int lane_lost = lost_flits(k, last_index[k]);
+      if (lane_lost < 0)
+        fail($sformatf("lane %0d: no record seen", k));
+      else
+        lost += lane_lost;
+      if (lane_lost != 0)
+        fail($sformatf("lane %0d: %0d flits lost", k, lane_lost));
+      if (gaps[k] != 0)
+        fail($sformatf("lane %0d: %0d gaps in its sequence", k, gaps[k]));
+    end
+    for (int k = 0; k < LANES; k++)
+      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, "deskew errors, port 0");
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, "deskew errors, port 4");
+    // bin 16 is read between two reads of the counter, since the lane keeps decoding
+    reg_read(0, REG_UNCORRECTABLE, value);
+    reg_read(0, REG_HISTOGRAM_16, status);
+    reg_read(0, REG_UNCORRECTABLE, again);
+    if (uncorrectable_seen[0] == 0 || value < uncorrectable_seen[0])
+      fail($sformatf("lane 0: uncorrectable counter %0d, %0d uncorrectable records", value,
+                     uncorrectable_seen[0]));
+    if (status < value || status > again)
+      fail($sformatf("lane 0: histogram bin 16 is %0d, uncorrectable counter %0d then %0d", status,
+                     value, again));
+    $display("FIGURE lost_flits %0d", lost);
+    $display("FIGURE eb_max_occupancy %0d", worst);
+  endtask
+
+  task automatic test_deskew_late();
+    real released_at;
+    logic [31:0] status;
+    int victim;
+    int partners_before [LANES];
+    int quarter [4];
+    bit saw_disarm;
+    real give_up;
+
+    // every lane of a port in its own quarter of offsets, so each locks in a different period
+    for (int p = 0; p < 2; p++) begin
+      int first = rng.below(4);
+      for (int i = 0; i < 4; i++)
+        quarter[i] = (first + i) % 4;
+      for (int i = 0; i < 4; i++)
+        set_lane_timing(4 * p + i, p == 0 ? LANE_PERIOD_PS / 1.0001 : LANE_PERIOD_PS / 0.9999,
+                        20000.0 * rng.below(1000) / 1000.0, quarter[i]);
+    end
+    reset_all();
+    reg_write(NODE_TOP, REG_PORT_MODE, 32'hA);
+    for (int k = 0; k < LANES; k++)
+      configure_lane(k, 1'b1);
+    start_lanes('1);
+    wait_deskew(8'hFF, 8.0 * MARKER_PERIOD_PS, released_at);
+    if (released_at < 0.0)
+      return;
+    $display("%0t deskew released on all lanes", $realtime);
+    wait_ps(MARKER_PERIOD_PS);
+
+    // one lane's reset alone, mid-traffic, at its minimum length
+    victim = rng.below(8);
+    for (int k = 0; k < LANES; k++)
+      partners_before[k] = records_seen[k];
+    wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
+    rx_rst_n[victim] = 1'b0;
+    expect_incomplete[victim] = 1'b1;
+    restart_pending[victim] = 1'b1;
+    wait_ps(RESET_MIN_PS);
+    rx_rst_n[victim] = 1'b1;
+    $display("%0t lane %0d reset for 40 ns", $realtime, victim);
+
+    // the port disarms, and deskews again once the lane has locked
+    saw_disarm = 1'b0;
+    give_up = $realtime + 8.0 * MARKER_PERIOD_PS;
+    while ($realtime < give_up) begin
+      reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
+      if (!status[8 + victim])
+        saw_disarm = 1'b1;
+      else if (saw_disarm && status[15:8] == 8'hFF)
+        break;
+    end
+    if (!saw_disarm)
+      fail($sformatf("lane %0d reset: its port was never disarmed", victim));
+    else if (status[15:8] != 8'hFF)
+      fail($sformatf("lane %0d reset: port not deskewed again (status %04h)", victim, status[15:0]));
+    $display("%0t port deskewed again", $realtime);
+    wait_ps(2.0 * MARKER_PERIOD_PS);
+
+    for (int k = 0; k < LANES; k++) begin
+      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
+      if (records_seen[k] <= partners_before[k] + 10)
+        fail($sformatf("lane %0d: only %0d records after the reset", k,
+                       records_seen[k] - partners_before[k]));
+      if (k != victim && gaps[k] != 0)
+        fail($sformatf("lane %0d: %0d flits lost while lane %0d was reset", k, gaps[k], victim));
+      if (k != victim)
+        reg_expect(k, REG_DESKEW_TIMEOUTS, 32'd0, "deskew timeouts");
+    end
+    if (restart_pending[victim])
+      fail($sformatf("lane %0d: no record with a new sequence after its reset", victim));
+  endtask
+
+  task automatic test_egress_stall();
+    logic [31:0] value;
+    real phase_end;
+    for (int k = 0; k < LANES; k++) begin
+      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+      trace_length[k] = (k % 2 == 0) ? 20 : 1 + rng.below(20);
+    end
+    ready_mode = READY_ALWAYS;
+    reset_all();
+    for (int k = 0; k < LANES; k++)
+      configure_lane(k, 1'b1);
+    start_lanes('1);
+    wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_ps(1.5 * MARKER_PERIOD_PS);
+    ready_mode = READY_DROPS;
+    wait_ps(1.0 * MARKER_PERIOD_PS);
+
+    // a stall long enough to fill the pairs, so that records drop whole
+    ready_mode = READY_STALL;
+    wait_ps(2500000.0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_ps(0.5 * MARKER_PERIOD_PS);
+    ready_mode = READY_ALWAYS;
+    wait_ps(0.5 * MARKER_PERIOD_PS);
+
+    stop_capture('1);
+    phase_end = $realtime + 1000000.0;
+    ready_mode = READY_DROPS;
+    wait_ps(phase_end - $realtime);
+    for (int p = 0; p < PAIRS; p++)
+      if (pair_words[p].size() != 0)
+        fail($sformatf("pair %0d: %0d words left after the drain", p, pair_words[p].size()));
+    for (int k = 0; k < LANES; k++) begin
+      reg_read(k, REG_RECORDS, value);
+      if (value != records_seen[k])
+        fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
+                       records_seen[k]));
+      reg_read(k, REG_RECORDS_DROPPED, value);
+      if (value < gaps[k])
+        fail($sformatf("lane %0d: records_dropped %0d, %0d missing at the egress", k, value, gaps[k]));
+    end
+    reg_expect(NODE_TOP, REG_EGRESS_BEATS, beats_taken, "egress beats");
+  endtask
+
+  task automatic test_crossbar();
+    int map_one [LANES];
+    int map_two [LANES];
+    int lane_one_before;
+    logic [31:0] value;
+    logic [31:0] dropped;
+
+    for (int k = 0; k < LANES; k++) begin
+      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+      trace_length[k] = 2 + k;
+      map_one[k] = k;
+      map_two[k] = k;
+    end
+    // lanes 0 and 1 on pair 0: lane 0 owns it
+    map_one[1] = 0;
+    map_two[2] = 6;
+    map_two[6] = 2;
+    allow_map(map_one);
+    allowed_pairs[1] = '0;
+    reset_all();
+    reg_write(NODE_TOP, REG_TRACE_MAP, map_word(map_one));
+    reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_one), "trace_map_applied");
+    for (int k = 0; k < LANES; k++)
+      configure_lane(k, 1'b1);
+    start_lanes('1);
+    wait_records(0, 12, 4.0 * MARKER_PERIOD_PS);
+    if (records_seen[1] != 0)
+      fail("lane 1 records reached the egress while lane 0 owns its pair");
+    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
+    if (dropped == 0)
+      fail("crossbar_dropped_1 did not count");
+
+    // new map with records in flight
+    allow_map(map_two);
+    lane_one_before = records_seen[1];
+    reg_write(NODE_TOP, REG_TRACE_MAP, map_word(map_two));
+    wait_ps(MARKER_PERIOD_PS);
+    reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_two), "trace_map_applied");
+    allowed_pairs[2] = 8'h40;
+    allowed_pairs[6] = 8'h04;
+    wait_records(1, 6, 2.0 * MARKER_PERIOD_PS);
+    wait_ps(MARKER_PERIOD_PS);
+
+    stop_capture('1);
+    wait_ps(800000.0);
+    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
+    reg_read(1, REG_RECORDS, value);
+    if (value != records_seen[1] + dropped)
+      fail($sformatf("lane 1: %0d records sent, %0d at the egress and %0d dropped at the crossbar",
+                     value, records_seen[1], dropped));
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 1 && gaps[k] != 0)
+        fail($sformatf("lane %0d: %0d records missing", k, gaps[k]));
+      if (k != 1) begin
+        reg_read(k, REG_RECORDS, value);
+        if (value != records_seen[k])
+          fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
+                         records_seen[k]));
+      end
+    end
+    reg_expect(NODE_TOP, REG_CROSSBAR_DROPPED_0, 32'd0, "crossbar_dropped_0");
+  endtask
+
+  // RESETS
+  task automatic check_first_access(string what, int node, logic [7:0] address, logic [31:0] value,
+                                    bit error_allowed);
+    logic [31:0] data;
+    bit error_bit;
+    ring_access(node, 1'b0, address, 32'd0, data, error_bit, 600, 1'b1);
+    if (error_bit && !error_allowed)
+      fail($sformatf("%s: first access answered with an error", what));
+    if (!error_bit && data != value)
+      fail($sformatf("%s: first access read %08h, expected %08h", what, data, value));
+  endtask
+
+  // The front ends keep their lock with the reset spacing, so they are held in reset while the
+  // configuration is written again, and search afresh.
+  task automatic restore_after_core_reset(logic [LANES-1:0] lanes);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        rx_rst_n[k] = 1'b0;
+        restart_pending[k] = base_valid[k];
+      end
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        configure_lane(k, 1'b1);
+    rx_rst_n = rx_rst_n | lanes;
+  endtask
+
+  task automatic test_resets();
+    logic [LANES-1:0] active;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error_bit;
+    int records_before [LANES];
+    int victim;
+    active = 8'b1001_1001;
+    for (int k = 0; k < LANES; k++)
+      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+    reset_all();
+    reg_expect(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, "top_id");
+    reg_expect(7, REG_LANE_ID, 32'h4C43_0007, "lane_id");
+    for (int k = 0; k < LANES; k++)
+      if (active[k])
+        configure_lane(k, 1'b1);
+    start_lanes(active);
+    wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
+    wait_records(7, 4, 1.0 * MARKER_PERIOD_PS);
+
+    // lane reset alone
+    victim = 3;
+    for (int k = 0; k < LANES; k++)
+      records_before[k] = records_seen[k];
+    wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
+    rx_rst_n[victim] = 1'b0;
+    expect_incomplete[victim] = 1'b1;
+    restart_pending[victim] = 1'b1;
+    wait_ps(RESET_MIN_PS);
+    @(negedge ring_clk);
+    rx_rst_n[victim] = 1'b1;
+    check_first_access("lane reset", victim, REG_MARKER_SPACING, MARKER_SPACING, 1'b0);
+    wait_records(victim, records_before[victim] + 4, 3.0 * MARKER_PERIOD_PS);
+    for (int k = 0; k < LANES; k++)
+      if (active[k] && k != victim && gaps[k] != 0)
+        fail($sformatf("lane %0d: records lost during the reset of lane %0d", k, victim));
+    if (restart_pending[victim])
+      fail("lane reset: no record with a new sequence");
+
+    // ring reset alone, with an access under way
+    fork
+      begin
+        packet_t request = make_request(4, 1'b1, REG_TRACE_LENGTH, 32'd20);
+        ring_send(request);
+      end
+      begin
+        ring_cycles(2 + rng.below(8));
+        ring_rst_n = 1'b0;
+      end
+    join
+    wait_ps(RESET_MIN_PS);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_received.delete();
+    check_first_access("ring reset", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b0);
+    ring_cycles(300);
+    ring_received.delete();
+    reg_expect(0, REG_MARKER_SPACING, MARKER_SPACING, "marker_spacing after the ring reset");
+    reg_expect(4, REG_TRACE_LENGTH, 32'd20, "trace_length after the ring reset");
+    for (int k = 0; k < LANES; k++)
+      if (active[k] && gaps[k] != 0)
+        fail($sformatf("lane %0d: records lost during the ring reset", k));
+
+    // core reset alone at its minimum length
+    wait_ps(rng.below(1000) * core_period_ps / 1000.0);
+    core_rst_n = 1'b0;
+    for (int k = 0; k < LANES; k++)
+      expect_incomplete[k] = 1'b1;
+    wait_ps(RESET_MIN_PS);
+    @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    scoreboard_reset();
+    check_first_access("core reset", 0, REG_MARKER_SPACING, 32'd4096, 1'b1);
+    reg_expect(0, REG_LANE_CONTROL, 32'd0, "lane_control after the core reset");
+    restore_after_core_reset(active);
+    wait_records(0, records_seen[0] + 4, 4.0 * MARKER_PERIOD_PS);
+
+    // a longer core reset, with accesses to blocks in reset
+    core_rst_n = 1'b0;
+    ring_access(NODE_TOP, 1'b0, REG_TOP_ID, 32'd0, data, error_bit);
+    if (!error_bit || data != 0)
+      fail($sformatf("top read in core reset: error %0b data %08h", error_bit, data));
+    ring_access(5, 1'b1, REG_TRACE_LENGTH, 32'd3, data, error_bit);
+    if (!error_bit)
+      fail("lane 5 write in core reset: no error");
+    @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    scoreboard_reset();
+    ring_cycles(8);
+    reg_expect(5, REG_TRACE_LENGTH, 32'd20, "trace_length written during the core reset");
+
+    // every reset together at the minimum length
+    rx_rst_n = '0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ps(RESET_MIN_PS);
+    @(negedge ring_clk);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    rx_rst_n = active;
+    scoreboard_reset();
+    for (int k = 0; k < LANES; k++)
+      restart_pending[k] = 1'b0;
+    check_first_access("all resets", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b1);
+    restore_after_core_reset(active);
+    for (int k = 0; k < LANES; k++)
+      records_before[k] = records_seen[k];
+    wait_records(0, records_before[0] + 4, 4.0 * MARKER_PERIOD_PS);
+    wait_records(4, records_before[4] + 4, 1.0 * MARKER_PERIOD_PS);
+    reg_read(0, REG_EB_SLIPS, value);
+    if (value != 0)
+      fail($sformatf("lane 0: %0d elastic buffer slips", value));
+  endtask
+
+  // MAIN
+  initial begin
+    real started;
+    #1;
+    for (int k = 0; k < LANES; k++) begin
+      trace_length[k] = 20;
+      allowed_pairs[k] = 8'(1 << k);
+    end
+    started = $realtime;
+    $display("test %s seed %0d core period %0.3f ps", test_name, seed, core_period_ps);
+    case (test_name)
+      "workload": test_workload();
+      "deskew_late": test_deskew_late();
+      "egress_stall": test_egress_stall();
+      "crossbar": test_crossbar();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int k = 0; k < LANES; k++)
+      if (records_seen[k] != 0)
+        $display("lane %0d: %0d records, %0d uncorrectable, %0d incomplete, %0d missing", k,
+                 records_seen[k], uncorrectable_seen[k], incomplete_seen[k], gaps[k]);
+    $display("%0t %0d beats taken, %0d errors", $realtime, beats_taken, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
