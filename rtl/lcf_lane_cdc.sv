@@ -1,0 +1,203 @@
+// Lane status to the core domain and lane configuration to the lane domain.
+module lcf_lane_cdc
+  import lcf_pkg::*;
+(
+  input  logic        test_mode,
+
+  // LANE DOMAIN
+  input  logic        lane_clk,
+  input  logic        lane_rst_n,
+  input  logic        locked,
+  input  logic        lock_lost,
+  input  logic        marker_miss,
+  input  logic        slip,
+  input  logic [5:0]  occupancy,            // elastic buffer, write side
+  output logic [12:0] spacing,
+
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        locked_core,
+  output logic        lock_lost_core,
+  output logic        marker_miss_core,
+  output logic        slip_core,
+  output logic [5:0]  high_water_core,
+  input  logic        high_water_clear,
+  input  logic [12:0] spacing_core,
+  input  logic        spacing_update
+);
+
+  // RESET CROSSINGS
+  // Lane-side status flops follow the core reset only, so a lane reset sends no false event
+  logic status_rst_n;                       // core reset in the lane domain
+  logic lane_running;                       // lane reset released, in the core domain
+
+  lcf_reset_sync u_status_reset_sync (
+    .clk       (lane_clk),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (status_rst_n)
+  );
+
+  lcf_reset_sync u_lane_reset_sync (
+    .clk       (core_clk),
+    .arst_n    (lane_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (lane_running)
+  );
+
+  // LOCK LEVEL
+  logic locked_seen;
+
+  lcf_sync u_locked_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (locked),
+    .q     (locked_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      locked_core <= 1'b0;
+    end else begin
+      locked_core <= locked_seen & lane_running;
+    end
+  end
+
+  // EVENT TOGGLES
+  logic [2:0] event_toggle;
+  logic [2:0] event_seen;
+  logic [2:0] event_last;
+
+  always_ff @(posedge lane_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      event_toggle <= '0;
+    end else begin
+      event_toggle <= event_toggle ^ {slip, marker_miss, lock_lost};
+    end
+  end
+
+  lcf_sync #(
+    .WIDTH (3)
+  ) u_event_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (event_toggle),
+    .q     (event_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_last <= '0;
+      lock_lost_core <= 1'b0;
+      marker_miss_core <= 1'b0;
+      slip_core <= 1'b0;
+    end else begin
+      event_last <= event_seen;
+      {slip_core, marker_miss_core, lock_lost_core} <= event_seen ^ event_last;
+    end
+  end
+
+  // HIGH-WATER MARK
+  // Lane side sends the largest occupancy since its last sample, held under a four-phase handshake
+  logic [5:0] interval_max;
+  logic [5:0] sample;
+  logic       sample_request;
+  logic       sample_ack;
+  logic       request_seen;
+  logic       ack_seen;
+  logic [5:0] occupancy_max;
+
+  assign occupancy_max = (occupancy > interval_max) ? occupancy : interval_max;
+
+  lcf_sync u_ack_sync (
+    .clk   (lane_clk),
+    .rst_n (status_rst_n),
+    .d     (sample_ack),
+    .q     (ack_seen)
+  );
+
+  always_ff @(posedge lane_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      interval_max <= '0;
+      sample <= '0;
+      sample_request <= 1'b0;
+    end else begin
+      if (!sample_request && !ack_seen) begin
+        sample <= occupancy_max;
+        sample_request <= 1'b1;
+        interval_max <= '0;
+      end else begin
+        interval_max <= occupancy_max;
+        if (sample_request && ack_seen) begin
+          sample_request <= 1'b0;
+        end
+      end
+    end
+  end
+
+  lcf_sync u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (sample_request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_ack <= 1'b0;
+      high_water_core <= '0;
+    end else begin
+      sample_ack <= request_seen;
+      if (request_seen && !sample_ack) begin
+        if (high_water_clear || sample > high_water_core) begin
+          high_water_core <= sample;
+        end
+      end else if (high_water_clear) begin
+        high_water_core <= '0;
+      end
+    end
+  end
+
+  // SPACING
+  // Sent on every update, after the core reset and again after every lane reset
+  logic [12:0] spacing_hold;
+  logic        resend;
+  logic        spacing_toggle;
+  logic        toggle_seen;
+  logic        toggle_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spacing_hold <= 13'(SPACING_RESET);
+      resend <= 1'b1;
+      spacing_toggle <= 1'b0;
+    end else begin
+      if (spacing_update) begin
+        spacing_hold <= spacing_core;
+      end
+      resend <= ~lane_running;
+      spacing_toggle <= spacing_toggle ^ (spacing_update | (resend & lane_running));
+    end
+  end
+
+  lcf_sync u_spacing_toggle_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (spacing_toggle),
+    .q     (toggle_seen)
+  );
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      toggle_last <= 1'b0;
+      spacing <= 13'(SPACING_RESET);
+    end else begin
+      toggle_last <= toggle_seen;
+      if (toggle_seen != toggle_last) begin
+        spacing <= spacing_hold;
+      end
+    end
+  end
+
+endmodule
