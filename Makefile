@@ -1,0 +1,123 @@
+LEVEL ?= lcf_lane
+FLOW_ROOT ?= build/flow
+FLOW_DIR = $(FLOW_ROOT)/$(LEVEL)
+LANE_DIR = $(FLOW_ROOT)/lcf_lane
+
+include tools/tools.mk
+
+.PHONY: all synth sdc-check floorplan power place check-floorplan abstract images flow clean-flow
+
+all: flow
+
+# KIT
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VTS = L R SL
+cell_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SS_LIBS = $(call cell_libs,SS)
+FF_LIBS = $(call cell_libs,FF)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# Register files and trace banks have a typical view only, used at every corner
+MACROS = fakeregfile_32x46 fakeregfile_128x64 fakeram7_256x256
+MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# DESIGN
+# The partition is a hardened block of the top, which reads its abstract and timing views
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE = constraints/$(LEVEL).sdc
+RESET_PORTS = core_rst_n ring_rst_n rx_rst_n
+ifeq ($(LEVEL),fethiye_lcf)
+RESET_PORTS = core_rst_n ring_rst_n $(foreach lane,0 1 2 3 4 5 6 7,rx_rst_n_$(lane))
+BLOCK_LEFS = $(LANE_DIR)/lcf_lane.lef
+BLOCK_SS_LIBS = $(LANE_DIR)/lcf_lane_ss.lib
+BLOCK_FF_LIBS = $(LANE_DIR)/lcf_lane_ff.lib
+BLACKBOXES = lcf_lane
+endif
+
+export DESIGN = $(LEVEL)
+export FLOW_DIR THREADS RTL_FILES SDC_FILE RC_FILE TECH_LEF PLATFORM_DIR RESET_PORTS
+export SYNTH_LIBS = $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_SS_LIBS)
+export SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
+export SYNTH_BLACKBOXES = $(BLACKBOXES)
+export SYNTH_EFFORT
+export SS_LIB_FILES = $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_SS_LIBS)
+export FF_LIB_FILES = $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_FF_LIBS)
+export LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
+export HOOK_DIR = $(LAYOUT_HOOKS)
+
+# STAGES
+# A stage runs again only when the content of its inputs changes: each keeps the hash of what it
+# read in FLOW_DIR/STAGE.sum. $(call stage,NAME,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_DIR)/$(1).sum ] && [ "$$(cat $(FLOW_DIR)/$(1).sum)" = "$$sum" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).sum; \
+	  start=$$(date +%s); \
+	  if ! ( $(3) ) > $(FLOW_DIR)/$(1).log 2>&1; then \
+	    tail -n 40 $(FLOW_DIR)/$(1).log; echo "$(LEVEL) $(1): failed, see $(FLOW_DIR)/$(1).log"; exit 1; \
+	  fi; \
+	  echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time; \
+	  echo $$sum > $(FLOW_DIR)/$(1).sum; \
+	fi
+endef
+
+COMMON = flow/common/setup.tcl
+LEVEL_DIR = flow/$(LEVEL)
+
+synth: $(if $(BLOCK_LEFS),abstract-lane)
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_SS_LIBS), \
+	  $(SYNTHESIS) $(SYNTH_SCRIPT))
+	$(call stage,cells,$(FLOW_DIR)/synth.v flow/common/cell_counts.tcl, \
+	  $(TIMER) flow/common/cell_counts.tcl)
+
+sdc-check: synth
+	$(call stage,sdc_check,$(FLOW_DIR)/synth.v $(SDC_FILE) flow/common/sdc_check.tcl, \
+	  SIGNOFF_MODE=func $(TIMER) flow/common/sdc_check.tcl && SIGNOFF_MODE=shift $(TIMER) flow/common/sdc_check.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOW_DIR)/synth.v $(SDC_FILE) $(COMMON) $(LEVEL_DIR)/floorplan.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) $(LEVEL_DIR)/floorplan.tcl)
+
+power: floorplan
+	$(call stage,power,$(FLOW_DIR)/floorplan.odb $(COMMON) $(LEVEL_DIR)/power.tcl, \
+	  $(LAYOUT) $(LEVEL_DIR)/power.tcl)
+
+place: power
+	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) flow/common/place.tcl)
+
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR)
+
+# The partition's abstract and one timing view per corner, each corner in a session of its own
+abstract:
+	$(MAKE) place LEVEL=lcf_lane
+	$(MAKE) abstract-views LEVEL=lcf_lane
+
+abstract-lane:
+	$(MAKE) abstract
+
+abstract-views:
+	$(call stage,abstract,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl, \
+	  CORNER=ss $(LAYOUT) flow/common/abstract.tcl && CORNER=ff $(LAYOUT) flow/common/abstract.tcl)
+
+images: place
+	$(call stage,images,$(FLOW_DIR)/place.def flow/common/images.py, \
+	  $(PYTHON_EXE) flow/common/images.py place)
+
+flow: images check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,38 @@
+source flow/common/setup.tcl
+read_stage power
+read_constraints
+
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set density 0.70
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set density 0.65
+}
+
+# GLOBAL PLACEMENT
+run_hook place
+global_placement -timing_driven -density $density
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage place
+
+# PLACED TIMING AT SS
+estimate_parasitics -placement
+set reports $flow_dir/place_reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/worst_paths.txt
+report_checks -path_delay max -format end -group_path_count 100000 -digits 1 > $reports/endpoints.txt
+report_worst_slack -max -digits 1 > $reports/summary.txt
+report_tns -digits 1 >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+if {$design eq "fethiye_lcf"} {
+  report_checks -path_delay max -through [get_ports egress_tready] -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $reports/egress_tready.txt
+}

@@ -1,0 +1,118 @@
+source flow/common/setup.tcl
+
+read_verilog $flow_dir/synth.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# OUTLINE
+# Tall 1:2 outline at 62% utilization of the synthesized cells and the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.62
+set aspect 2.0
+set row_height 0.270
+set site_width 0.054
+set margin 1.08
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width / 20) * $site_width * 20}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x1 [expr {double([$core xMin]) / $dbu}]
+set core_y1 [expr {double([$core yMin]) / $dbu}]
+set core_x2 [expr {double([$core xMax]) / $dbu}]
+set core_y2 [expr {double([$core yMax]) / $dbu}]
+
+# MACROS
+# Register file pins all lie on the macro's west edge, so R0 faces them west and MY east
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_on_grid {inst x y orientation} {
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {round(($y - $::margin) / 0.270) * 0.270 + $::margin}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Elastic buffer band at 40% of the height, between the lane and core logic. The macros stand
+# upright at a quarter, half and three quarters of the width, each with its pins facing the logic
+# column to its west, where the pointers and synchronizers sit.
+set elastic [macros_of fakeregfile_32x46]
+set band_y [expr {$core_y1 + 0.40 * $core_height - 16.8 / 2}]
+set column 1
+foreach inst $elastic {
+  set x [expr {$core_x1 + $column * $core_width / 4.0 - 6.08 / 2}]
+  place_on_grid $inst $x $band_y R0
+  incr column
+}
+
+# Delay buffer near the east edge. Three stacked would be 101 um, more than the north region,
+# so two stand stacked on the edge facing west and the third beside the upper one, also facing
+# west, with a channel between them that carries the stack's pins.
+set delay [macros_of fakeregfile_128x64]
+set delay_channel 5.3
+set stack_x [expr {$core_x2 - 8.36}]
+set stack_top [expr {$core_y2 - 0.06 * $core_height}]
+place_on_grid [lindex $delay 0] $stack_x [expr {$stack_top - 2 * 33.6}] R0
+place_on_grid [lindex $delay 1] $stack_x [expr {$stack_top - 33.6}] R0
+place_on_grid [lindex $delay 2] [expr {$stack_x - $delay_channel - 8.36}] [expr {$stack_top - 33.6}] R0
+
+# ROWS AND TAPS
+# Rows keep 2 um from every macro. What is left of them in the channel beside the delay-buffer
+# stack is narrower than 3 um and is dropped, so the channel carries wires only.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 3.0
+
+# PINS
+# Lane pins south, core, trace, deskew and scan pins north, the ring enters west and leaves east.
+# Clocks enter at the middle of their edge.
+set_routing_layers -signal M2-M6 -clock M4-M6
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set_io_pin_constraint -region bottom:* -group -order -pin_names [concat rx_rst_n [bus_bits rx_data 128]]
+set_io_pin_constraint -region top:* -pin_names {core_rst_n trace_valid trace_last trace_credit deskew_arm
+  deskew_marker deskew_release lane_locked lane_index* scan_clk scan_en test_mode scan_in* scan_out*}
+set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits trace_data 128]
+set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits timestamp 64]
+set_io_pin_constraint -region left:* -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data*}
+set_io_pin_constraint -region right:* -pin_names {ring_out_valid ring_out_data*}
+set middle [expr {$die_width / 2}]
+place_pin -pin_name rx_lane_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+
+run_hook floorplan
+save_stage floorplan
