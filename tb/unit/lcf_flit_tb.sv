@@ -200,7 +200,7 @@ module lcf_flit_tb;
       while (g > 0 && $urandom_range(99) < gap_percent) begin
         dec_valid <= 1'b0;
         dec_symbols <= 80'({$urandom, $urandom, $urandom});
-        @(posedge clk);
+        @(negedge clk);
       end
       if (g > 4 && g < 60 && $urandom_range(999) < change_percent) begin
         set_control($urandom_range(9) != 0, $urandom_range(3) != 0);
@@ -212,7 +212,7 @@ module lcf_flit_tb;
       dec_tag <= {incomplete && g == GROUPS_PER_CODEWORD - 1, marker, sequence_number};
       dec_corrected <= g == GROUPS_PER_CODEWORD - 1 ? current_corrected : 5'($urandom);
       dec_uncorrectable <= g == GROUPS_PER_CODEWORD - 1 ? uncorrectable : 1'($urandom);
-      @(posedge clk);
+      @(negedge clk);
     end
     dec_valid <= 1'b0;
     dec_first <= 1'b0;
@@ -278,7 +278,7 @@ module lcf_flit_tb;
   end
 
   task automatic drain();
-    repeat (200) @(posedge clk);
+    repeat (200) @(negedge clk);
     if (expected.size() != 0) fail($sformatf("%0d trace words missing", expected.size()));
   endtask
 
@@ -286,20 +286,18 @@ module lcf_flit_tb;
     if (dut_sent != model_sent) fail($sformatf("%s: %0d records sent, model %0d", phase, dut_sent, model_sent));
     if (dut_dropped != model_dropped) fail($sformatf("%s: %0d dropped, model %0d", phase, dut_dropped, model_dropped));
     if (dut_idle != model_idle) fail($sformatf("%s: %0d idle flits, model %0d", phase, dut_idle, model_idle));
-    @(negedge clk);
     if (int'(credits) != model_credits) begin
       fail($sformatf("%s: credits %0d, model %0d", phase, credits, model_credits));
     end
     $display("%s: %0d records, %0d dropped, %0d idle flits, %0d words", phase, dut_sent,
              dut_dropped, dut_idle, words_seen);
-    @(posedge clk);
   endtask
 
   // PHASES
   initial begin
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
 
     // Header format, field by field against written-out words
     timestamp_hold = 1'b1;
@@ -307,14 +305,14 @@ module lcf_flit_tb;
     credit_percent = 100;
     trace_length <= 5'd1;
     set_control(1'b1, 1'b0);
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     send_codeword(1'b0, 1'b0, 32'h89AB_CDEF, 13, 1'b0, 1'b1);
     trace_length <= 5'd20;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     send_codeword(1'b0, 1'b0, 32'h1357_9BDF, 9, 1'b1, 1'b0);
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     set_control(1'b1, 1'b1);
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     send_codeword(1'b0, 1'b1, 32'h2468_ACE0, 4, 1'b0, 1'b0);
     send_codeword(1'b1, 1'b0, 32'h2468_ACE1, 0, 1'b0, 1'b0);
     send_codeword(1'b0, 1'b1, 32'h2468_ACE2, 7, 1'b1, 1'b1);
@@ -366,8 +364,8 @@ module lcf_flit_tb;
     for (int i = 0; i < 400; i++) begin
       if (i % 7 == 0) begin
         trace_length <= 5'($urandom_range(1, TRACE_LENGTH_MAX));
-        @(posedge clk);
-        @(posedge clk);
+        @(negedge clk);
+        @(negedge clk);
       end
       send_random(8, 50);
     end
@@ -385,7 +383,7 @@ module lcf_flit_tb;
     expected.delete();
     run_open = 1'b0;
     model_credits = 0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (credits != '0) fail("credits not cleared by reset");
     rst_n <= 1'b1;
     dut_sent = 0;
@@ -418,7 +416,7 @@ module lcf_flit_tb;
     credit_percent = 50;
     set_control(1'b1, 1'b1);
     trace_length <= 5'd2;
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     for (int i = 0, idle_count = 0; idle_count < RUN_MAX + 2; i++) begin
       send_codeword(i % 4096 == 5, 1'b1, sequence_next, 0, 1'b0, 1'b0);
       sequence_next++;
