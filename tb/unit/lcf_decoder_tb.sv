@@ -176,16 +176,9 @@ module lcf_decoder_tb;
 
     if (out_index != codewords || out_group != 0) fail($sformatf("%0d of %0d codewords left the decoder", out_index, codewords));
     $display("codewords %0d, worst latency %0d back to back, %0d at line rate", codewords, worst_back_to_back, worst_line_rate);
-    if (errors == 0) begin
-      $display("PASS lcf_decoder_tb");
-    end else begin
-      $display("FAIL lcf_decoder_tb: %0d errors", errors);
-    end
+    if (errors != 0) $fatal(1, "FAIL lcf_decoder_tb: %0d errors", errors);
+    $display("PASS lcf_decoder_tb");
     $finish;
-  end
-
-  final begin
-    if (errors != 0) $fatal(1, "lcf_decoder_tb failed");
   end
 
 endmodule
