@@ -343,7 +343,7 @@ module lcf_crossbar (
         assert (claimed == PAIR_WORDS);
       end
       if (checking) begin
-        assert ($onehot0(routed));
+        assert ((routed & (routed - 8'd1)) == '0);
       end
     end
   end

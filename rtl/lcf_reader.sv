@@ -118,7 +118,7 @@ module lcf_reader #(
 
   always_ff @(posedge clk) begin
     if (checking) begin
-      assert ($onehot0(read_valid));
+      assert ((read_valid & (read_valid - 4'd1)) == '0);
       assert (!(read_first && |read_valid && read_count == '0));
     end
   end
