@@ -29,10 +29,11 @@ module lcf_bank_pair (
   logic         write_now;
   logic [8:0]   write_slot;
   logic         read_now;
-  logic [9:0]   available;
   logic [1:0]   take;
-  logic [9:0]   read_pointer_next;
-  logic [9:0]   commit_pointer_next;
+  logic [1:0]   taken;
+  logic [9:0]   committed;              // words of the record committed now
+  logic [9:0]   available;              // committed words not yet read
+  logic [9:0]   available_next;
   logic [7:0]   row_a;
   logic [7:0]   row_b;
   logic         write_a;
@@ -84,25 +85,27 @@ module lcf_bank_pair (
   // Bank B holds the odd words. An odd read pointer takes bank A one row further on, so that a
   // read always returns the next two words in order.
   assign read_now = read_grant && !write_now;
-  assign available = commit_pointer - read_pointer;
   assign take = (available[9:1] != '0) ? 2'd2 : {1'b0, available[0]};
-  assign read_pointer_next = read_now ? read_pointer + 10'(take) : read_pointer;
-  assign commit_pointer_next = (write_now && in_last) ? write_pointer : commit_pointer;
+  assign taken = read_now ? take : 2'd0;
+  assign committed = (write_now && in_last) ? write_pointer - commit_pointer : 10'd0;
+  assign available_next = available - 10'(taken) + committed;
   assign row_b = read_pointer[8:1];
   assign row_a = read_pointer[8:1] + 8'(read_pointer[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
+      available <= '0;
       has_words <= 1'b0;
       read_valid <= 1'b0;
       read_count <= '0;
       swap <= 1'b0;
     end else begin
-      read_pointer <= read_pointer_next;
-      has_words <= commit_pointer_next != read_pointer_next;
+      read_pointer <= read_pointer + 10'(taken);
+      available <= available_next;
+      has_words <= available_next != '0;
       read_valid <= read_now;
-      read_count <= read_now ? take : 2'd0;
+      read_count <= taken;
       swap <= read_pointer[0];
     end
   end

@@ -74,10 +74,14 @@ module lcf_crossbar (
   logic              lanes_ready;
   logic              pools_ready;
   logic              ready;
+  logic [9:0]        new_owner_balance;   // balances under the new map
+  logic [9:0]        old_owner_balance;
+  logic [9:0]        new_pair_balance;    // balances under the applied map, for the reload
+  logic [9:0]        old_pair_balance;
   logic [10:0]       new_pair_claim;
   logic [10:0]       old_pair_claim;
-  logic [10:0]       new_pair_reload;
-  logic [10:0]       old_pair_reload;
+  logic [9:0]        new_pair_reload;
+  logic [9:0]        old_pair_reload;
 
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,9 +192,9 @@ module lcf_crossbar (
         occupancy[pair] <= occupancy[pair] + 10'(arrived) - 10'(pair_freed[pair]);
         send[pair] <= !pause[pair] && has_owner[pair] && pool_next[pair] != '0;
         if (map_state == MAP_RELOAD && 3'(pair) == new_pair) begin
-          pool[pair] <= new_pair_reload[9:0];
+          pool[pair] <= new_pair_reload;
         end else if (map_state == MAP_RELOAD && 3'(pair) == old_pair) begin
-          pool[pair] <= old_pair_reload[9:0];
+          pool[pair] <= old_pair_reload;
         end else begin
           pool[pair] <= pool_next[pair];
         end
@@ -229,24 +233,29 @@ module lcf_crossbar (
       end
     end
 
-    new_pair_claim = 11'(occupancy[new_pair]);
-    old_pair_claim = 11'(occupancy[old_pair]);
-    new_pair_reload = PAIR_WORDS - 11'(occupancy[new_pair]) + 11'(pair_freed[new_pair]);
-    old_pair_reload = PAIR_WORDS - 11'(occupancy[old_pair]) + 11'(pair_freed[old_pair]);
+    // One owner at most per pair, so each balance is an AND-OR select ahead of a single sum
+    new_owner_balance = '0;
+    old_owner_balance = '0;
+    new_pair_balance = '0;
+    old_pair_balance = '0;
     for (int lane = 0; lane < 8; lane++) begin
       if (new_is_owner[lane] && new_applied[lane] == new_pair) begin
-        new_pair_claim = new_pair_claim + 11'(balance[lane]);
+        new_owner_balance = new_owner_balance | balance[lane];
       end
       if (new_is_owner[lane] && new_applied[lane] == old_pair) begin
-        old_pair_claim = old_pair_claim + 11'(balance[lane]);
+        old_owner_balance = old_owner_balance | balance[lane];
       end
       if (is_owner[lane] && applied[lane] == new_pair) begin
-        new_pair_reload = new_pair_reload - 11'(balance[lane]);
+        new_pair_balance = new_pair_balance | balance[lane];
       end
       if (is_owner[lane] && applied[lane] == old_pair) begin
-        old_pair_reload = old_pair_reload - 11'(balance[lane]);
+        old_pair_balance = old_pair_balance | balance[lane];
       end
     end
+    new_pair_claim = 11'(occupancy[new_pair]) + 11'(new_owner_balance);
+    old_pair_claim = 11'(occupancy[old_pair]) + 11'(old_owner_balance);
+    new_pair_reload = 10'd512 - occupancy[new_pair] - new_pair_balance + 10'(pair_freed[new_pair]);
+    old_pair_reload = 10'd512 - occupancy[old_pair] - old_pair_balance + 10'(pair_freed[old_pair]);
 
     lanes_ready = idle[candidate] && &(idle | ~(is_owner & ~new_is_owner));
     pools_ready = new_pair_claim <= PAIR_WORDS && old_pair_claim <= PAIR_WORDS;
@@ -325,17 +334,19 @@ module lcf_crossbar (
   end
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_check
+    logic [9:0]  owner_balance;
     logic [10:0] claimed;
     logic [7:0]  routed;
 
     always_comb begin
-      claimed = 11'(occupancy[pair]) + 11'(pool[pair]);
+      owner_balance = '0;
       for (int lane = 0; lane < 8; lane++) begin
         routed[lane] = route[lane][pair];
         if (is_owner[lane] && applied[lane] == 3'(pair)) begin
-          claimed = claimed + 11'(balance[lane]);
+          owner_balance = owner_balance | balance[lane];
         end
       end
+      claimed = 11'(occupancy[pair]) + 11'(pool[pair]) + 11'(owner_balance);
     end
 
     always_ff @(posedge clk) begin
