@@ -354,7 +354,9 @@ Reader and egress
 ~~~~~~~~~~~~~~~~~
 
 Two engines, one for pairs 0 to 3 and one for pairs 4 to 7. An engine reads one pair in a cycle, both
-banks at one address, and two reads make one 1,024-bit beat of that pair's committed words in order.
+banks at once, and two reads make one 1,024-bit beat of that pair's committed words in order. A read
+returns the next two words of the pair, so when it starts on an odd word, bank A is read one row
+further on than bank B.
 A beat carries one to four words, ``egress_tkeep`` marks them (32 bytes each, from the low end), and
 ``egress_tdest`` names the pair. Every beat has ``egress_tlast`` set. A beat holds fewer than four
 words only when the pair has no more committed words.
