@@ -421,6 +421,7 @@ module lcf_lane_tb;
   int sync_from = 0;
   longint unsigned incomplete_until = 0;
   bit sequence_restart = 1;
+  bit cut_since_open = 0;
 
   function automatic longint unsigned decode_deadline(codeword_info word);
     return word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES + CODEWORD_CYCLES + 10;
@@ -434,11 +435,16 @@ module lcf_lane_tb;
         stream[i].state = stream[i].driven_first && stream[i].cycle_first < cycle ? DECODE_POSSIBLE : DECODE_NONE;
       end
     end
-    if (epoch_open) incomplete_until = cycle + 2000;
+    if (epoch_open) begin
+      incomplete_until = cycle + 2000;
+      cut_since_open = 1;
+    end
     epoch_open = 0;
   endfunction
 
   function automatic void open_epoch();
+    if (cut_since_open) incomplete_until = core_cycle + 2000;
+    cut_since_open = 0;
     epoch_open = 1;
     epoch_lock_index = last_marker_driven;
     for (int i = epoch_lock_index; i < stream.size(); i++) stream[i].state = DECODE_CERTAIN;
@@ -457,7 +463,9 @@ module lcf_lane_tb;
   longint unsigned eb_extra_cycles = 0;
 
   always @(negedge core_clk) begin
-    if (lane_locked === 1'b1 && !locked_seen && core_rst_n) begin
+    if (!sink_on) begin
+      locked_seen = 0;
+    end else if (lane_locked === 1'b1 && !locked_seen && core_rst_n) begin
       locked_seen = 1;
       lock_cycle = core_cycle;
       lock_count++;
@@ -1248,6 +1256,7 @@ module lcf_lane_tb;
     if (cfg_spacing != spacing) set_spacing(spacing);
     realign_stream(spacing);
     #(RESET_PS);
+    if (locked_seen) fail({what, ": lane_locked high at the end of the lane reset"});
     lane_reset_release();
     start = core_cycle;
     wait_lock(start, what);
@@ -1468,29 +1477,27 @@ module lcf_lane_tb;
     end
   endtask
 
-  // Waits for the hold at the next marker and releases it after the given extra delay.
+  // Waits for the hold at the next marker and releases it as the top would, after an extra delay.
   task automatic hold_and_release(input int delay, input string what);
     longint unsigned rise;
     longint unsigned limit = core_cycle + 2 * marker_period_cycles(gen_spacing);
     longint lag;
-    while (!marker_level && core_cycle < limit) @(negedge core_clk);
-    if (!marker_level) begin
+    marker_event_t item;
+    while (deskew_marker !== 1'b1 && core_cycle < limit) @(negedge core_clk);
+    if (deskew_marker !== 1'b1) begin
       fail({what, ": no hold"});
       return;
     end
-    rise = marker_rise;
+    rise = core_cycle;
     lag = marker_lag(rise);
     if (lag < free_lag - 5 || lag > free_lag + 5) fail($sformatf("%s: hold began %0d cycles after the marker", what, lag));
-    wait_cycles(1 + delay);
-    if (!marker_level) fail($sformatf("%s: deskew_marker fell %0d cycles into the hold", what, core_cycle - rise));
+    wait_cycles(2 + delay);
     deskew_release = 1;
     @(negedge core_clk);
     deskew_release = 0;
-    wait_cycles(3);
-    if (marker_level) fail({what, ": deskew_marker still high three cycles after the release"});
-    else if (marker_events[marker_events.size() - 1].rise != rise) fail({what, ": more than one hold"});
-    else if (core_cycle - (marker_events[marker_events.size() - 1].rise + marker_events[marker_events.size() - 1].width) < 1)
-      fail({what, ": deskew_marker fell before the release reached the lane"});
+    next_marker_event(item);
+    if (item.width < 4 + delay || item.width > 7 + delay)
+      fail($sformatf("%s: deskew_marker high for %0d cycles, released after %0d", what, item.width, 2 + delay));
   endtask
 
   task automatic release_pulse();
@@ -1508,14 +1515,20 @@ module lcf_lane_tb;
     real words;
     bit [31:0] value;
     marker_event_t item;
+    int seen;
     status_seen = 0;
     next_marker_event(item);
+    seen = marker_events.size();
     predicted = item.rise + marker_period_cycles(gen_spacing);
     deskew_arm = 1;
     while (core_cycle + 20 < predicted + hold_read_offset) @(negedge core_clk);
     reg_read(REG_STATUS, value);
-    while (marker_level) @(negedge core_clk);
-    item = marker_events[marker_events.size() - 1];
+    while (marker_events.size() == seen && core_cycle < predicted + 400) @(negedge core_clk);
+    if (marker_events.size() == seen) begin
+      fail("deskew: no hold after arming");
+      return;
+    end
+    item = marker_events[seen];
     rise = item.rise;
     fall = item.rise + item.width;
     words = real'(fall - stream[last_marker_index(rise)].cycle_first) * core_period_ps / lane_period_ps;
@@ -1577,7 +1590,7 @@ module lcf_lane_tb;
     next_marker_event(item);
     deskew_arm = 1;
     hold_and_release(24, "late release");
-    check_pulses(3, 24 + 3, "after late release");
+    check_pulses(3, 24, "after late release");
     reg_read(REG_STATUS, value);
     if (value[13:8] >= EB_TIMEOUT_OCCUPANCY) fail($sformatf("deskew: high-water mark %0d after a late release", value[13:8]));
     deskew_arm = 0;
@@ -1617,14 +1630,14 @@ module lcf_lane_tb;
 
   // RING
   task automatic expect_error(input bit write, input bit [7:0] address, input bit [31:0] data, input string what,
-                              input int latency = RING_TIMEOUT);
+                              input int latency = RING_TIMEOUT, input bit zero_data = 0);
     bit [31:0] answer;
     bit error;
     bit answered;
     ring_access(write, address, data, answer, error, answered);
     if (!answered) fail($sformatf("%s: no response at 0x%02x", what, address));
     else if (!error) fail($sformatf("%s: no error at 0x%02x", what, address));
-    else if (answer != 0 && !write) fail($sformatf("%s: error response with data 0x%08x", what, answer));
+    else if (answer != 0 && (!write || zero_data)) fail($sformatf("%s: error response with data 0x%08x", what, answer));
     else if (ring_answer_ring_cycle > ring_last_flit_ring_cycle + latency)
       fail($sformatf("%s: error response %0d ring cycles after the request", what, ring_answer_ring_cycle - ring_last_flit_ring_cycle));
   endtask
@@ -1678,12 +1691,9 @@ module lcf_lane_tb;
 
     // packets for other nodes pass unchanged
     for (int k = 0; k < 12; k++) begin
-      bit [3:0] node = 4'(random_range(0, 15));
-      bit [15:0] header;
-      if (node == {1'b0, lane_index}) node = 4'd8;
-      header = {node, 12'(random64())};
-      if (k == 11) header = {1'b0, lane_index, 12'(random64()) | 12'h400};
-      if (k == 11) header[15:12] = node;
+      bit [15:0] header = 16'(random64());
+      if (header[15:12] == {1'b0, lane_index}) header[15:12] = 4'd8 + 4'(k);
+      header[RING_HDR_RESPONSE] = k[0];
       ring_pass(header, 16'(random64()), 16'(random64()));
     end
     wait_ring_cycles(8);
@@ -1713,9 +1723,9 @@ module lcf_lane_tb;
     core_rst_n = 0;
     cut_epoch(core_cycle, FRONT_END_CYCLES + DECODE_CYCLES + CODEWORD_CYCLES + 80);
     wait_cycles(8);
-    expect_error(0, REG_LANE_ID, 0, "read in core reset", 16);
-    expect_error(1, REG_TRACE_LENGTH, 5, "write in core reset", 16);
-    expect_error(0, 8'h7F, 0, "unmapped read in core reset", 16);
+    expect_error(0, REG_LANE_ID, 0, "read in core reset", 16, 1);
+    expect_error(1, REG_TRACE_LENGTH, 5, "write in core reset", 16, 1);
+    expect_error(0, 8'h7F, 0, "unmapped read in core reset", 16, 1);
     @(negedge core_clk);
     core_rst_n = 1;
     core_reset_released();
@@ -1774,13 +1784,19 @@ module lcf_lane_tb;
 
   // Restarts the lane after its configuration was lost.
   task automatic reconfigure(input string what);
+    longint unsigned start;
+    lane_reset_assert();
     set_spacing(16);
     set_trace_length(4);
     trace_length_moving = 0;
     set_control(1, 0);
     credits_ample();
     scoreboard_on = 1;
-    lane_restart(16, what);
+    realign_stream(16);
+    #(RESET_PS);
+    lane_reset_release();
+    start = core_cycle;
+    wait_lock(start, what);
   endtask
 
   task automatic run_resets();
@@ -1812,12 +1828,13 @@ module lcf_lane_tb;
     end
     finish_traffic("after lane resets", 0);
 
-    // core reset alone
+    // core reset alone, with records on the trace port
+    scoreboard_on = 0;
+    cut_epoch(core_cycle, 0);
     set_control(1, 0);
     credits_ample();
     gen_error_max = 0;
     wait_codewords(6);
-    scoreboard_on = 0;
     @(negedge core_clk);
     core_rst_n = 0;
     cut_epoch(core_cycle, FRONT_END_CYCLES + DECODE_CYCLES + CODEWORD_CYCLES + 80);
@@ -1827,16 +1844,19 @@ module lcf_lane_tb;
       @(negedge core_clk);
     end
     trace_credit = 0;
-    expect_error(0, REG_CONTROL, 0, "read in core reset", 16);
+    expect_error(0, REG_CONTROL, 0, "read in core reset", 16, 1);
     #(RESET_PS);
     @(negedge core_clk);
     core_rst_n = 1;
     trace_credit = 1;
     core_reset_released();
+    start = core_cycle;
     fork
       begin
         @(negedge core_clk);
         trace_credit = 0;
+        while (!locked_seen && core_cycle < start + 40) @(negedge core_clk);
+        if (!locked_seen) fail("resets: lane_locked not back 40 cycles after the core reset");
       end
       begin
         ring_access(1, REG_TRACE_LENGTH, 7, answer, error, answered);
@@ -1844,9 +1864,6 @@ module lcf_lane_tb;
     join
     if (!answered) fail("resets: no response to a write right after the core reset");
     reg_expect(REG_TRACE_LENGTH, '1, error ? TRACE_LENGTH_MAX : 7, "trace_length written right after the core reset");
-    start = core_cycle;
-    while (!locked_seen && core_cycle < start + 40) @(negedge core_clk);
-    if (!locked_seen) fail("resets: lane_locked not back 40 cycles after the core reset");
     reg_expect(REG_CONTROL, '1, 0, "lane_control after the core reset");
     reg_expect(REG_SPACING, '1, SPACING_RESET, "marker_spacing after the core reset");
     for (int address = REG_LOCK_LOSSES; address < REG_COUNT; address++) begin
@@ -1864,6 +1881,7 @@ module lcf_lane_tb;
     if (value[31:16] != 5 && value[31:16] != 6)
       fail($sformatf("resets: %0d credits after the core reset, 5 or 6 given", value[31:16]));
     credits_given = value[31:16];
+    words_received = 0;
     reconfigure("relock after the core reset");
     gen_error_max = 8;
     wait_codewords(12);

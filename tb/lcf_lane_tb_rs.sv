@@ -147,13 +147,15 @@ package lcf_lane_tb_rs;
     for (int j = 0; j < 544; j++) begin
       symbol_t x_inverse = gf_pow_alpha(-(543 - j));
       symbol_t power = 1;
+      symbol_t previous_power = 0;
       symbol_t locator = 0;
       symbol_t derivative = 0;
       symbol_t evaluator = 0;
       for (int k = 0; k <= 30; k++) begin
         locator = locator ^ gf_mul(lambda[k], power);
-        if (k % 2 == 1) derivative = derivative ^ gf_mul(lambda[k], gf_pow_alpha(-(543 - j) * (k - 1)));
+        if (k % 2 == 1) derivative = derivative ^ gf_mul(lambda[k], previous_power);
         if (k < 30) evaluator = evaluator ^ gf_mul(omega[k], power);
+        previous_power = power;
         power = gf_mul(power, x_inverse);
       end
       if (locator == 0) begin
