@@ -90,6 +90,8 @@ module lcf_chien
       running <= 1'b0;
       group <= '0;
     end else if (start) begin
+      // The next codeword may start in the cycle of the last group, never earlier
+      start_while_running: assert (!running || group == 7'(LAST_GROUP));
       running <= 1'b1;
       group <= '0;
     end else if (running) begin
@@ -97,9 +99,6 @@ module lcf_chien
       group <= group + 7'd1;
     end
   end
-
-  // The next codeword may start in the cycle of the last group, never earlier.
-  start_while_running: assert property (@(posedge clk) start |-> !running || group == 7'(LAST_GROUP));
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -192,55 +191,72 @@ module lcf_chien
   end
 
   // ROOT COUNTS
-  logic [9:0]                    root_count;
-  logic [FEC_LANES-1:0][3:0]     lane_count;
+  // Counts are kept by FEC lane and saturate at 16, which is already a failure, and summed once
+  // the codeword ends. The next codeword's first group may follow its last at once, so what the
+  // verdict needs is taken from the counters in the cycle after the last group.
+  localparam logic [4:0] COUNT_LIMIT = 5'(CORRECTABLE + 1);
+
+  logic [FEC_LANES-1:0][4:0]     lane_count;
   logic [3:0]                    count_degree;
   logic                          count_overflow;
   logic                          count_done;
-  logic [3:0]                    group_roots;
-
-  always_comb begin
-    group_roots = '0;
-    for (int p = 0; p < GROUP_SYMBOLS; p++) begin
-      group_roots += 4'(roots[p]);
-    end
-  end
+  logic [6:0]                    root_total;
+  logic [3:0]                    total_degree;
+  logic                          total_overflow;
+  logic                          total_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_done <= 1'b0;
+      total_done <= 1'b0;
     end else begin
       count_done <= group_valid && group_last;
+      total_done <= count_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (group_valid) begin
-      root_count <= (group_first ? 10'd0 : root_count) + 10'(group_roots);
       for (int f = 0; f < FEC_LANES; f++) begin
-        lane_count[f] <= (group_first ? 4'd0 : lane_count[f]) + 4'(roots[f]) + 4'(roots[f+FEC_LANES]);
+        logic [4:0] count;
+        count = (group_first ? 5'd0 : lane_count[f]) + 5'(roots[f]) + 5'(roots[f+FEC_LANES]);
+        lane_count[f] <= count > COUNT_LIMIT ? COUNT_LIMIT : count;
       end
     end
     if (group_valid && group_first) begin
       count_degree <= codeword_degree;
       count_overflow <= codeword_overflow;
     end
+    if (count_done) begin
+      root_total <= 7'(lane_count[0]) + 7'(lane_count[1]) + 7'(lane_count[2]) + 7'(lane_count[3]);
+      total_degree <= count_degree;
+      total_overflow <= count_overflow;
+    end
   end
 
   // VERDICT
   logic failed;
 
-  assign failed = count_overflow || root_count != 10'(count_degree);
+  assign failed = total_overflow || root_total != 7'(total_degree);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected <= '0;
       uncorrectable <= 1'b0;
       fec_lane_corrected <= '0;
-    end else if (count_done) begin
-      corrected <= failed ? 5'd0 : root_count[4:0];
-      uncorrectable <= failed;
-      fec_lane_corrected <= failed ? 16'd0 : lane_count;
+    end else begin
+      if (count_done) begin
+        for (int f = 0; f < FEC_LANES; f++) begin
+          fec_lane_corrected[4*f +: 4] <= lane_count[f][3:0];
+        end
+      end
+      if (total_done) begin
+        corrected <= failed ? 5'd0 : root_total[4:0];
+        uncorrectable <= failed;
+        if (failed) begin
+          fec_lane_corrected <= '0;
+        end
+      end
     end
   end
 

@@ -29,16 +29,13 @@ module lcf_forney
   localparam int BANKS = GROUP_SYMBOLS;
 
   // A root found at Chien output cycle c is in the queue at c+2 and has its value at most 20
-  // cycles later. The gather stage reads values at c+22, so the roots wait 20 cycles in the hold line.
-  localparam int HOLD_STAGES = 20;
+  // cycles later. The gather stage reads values at c+22, so the roots wait 19 cycles in the hold
+  // line and one in the count stage ahead of it.
+  localparam int HOLD_STAGES = 19;
 
   // ROOT RANKS
-  logic                                queue_select;     // queue of the codeword now ranked
-  logic [4:0]                          root_total;       // roots so far, at most 16
   logic [GROUP_SYMBOLS-1:0][2:0]       rank;
   logic [3:0]                          group_roots;
-  logic [4:0]                          base;
-  logic [4:0]                          total;
 
   always_comb begin
     group_roots = '0;
@@ -46,28 +43,22 @@ module lcf_forney
       rank[p] = group_roots[2:0];
       group_roots += 4'(roots[p]);
     end
-    base = group_first ? 5'd0 : root_total;
-    total = base + 5'(group_roots);
-    if (total > 5'(ENTRIES)) begin
-      total = 5'(ENTRIES);
-    end
   end
 
+  logic                                queue_select;     // queue of the codeword now ranked
   logic                                ranked_valid;
   logic                                ranked_first;
   logic                                ranked_last;
   logic                                ranked_queue;
   logic [GROUP_SYMBOLS-1:0]            ranked_roots;
   logic [GROUP_SYMBOLS-1:0][2:0]       ranked_rank;
-  logic [4:0]                          ranked_base;
-  logic [4:0]                          ranked_total;
+  logic [3:0]                          ranked_count;
   logic [GROUP_SYMBOLS-1:0][9:0]       ranked_omega;
   logic [GROUP_SYMBOLS-1:0][9:0]       ranked_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_select <= 1'b1;
-      root_total <= '0;
       ranked_valid <= 1'b0;
       ranked_first <= 1'b0;
       ranked_last <= 1'b0;
@@ -79,7 +70,6 @@ module lcf_forney
       ranked_last <= group_valid && group_last;
       ranked_roots <= group_valid ? roots : '0;
       if (group_valid) begin
-        root_total <= total;
         ranked_queue <= queue_select ^ group_first;
         if (group_first) begin
           queue_select <= !queue_select;
@@ -91,8 +81,7 @@ module lcf_forney
   always_ff @(posedge clk) begin
     if (group_valid) begin
       ranked_rank <= rank;
-      ranked_base <= base;
-      ranked_total <= total;
+      ranked_count <= group_roots;
       ranked_omega <= omega_values;
       ranked_odd <= odd_values;
     end
@@ -101,6 +90,9 @@ module lcf_forney
   // QUEUE WRITE
   // The group's roots are packed in rank order and rotated so that rank r lands in bank
   // (base + r) mod 8. Entry e of a queue sits in bank e mod 8.
+  logic [4:0]                          root_total;       // roots of the codeword so far, at most 16
+  logic [4:0]                          base;
+  logic [4:0]                          total;
   logic [BANKS-1:0][9:0]               packed_omega;
   logic [BANKS-1:0][9:0]               packed_odd;
   logic [BANKS-1:0][9:0]               bank_omega;
@@ -109,6 +101,11 @@ module lcf_forney
   logic [BANKS-1:0]                    bank_row;
 
   always_comb begin
+    base = ranked_first ? 5'd0 : root_total;
+    total = base + 5'(ranked_count);
+    if (total > 5'(ENTRIES)) begin
+      total = 5'(ENTRIES);
+    end
     for (int slot = 0; slot < BANKS; slot++) begin
       packed_omega[slot] = '0;
       packed_odd[slot] = '0;
@@ -122,12 +119,20 @@ module lcf_forney
     for (int b = 0; b < BANKS; b++) begin
       logic [2:0] offset;
       logic [4:0] entry;
-      offset = 3'(b) - ranked_base[2:0];
-      entry = ranked_base + 5'(offset);
+      offset = 3'(b) - base[2:0];
+      entry = base + 5'(offset);
       bank_omega[b] = packed_omega[offset];
       bank_odd[b] = packed_odd[offset];
-      bank_write[b] = ranked_valid && entry < ranked_total;
+      bank_write[b] = ranked_valid && 4'(offset) < ranked_count && entry < 5'(ENTRIES);
       bank_row[b] = entry[3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_total <= '0;
+    end else if (ranked_valid) begin
+      root_total <= total;
     end
   end
 
@@ -160,7 +165,7 @@ module lcf_forney
         issue_valid <= 1'b0;
       end else begin
         if (ranked_valid && ranked_queue == q) begin
-          written <= ranked_total;
+          written <= total;
         end
         issue_valid <= !restart && issued < written;
         if (restart) begin
@@ -220,39 +225,64 @@ module lcf_forney
       hold_valid <= '0;
       hold_first <= '0;
       hold_last <= '0;
-      hold_roots <= '0;
     end else begin
       hold_valid <= {hold_valid[HOLD_STAGES-2:0], ranked_valid};
       hold_first <= {hold_first[HOLD_STAGES-2:0], ranked_first};
       hold_last <= {hold_last[HOLD_STAGES-2:0], ranked_last};
-      hold_roots <= {hold_roots[HOLD_STAGES-2:0], ranked_roots};
     end
   end
 
-  assign read_valid = hold_valid[HOLD_STAGES-1];
-  assign read_first = hold_first[HOLD_STAGES-1];
+  always_ff @(posedge clk) begin
+    hold_roots <= {hold_roots[HOLD_STAGES-2:0], ranked_roots};
+  end
 
   // GATHER RANKS
-  logic                                gather_queue;
-  logic [4:0]                          gather_total;
-  logic [GROUP_SYMBOLS-1:0]            held_roots;
   logic [GROUP_SYMBOLS-1:0][2:0]       held_rank;
   logic [3:0]                          held_count;
-  logic [4:0]                          held_base;
-  logic [4:0]                          held_total;
-
-  assign held_roots = hold_roots[HOLD_STAGES-1];
 
   always_comb begin
     held_count = '0;
     for (int p = 0; p < GROUP_SYMBOLS; p++) begin
       held_rank[p] = held_count[2:0];
-      held_count += 4'(held_roots[p]);
+      held_count += 4'(hold_roots[HOLD_STAGES-1][p]);
     end
-    held_base = read_first ? 5'd0 : gather_total;
-    held_total = held_base + 5'(held_count);
-    if (held_total > 5'(ENTRIES)) begin
-      held_total = 5'(ENTRIES);
+  end
+
+  logic                                counted_last;
+  logic [GROUP_SYMBOLS-1:0]            counted_roots;
+  logic [GROUP_SYMBOLS-1:0][2:0]       counted_rank;
+  logic [3:0]                          counted_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+      counted_last <= 1'b0;
+    end else begin
+      read_valid <= hold_valid[HOLD_STAGES-1];
+      read_first <= hold_first[HOLD_STAGES-1];
+      counted_last <= hold_last[HOLD_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_valid[HOLD_STAGES-1]) begin
+      counted_roots <= hold_roots[HOLD_STAGES-1];
+      counted_rank <= held_rank;
+      counted_count <= held_count;
+    end
+  end
+
+  logic                                gather_queue;
+  logic [4:0]                          gather_total;
+  logic [4:0]                          gather_base;
+  logic [4:0]                          gather_next;
+
+  always_comb begin
+    gather_base = read_first ? 5'd0 : gather_total;
+    gather_next = gather_base + 5'(counted_count);
+    if (gather_next > 5'(ENTRIES)) begin
+      gather_next = 5'(ENTRIES);
     end
   end
 
@@ -276,24 +306,24 @@ module lcf_forney
     end else begin
       picked_valid <= read_valid;
       picked_first <= read_first;
-      picked_last <= hold_last[HOLD_STAGES-1];
+      picked_last <= counted_last;
       if (read_valid) begin
-        gather_total <= held_total;
+        gather_total <= gather_next;
         picked_queue <= gather_queue ^ read_first;
         if (read_first) begin
           gather_queue <= !gather_queue;
         end
       end
       for (int p = 0; p < GROUP_SYMBOLS; p++) begin
-        picked_slots[p] <= held_roots[p] && held_base + 5'(held_rank[p]) < 5'(ENTRIES);
+        picked_slots[p] <= read_valid && counted_roots[p] && gather_base + 5'(counted_rank[p]) < 5'(ENTRIES);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      picked_rank <= held_rank;
-      picked_base <= held_base[3:0];
+      picked_rank <= counted_rank;
+      picked_base <= gather_base[3:0];
     end
   end
 
@@ -329,6 +359,10 @@ module lcf_forney
       correction_valid <= picked_valid;
       correction_first <= picked_first;
       correction_last <= picked_last;
+      // Every value must have left its divider before its symbol is corrected
+      for (int p = 0; p < GROUP_SYMBOLS; p++) begin
+        assert (!picked_slots[p] || 5'(picked_base) + 5'(picked_rank[p]) < results[picked_queue]);
+      end
     end
   end
 
@@ -336,13 +370,6 @@ module lcf_forney
     if (picked_valid) begin
       correction <= correction_next;
     end
-  end
-
-  // Every value must have left its divider before its symbol is corrected.
-  for (genvar p = 0; p < GROUP_SYMBOLS; p++) begin : g_check
-    value_in_time: assert property (
-      @(posedge clk) picked_slots[p] |-> 5'(picked_base) + 5'(picked_rank[p]) < results[picked_queue]
-    );
   end
 
 endmodule
