@@ -180,9 +180,8 @@ module lcf_kes
   end
 
   // A new codeword may come only every 68 cycles, so it never finds the solver busy.
-  always @(posedge clk or negedge rst_n) begin
-    if (rst_n)
-      assert (!(synd_valid && busy));
+  always_ff @(posedge clk) begin
+    assert (!(synd_valid && busy));
   end
 
   // RESULT
