@@ -31,6 +31,8 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift mode: scan enable held high
   set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: the functional clocks stay low behind the clock muxes
+  set_case_analysis 0 [get_ports {core_clk rx_lane_clk ring_clk}]
 }
 
 # DERATES
@@ -60,56 +62,67 @@ if {$mode ne "func"} {
   set_input_delay -clock scan_clk -min 0 $shift_inputs
   set_output_delay -clock scan_clk -max 2000 [all_outputs]
   set_output_delay -clock scan_clk -min 0 [all_outputs]
-  return
-}
+} else {
+  # LANE INTERFACE
+  # Counted from rx_lane_clk at the partition pin, as the SerDes launches it
+  set_input_delay -clock rx_lane_clk -max 480 [get_ports rx_data*]
+  set_input_delay -clock rx_lane_clk -min 0 [get_ports rx_data*]
 
-# LANE INTERFACE
-# Counted from rx_lane_clk at the partition pin, as the SerDes launches it
-set_input_delay -clock rx_lane_clk -max 480 [get_ports rx_data*]
-set_input_delay -clock rx_lane_clk -min 0 [get_ports rx_data*]
+  # TRACE AND DESKEW INTERFACE
+  # Each pin has a register at both ends. The release and the time base leave the top's share of one
+  # cycle for up to 350 um of top wiring, and the lock and marker flags reach the deskew controller.
+  set core [at_mean_arrival core_clk]
+  set_input_delay {*}$core -max 450 [get_ports {deskew_release timestamp*}]
+  set_input_delay {*}$core -max 350 [get_ports {deskew_arm trace_credit}]
+  set_input_delay {*}$core -min 0 [get_ports {deskew_release timestamp* deskew_arm trace_credit}]
+  set_output_delay {*}$core -max 350 [get_ports {trace_data* trace_valid trace_last}]
+  set_output_delay {*}$core -max 450 [get_ports {deskew_marker lane_locked}]
+  set_output_delay {*}$core -min 0 [get_ports {trace_data* trace_valid trace_last deskew_marker lane_locked}]
 
-# TRACE AND DESKEW INTERFACE
-# Each pin has a register at both ends. The release and the time base leave the top's share of one
-# cycle for up to 350 um of top wiring, and the lock and marker flags reach the deskew controller.
-set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 450 [get_ports {deskew_release timestamp*}]
-set_input_delay {*}$core -max 350 [get_ports {deskew_arm trace_credit}]
-set_input_delay {*}$core -min 0 [get_ports {deskew_release timestamp* deskew_arm trace_credit}]
-set_output_delay {*}$core -max 350 [get_ports {trace_data* trace_valid trace_last}]
-set_output_delay {*}$core -max 450 [get_ports {deskew_marker lane_locked}]
-set_output_delay {*}$core -min 0 [get_ports {trace_data* trace_valid trace_last deskew_marker lane_locked}]
+  # RING INTERFACE
+  set ring [at_mean_arrival ring_clk]
+  set_input_delay {*}$ring -max 2000 [get_ports ring_in*]
+  set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+  set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
+  set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# RING INTERFACE
-set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 2000 [get_ports ring_in*]
-set_input_delay {*}$ring -min 0 [get_ports ring_in*]
-set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+  # ASYNCHRONOUS INPUTS
+  if {[info exists ::timing_view] && $::timing_view} {
+    # Timing views time the resets and lane_index as inputs of their own domain, so that the view
+    # has a check at each of these pins for the top's bounds to end on
+    set_input_delay -clock core_clk 0 [get_ports {core_rst_n lane_index*}]
+    set_input_delay -clock rx_lane_clk 0 [get_ports rx_rst_n]
+    set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+  } else {
+    # Resets are released through synchronizers in each domain, so only their wire to the first stage is bounded
+    set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+    # No hold relation exists for an asynchronous reset
+    set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+    # lane_index is tied at the top and never switches, so it is bounded like a reset
+    set_max_delay -ignore_clock_latency 500 -from [get_ports lane_index*]
+    # No hold relation exists for a static input
+    set_false_path -hold -from [get_ports lane_index*]
+  }
 
-# ASYNCHRONOUS INPUTS
-# Resets are released through synchronizers in each domain, so only their wire to the first stage is bounded
-set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
-# No hold relation exists for an asynchronous reset
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
-# lane_index is tied at the top and never switches, so it is bounded like a reset
-set_max_delay -ignore_clock_latency 500 -from [get_ports lane_index*]
-# No hold relation exists for a static input
-set_false_path -hold -from [get_ports lane_index*]
+  # SCAN OUTPUTS
+  # The chains carry data only in shift mode
+  set_false_path -to [get_ports scan_out*]
 
-# CLOCK DOMAIN CROSSINGS
-# The lane, core and ring clocks are asynchronous. Every crossing ends in a synchronizer or in a
-# register loaded by a synchronized strobe, so the data path is bounded to one core period.
-foreach {from to} {rx_lane_clk core_clk core_clk rx_lane_clk ring_clk core_clk core_clk ring_clk} {
-  # Asynchronous crossing: bound on the data path only
-  set_max_delay -ignore_clock_latency 677 -from [get_clocks $from] -to [get_clocks $to]
-  # Asynchronous crossing: no hold relation between the clocks
-  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-}
+  # CLOCK DOMAIN CROSSINGS
+  # The lane, core and ring clocks are asynchronous. Every crossing ends in a synchronizer or in a
+  # register loaded by a synchronized strobe, so the data path is bounded to one core period.
+  foreach {from to} {rx_lane_clk core_clk core_clk rx_lane_clk ring_clk core_clk core_clk ring_clk} {
+    # Asynchronous crossing: bound on the data path only
+    set_max_delay -ignore_clock_latency 677 -from [get_clocks $from] -to [get_clocks $to]
+    # Asynchronous crossing: no hold relation between the clocks
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 
-# GRAY POINTER BUSES
-# The elastic buffer's pointers cross in Gray code straight from their registers into the first
-# synchronizer stage. No pipelining can help them, so each bit is held to 600 ps from its source flop.
-foreach {source sync} {write_gray u_write_pointer_sync read_gray u_read_pointer_sync} {
-  # Gray pointer crossing: tighter bound than the other crossings
-  set_max_delay -ignore_clock_latency 600 -from [get_cells *.$source\[*] -to [get_cells *.$sync.stage*]
+  # GRAY POINTER BUSES
+  # The elastic buffer's pointers cross in Gray code straight from their registers into the first
+  # synchronizer stage. No pipelining can help them, so each bit is held to 600 ps from its source flop.
+  foreach {source sync} {write_gray u_write_pointer_sync read_gray u_read_pointer_sync} {
+    # Gray pointer crossing: tighter bound than the other crossings
+    set_max_delay -ignore_clock_latency 600 -from [get_cells *.$source\[*] -to [get_cells *.$sync.stage*]
+  }
 }

@@ -31,6 +31,29 @@ report_checks -path_delay max -format end -group_path_count 100000 -digits 1 > $
 report_worst_slack -max -digits 1 > $reports/summary.txt
 report_tns -digits 1 >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
+
+# Worst and total negative slack of each path group, from the endpoint list
+set groups {}
+set group ""
+set endpoints [open $reports/endpoints.txt]
+while {[gets $endpoints line] >= 0} {
+  if {[regexp {group (.+)$} $line -> group]} {
+    dict set groups $group {0 0.0 0.0}
+  } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+    lassign [dict get $groups $group] count worst total
+    set worst [expr {$count == 0 ? $slack : min($worst, $slack)}]
+    set total [expr {$total + min($slack, 0.0)}]
+    dict set groups $group [list [incr count] $worst $total]
+  }
+}
+close $endpoints
+set summary [open $reports/summary.txt a]
+puts $summary [format "\n%-24s %9s %10s %12s" "path group" endpoints "WNS (ps)" "TNS (ps)"]
+dict for {group figures} $groups {
+  lassign $figures count worst total
+  puts $summary [format "%-24s %9d %10.1f %12.1f" $group $count $worst $total]
+}
+close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 if {$design eq "fethiye_lcf"} {
   report_checks -path_delay max -through [get_ports egress_tready] -group_path_count 3 \

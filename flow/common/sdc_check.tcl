@@ -7,7 +7,12 @@ set exceptions {}
 proc note_exception {command operation} {
   lappend ::exceptions [lrange $command 1 end]
 }
+proc note_false_path {command operation} {
+  lappend ::false_paths [lrange $command 1 end]
+}
+set false_paths {}
 trace add execution set_max_delay enter note_exception
+trace add execution set_false_path enter note_false_path
 
 set mode $::env(SIGNOFF_MODE)
 read_sdc $::env(SDC_FILE)
@@ -16,9 +21,28 @@ set failures 0
 
 
 # SETUP CHECKS
-# Clocks, endpoints and loops must be clean. A port without a delay must be an asynchronous
-# input or output, bounded by a set_max_delay from or to it.
-check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks > $report_file
+# Clocks and loops must be clean. An endpoint or port without a check must be bounded by a
+# set_max_delay, or lie under a false path to it, as the scan outputs do outside shift mode.
+proc objects_under {commands keys} {
+  set names {}
+  foreach words $commands {
+    foreach key $keys {
+      set at [lsearch -exact $words $key]
+      if {$at >= 0} {
+        foreach object [lindex $words $at+1] {
+          if {![catch {get_full_name $object} name]} {
+            lappend names $name
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+set bounded [objects_under $exceptions {-from -to}]
+set unused [objects_under [lmap words $false_paths {expr {"-hold" in $words ? {} : $words}}] {-to}]
+
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $report_file
 set checks [open $report_file]
 set found [string trim [read $checks]]
 close $checks
@@ -28,29 +52,23 @@ if {$found ne ""} {
   incr failures
 }
 
-set bounded {}
-foreach words $exceptions {
-  foreach key {-from -to} {
-    set at [lsearch -exact $words $key]
-    if {$at >= 0} {
-      foreach object [lindex $words $at+1] {
-        if {![catch {get_full_name $object} name]} {
-          lappend bounded $name
-        }
-      }
-    }
-  }
-}
-check_setup -verbose -no_input_delay -no_output_delay > $report_file.ports
-set checks [open $report_file.ports]
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay > $report_file.open
+set checks [open $report_file.open]
 foreach line [split [read $checks] \n] {
-  if {[regexp {^  (\S+)$} $line -> port] && $port ni $bounded} {
-    puts $report "FAIL: $port has no delay and no bound"
+  if {![regexp {^  (\S+)$} $line -> name] || $name in $bounded || $name in $unused} {
+    continue
+  }
+  set endpoint [expr {[string first / $name] > 0 ? [get_pins $name] : [get_ports $name]}]
+  set paths [find_timing_paths -path_delay max -to $endpoint -group_path_count 1]
+  if {[llength $paths] > 0 && [[lindex $paths 0] is_path_delay]} {
+    puts $report "bound: $name, by a path delay from its start"
+  } else {
+    puts $report "FAIL: $name has no check and no bound"
     incr failures
   }
 }
 close $checks
-file delete $report_file.ports
+file delete $report_file.open
 
 # EXCEPTIONS
 # Each set_max_delay must bound at least one path, found with its own -from, -through and -to

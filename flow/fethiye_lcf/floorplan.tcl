@@ -1,0 +1,109 @@
+source flow/common/setup.tcl
+
+read_verilog $flow_dir/synth.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc instance {name} {
+  set found [[ord::get_db_block] findInst $name]
+  if {$found eq "NULL"} {
+    error "floorplan: no instance $name"
+  }
+  return $found
+}
+
+proc place_on_grid {inst x y orientation} {
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {round(($y - $::margin) / 0.270) * 0.270 + $::margin}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# OUTLINE
+# Partitions in a row on the south edge, then the crossbar strip, the bank row and the north strip
+set lane_master [[instance u_lane_0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set bank_width 33.25
+set bank_height 84.0
+set channel 8.0
+set pair_channel 15.0
+set halo 2.0
+set crossbar_strip 50.0
+set north_strip 10.0
+set margin 1.08
+set side_strip 10.0
+
+# Bank pairs keep their own pitch where the partitions come out narrower than a pair
+set lane_pitch [expr {$lane_width + $channel}]
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+set pair_pitch [expr {max($lane_pitch, $pair_width + 2 * $halo)}]
+set row_width [expr {max(8 * $lane_pitch - $channel, 8 * $pair_pitch - 2 * $halo)}]
+set core_width [expr {ceil(($row_width + 2 * $side_strip) / 0.054 / 20) * 0.054 * 20}]
+set bank_y [expr {$margin + $lane_height + $crossbar_strip + $halo}]
+set core_height [expr {ceil(($lane_height + $crossbar_strip + $bank_height + 2 * $halo + $north_strip) / 0.27) * 0.27}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um" $lane_width $lane_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Lane 0 at the west end, each partition on the south edge so that its lane pins face its SerDes
+set lane_x [expr {$margin + ($core_width - (8 * $lane_pitch - $channel)) / 2}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  place_on_grid [instance u_lane_$lane] [expr {$lane_x + $lane * $lane_pitch}] $margin R0
+}
+
+# TRACE BANKS
+# Pair K above partition K. Bank A is mirrored so that its pins face east, bank B faces west, and
+# the pair's logic sits in the channel between them.
+set pair_x [expr {$margin + ($core_width - (8 * $pair_pitch - 2 * $halo)) / 2}]
+for {set pair 0} {$pair < 8} {incr pair} {
+  set x [expr {$pair_x + $pair * $pair_pitch + ($pair_pitch - 2 * $halo - $pair_width) / 2}]
+  place_on_grid [instance u_pair_$pair.u_bank_a.u_macro] $x $bank_y MY
+  place_on_grid [instance u_pair_$pair.u_bank_b.u_macro] [expr {$x + $bank_width + $pair_channel}] $bank_y R0
+}
+
+# ROWS AND TAPS
+# Rows keep 2 um from every macro and partition. The channels between partitions carry wires only:
+# what is left of their rows is narrower than 5 um and is dropped.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 5.0
+
+# PINS
+# Each lane's ports sit on the south edge right under its partition's pins
+set_routing_layers -signal M2-M7 -clock M4-M7
+for {set lane 0} {$lane < 8} {incr lane} {
+  foreach iterm [[instance u_lane_$lane] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^rx_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set x [microns [[$iterm getBBox] xCenter]]
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.5}
+    }
+  }
+}
+
+# Egress and core_clk in the middle 350 um of the north edge, ring west, scan east
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 175}] [expr {$middle + 175}]] \
+  -pin_names {core_rst_n egress_tdata* egress_tkeep* egress_tlast egress_tdest* egress_tvalid egress_tready}
+set_io_pin_constraint -region left:* -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+set_io_pin_constraint -region right:* -pin_names {scan_clk scan_en test_mode scan_in* scan_out*}
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+
+run_hook floorplan
+save_stage floorplan
