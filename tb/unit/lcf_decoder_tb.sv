@@ -76,6 +76,8 @@ module lcf_decoder_tb;
   int first_cycle [MAX_CODEWORDS];
   int last_cycle [MAX_CODEWORDS];
 
+  // Signals change at the falling edge, so the decoder's input register takes them at the next
+  // rising edge without a race.
   task automatic send(input int index);
     logic [RECORD_BITS-1:0] record;
     int pacing;
@@ -84,31 +86,34 @@ module lcf_decoder_tb;
     record = records[index];
     pacing = int'(record[PACING_LSB +: 2]);
     incomplete_from = int'(record[INCOMPLETE_FROM_LSB +: 7]);
-    repeat (int'(record[GAP_LSB +: 8])) @(posedge clk);
+    repeat (int'(record[GAP_LSB +: 8])) @(negedge clk);
     credit = 151;
     for (int group = 0; group < GROUPS_PER_CODEWORD; group++) begin
-      if (pacing != 0) begin
-        while (credit < 151) begin
-          credit += 136;
-          @(posedge clk);
-        end
-        credit -= 151;
+      while (pacing != 0 && credit < 151) begin
+        grp_valid = 1'b0;
+        grp_first = 1'b0;
+        grp_last = 1'b0;
+        credit += 136;
+        @(negedge clk);
       end
-      grp_valid <= 1'b1;
-      grp_first <= group == 0;
-      grp_last <= group == GROUPS_PER_CODEWORD - 1;
-      grp_symbols <= record[RECEIVED_LSB + 80 * group +: 80];
-      grp_tag <= record[TAG_LSB +: 34] & ~(34'(group < incomplete_from) << 33);
-      if (group == 0) first_cycle[index] = cycle;
-      if (group == GROUPS_PER_CODEWORD - 1) last_cycle[index] = cycle;
-      @(posedge clk);
-      grp_valid <= 1'b0;
-      grp_first <= 1'b0;
-      grp_last <= 1'b0;
+      credit -= 151;
+      grp_valid = 1'b1;
+      grp_first = group == 0;
+      grp_last = group == GROUPS_PER_CODEWORD - 1;
+      grp_symbols = record[RECEIVED_LSB + 80 * group +: 80];
+      grp_tag = record[TAG_LSB +: 34] & ~(34'(group < incomplete_from) << 33);
+      if (group == 0) first_cycle[index] = cycle + 1;
+      if (group == GROUPS_PER_CODEWORD - 1) last_cycle[index] = cycle + 1;
+      @(negedge clk);
       credit += 136;
     end
+    grp_valid = 1'b0;
+    grp_first = 1'b0;
+    grp_last = 1'b0;
   endtask
 
+  // MONITOR
+  // At a rising edge the output register and the cycle count still hold the cycle that ends there.
   // MONITOR
   int out_index = 0;
   int out_group = 0;
@@ -132,7 +137,7 @@ module lcf_decoder_tb;
         if (out_group == 0) begin
           int latency;
           int span;
-          latency = cycle - first_cycle[out_index] - 1;
+          latency = cycle - first_cycle[out_index];
           span = last_cycle[out_index] - first_cycle[out_index];
           if (record[PACING_LSB +: 2] == 0 && latency > worst_back_to_back) worst_back_to_back = latency;
           if (record[PACING_LSB +: 2] != 0 && latency > worst_line_rate) worst_line_rate = latency;
@@ -162,17 +167,17 @@ module lcf_decoder_tb;
   initial begin
     string path;
     if (!$value$plusargs("cases=%s", path)) path = "tests/cases/lcf_decoder_mix.mem";
-    for (int i = 0; i < MAX_CODEWORDS; i++) records[i] = '0;
+    for (int i = 0; i < MAX_CODEWORDS; i++) records[i][PRESENT_BIT] = 1'b0;
     $readmemh(path, records);
     while (codewords < MAX_CODEWORDS && records[codewords][PRESENT_BIT]) codewords++;
     if (codewords == 0) $fatal(1, "no codewords in %s", path);
 
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
     for (int index = 0; index < codewords; index++) send(index);
-    for (int wait_cycles = 0; wait_cycles < DRAIN_CYCLES && out_index < codewords; wait_cycles++) @(posedge clk);
-    repeat (5) @(posedge clk);
+    for (int wait_cycles = 0; wait_cycles < DRAIN_CYCLES && out_index < codewords; wait_cycles++) @(negedge clk);
+    repeat (5) @(negedge clk);
 
     if (out_index != codewords || out_group != 0) fail($sformatf("%0d of %0d codewords left the decoder", out_index, codewords));
     $display("codewords %0d, worst latency %0d back to back, %0d at line rate", codewords, worst_back_to_back, worst_line_rate);
