@@ -255,11 +255,13 @@ module lcf_gearbox_tb #(
     for (int index = 0; index < 3; index++)
       entries.push_back({10'd0, 128'($urandom)});
 
-    // Line rate: runs cut inside codewords, at a codeword end, and at a half word, with a left-out word.
+    // Line rate: runs cut inside codewords, at a codeword end, and after the first half word of a
+    // codeword, with a left-out word.
     build_run(200, 1'b0, -1);
     build_run(130, 1'b1, 60);
     build_run(85, 1'b0, -1);
     build_run(43, 1'b1, -1);
+    build_run(43, 1'b0, -1);
     build_run(300, 1'b1, 170);
     drain();
 
