@@ -86,8 +86,9 @@ if {$mode ne "func"} {
 
   # ASYNCHRONOUS INPUTS
   # Resets are released through synchronizers in each domain, so only their wire to the first stage
-  # is bounded. The lane resets cross the partitions' south edge straight to their pins.
-  set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
+  # is bounded. The core and ring resets cross the whole die to every partition, and a reset is held
+  # for at least 40 ns, so 2 ns leaves room for their buffering.
+  set_max_delay -ignore_clock_latency 2000 -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
   # No hold relation exists for an asynchronous reset
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 

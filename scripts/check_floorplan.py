@@ -26,7 +26,7 @@ def lef_sizes():
     sizes = {}
     files = list((PLATFORM / "lef").glob("*.lef")) + list(Path("build/flow/lcf_lane").glob("lcf_lane.lef"))
     for lef in files:
-        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.S):
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
 

@@ -13,7 +13,7 @@ stage = sys.argv[1] if len(sys.argv) > 1 else "place"
 sizes = {}
 for lef in os.environ["LEF_FILES"].split():
     with open(lef) as text:
-        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text.read(), re.S):
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text.read(), re.S | re.M):
             sizes[name] = (float(width), float(height))
 
 # PLACEMENT
