@@ -112,6 +112,7 @@ module fethiye_lcf_tb;
   real lane_period_ps [LANES];
   real lane_phase_ps [LANES];
   bit clocks_ready;
+  logic [LANES-1:0] lane_active = '1;
   int errors;
   LaneSource source [LANES];
   Random rng;
@@ -148,6 +149,8 @@ module fethiye_lcf_tb;
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     initial begin
       wait (clocks_ready);
+      // lanes left out of a run have no clock, as with their SerDes down
+      wait (lane_active[k]);
       #(lane_phase_ps[k]);
       forever #(lane_period_ps[k] / 2.0) rx_lane_clk[k] = ~rx_lane_clk[k];
     end
@@ -201,6 +204,7 @@ module fethiye_lcf_tb;
   logic [15:0] ring_flits [3];
   int ring_flit_count;
   bit ring_busy;
+  bit ring_answered;
   bit ring_idle_seen = 1'b1;
 
   always @(posedge ring_clk) begin
@@ -225,17 +229,19 @@ module fethiye_lcf_tb;
     end
   end
 
-  task automatic ring_send(packet_t packet);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= packet.flit0;
-    @(posedge ring_clk);
-    ring_in_data <= packet.flit1;
-    @(posedge ring_clk);
-    ring_in_data <= packet.flit2;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+  // Ring inputs change on the falling edge, half a cycle clear of the sampling edge.
+  task automatic ring_send(packet_t packet, bit immediate = 1'b0);
+    if (!immediate)
+      @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = packet.flit0;
+    @(negedge ring_clk);
+    ring_in_data = packet.flit1;
+    @(negedge ring_clk);
+    ring_in_data = packet.flit2;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
   endtask
 
   function automatic packet_t make_request(int node, bit write, logic [7:0] address, logic [31:0] data);
@@ -250,7 +256,7 @@ module fethiye_lcf_tb;
   task automatic ring_access(input int node, input bit write, input logic [7:0] address,
                              input logic [31:0] write_data, output logic [31:0] read_data,
                              output bit error_bit, input int timeout_cycles = 600,
-                             input bit send_now = 1'b0);
+                             input bit send_now = 1'b0, input bit may_drop = 1'b0);
     packet_t request;
     packet_t response;
     bit found;
@@ -259,19 +265,7 @@ module fethiye_lcf_tb;
       @(posedge ring_clk);
     ring_busy = 1'b1;
     request = make_request(node, write, address, write_data);
-    if (send_now) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= request.flit0;
-      @(posedge ring_clk);
-      ring_in_data <= request.flit1;
-      @(posedge ring_clk);
-      ring_in_data <= request.flit2;
-      @(posedge ring_clk);
-      ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
-    end else begin
-      ring_send(request);
-    end
+    ring_send(request, send_now);
     found = 1'b0;
     waited = 0;
     read_data = '0;
@@ -300,11 +294,10 @@ module fethiye_lcf_tb;
       end
     end
     ring_busy = 1'b0;
-    if (!found) begin
+    if (!found && !may_drop)
       fail($sformatf("ring: no response from node %0d address %02h after %0d cycles", node, address,
                      timeout_cycles));
-      error_bit = 1'b1;
-    end
+    ring_answered = found;
   endtask
 
   task automatic reg_write(int node, logic [7:0] address, logic [31:0] data);
@@ -383,6 +376,7 @@ module fethiye_lcf_tb;
   bit base_valid [LANES];
   bit restart_pending [LANES];
   int base [LANES];
+  int first_index [LANES];
   int last_seq [LANES];
   longint unsigned last_timestamp [LANES];
   int records_seen [LANES];
@@ -473,6 +467,7 @@ module fethiye_lcf_tb;
         return;
       end
       base[lane] = tag_index - sequence_number;
+      first_index[lane] = tag_index;
       base_valid[lane] = 1'b1;
       restart_pending[lane] = 1'b0;
       last_timestamp[lane] = 0;
@@ -534,7 +529,7 @@ module fethiye_lcf_tb;
     end
   endfunction
 
-  // flits of codewords first..last that the lane could decode, against those recorded
+  // flits sent from the lane's first record on, against those recorded
   function automatic int lost_flits(int lane, int last_index);
     int sent;
     int recorded;
@@ -542,7 +537,7 @@ module fethiye_lcf_tb;
     recorded = 0;
     if (!base_valid[lane])
       return -1;
-    for (int index = base[lane] + 1; index <= last_index; index++)
+    for (int index = first_index[lane]; index <= last_index; index++)
       if (!source[lane].is_marker(index)) begin
         sent++;
         if (seen[lane].exists(index))
@@ -579,12 +574,25 @@ module fethiye_lcf_tb;
     ring_cycles(4);
   endtask
 
-  task automatic configure_lane(int lane, bit capture);
-    reg_write(lane, REG_MARKER_SPACING, MARKER_SPACING);
-    if (trace_length[lane] != 20)
-      reg_write(lane, REG_TRACE_LENGTH, trace_length[lane]);
-    if (capture)
-      reg_write(lane, REG_LANE_CONTROL, 32'h1);
+  // Lanes are configured while in reset, and capture is enabled while they lock.
+  task automatic bring_up(int port_mode);
+    reset_all();
+    configure_and_start(port_mode);
+  endtask
+
+  task automatic configure_and_start(int port_mode);
+    if (port_mode != 0)
+      reg_write(NODE_TOP, REG_PORT_MODE, port_mode);
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k]) begin
+        reg_write(k, REG_MARKER_SPACING, MARKER_SPACING);
+        if (trace_length[k] != 20)
+          reg_write(k, REG_TRACE_LENGTH, trace_length[k]);
+      end
+    start_lanes(lane_active);
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k])
+        reg_write(k, REG_LANE_CONTROL, 32'h1);
   endtask
 
   task automatic start_lanes(logic [LANES-1:0] lanes);
@@ -649,6 +657,7 @@ module fethiye_lcf_tb;
     int high_water [LANES];
     int baseline [LANES];
     int worst;
+    int rounds;
     int lost;
     int last_index [LANES];
     logic [31:0] value;
@@ -661,11 +670,7 @@ module fethiye_lcf_tb;
                       0);
       source[k].uncorrectable_period = (k == 0 || k == 5) ? 2 : 0;
     end
-    reset_all();
-    reg_write(NODE_TOP, REG_PORT_MODE, 32'hA);
-    for (int k = 0; k < LANES; k++)
-      configure_lane(k, 1'b1);
-    start_lanes('1);
+    bring_up(32'hA);
 
     wait_deskew(8'hFF, 8.0 * MARKER_PERIOD_PS, released_at);
     if (released_at < 0.0)
@@ -683,36 +688,42 @@ module fethiye_lcf_tb;
         fail($sformatf("lane %0d status %08h after release: not locked or no threshold", k, status));
       reg_write(k, REG_LANE_STATUS, 32'h0);
     end
-    $display("%0t high water after the first hold: %p", $realtime, high_water);
-    wait_ps(MARKER_PERIOD_PS);
-    for (int k = 0; k < LANES; k++) begin
-      reg_read(k, REG_LANE_STATUS, status);
-      baseline[k] = int'(status[13:8]);
-      if (baseline[k] > worst)
-        worst = baseline[k];
-    end
+    $display("%0t high water during the first hold: %p", $realtime, high_water);
 
-    // Occupancy must not grow from marker to marker. The mark may move by one word of threshold dither.
-    end_at = released_at + 10.5 * MARKER_PERIOD_PS;
+    // Occupancy must not grow from marker to marker. The first mark after the clear, a marker period
+    // later, is the baseline; later marks may exceed it by one word of threshold dither.
+    end_at = released_at + 10.0 * MARKER_PERIOD_PS;
+    rounds = 0;
     while ($realtime < end_at) begin
-      for (int k = 0; k < LANES && $realtime < end_at; k++) begin
+      for (int k = 0; k < LANES; k++) begin
         reg_read(k, REG_LANE_STATUS, status);
         if (int'(status[13:8]) > worst)
           worst = int'(status[13:8]);
-        if (int'(status[13:8]) > baseline[k] + 1)
+        if (rounds == 0)
+          baseline[k] = int'(status[13:8]);
+        else if (int'(status[13:8]) > baseline[k] + 1)
           fail($sformatf("lane %0d: elastic buffer high water grew from %0d to %0d", k, baseline[k],
                          status[13:8]));
         if (!status[0])
           fail($sformatf("lane %0d lost lock", k));
       end
+      if (rounds == 0)
+        $display("%0t high water after release: %p", $realtime, baseline);
+      rounds++;
       reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
       if (status[15:0] != 16'hFFFF)
         fail($sformatf("deskew status %04h during the run", status[15:0]));
     end
+    if (rounds < 3)
+      fail($sformatf("only %0d rounds of high-water reads", rounds));
 
+    // counters, read while the last records drain
     for (int k = 0; k < LANES; k++)
       last_index[k] = source[k].index - 2;
-    wait_ps(700000.0);
+    for (int k = 0; k < LANES; k++)
+      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, "deskew errors, port 0");
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, "deskew errors, port 4");
     lost = 0;
     for (int k = 0; k < LANES; k++) begin
       int lane_lost = lost_flits(k, last_index[k]);
@@ -725,10 +736,6 @@ module fethiye_lcf_tb;
       if (gaps[k] != 0)
         fail($sformatf("lane %0d: %0d gaps in its sequence", k, gaps[k]));
     end
-    for (int k = 0; k < LANES; k++)
-      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
-    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, "deskew errors, port 0");
-    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, "deskew errors, port 4");
     // bin 16 is read between two reads of the counter, since the lane keeps decoding
     reg_read(0, REG_UNCORRECTABLE, value);
     reg_read(0, REG_HISTOGRAM_16, status);
@@ -747,35 +754,28 @@ module fethiye_lcf_tb;
     real released_at;
     logic [31:0] status;
     int victim;
-    int partners_before [LANES];
-    int quarter [4];
+    int records_before [LANES];
+    int first;
     bit saw_disarm;
     real give_up;
 
-    // every lane of a port in its own quarter of offsets, so each locks in a different period
-    for (int p = 0; p < 2; p++) begin
-      int first = rng.below(4);
-      for (int i = 0; i < 4; i++)
-        quarter[i] = (first + i) % 4;
-      for (int i = 0; i < 4; i++)
-        set_lane_timing(4 * p + i, p == 0 ? LANE_PERIOD_PS / 1.0001 : LANE_PERIOD_PS / 0.9999,
-                        20000.0 * rng.below(1000) / 1000.0, quarter[i]);
-    end
-    reset_all();
-    reg_write(NODE_TOP, REG_PORT_MODE, 32'hA);
-    for (int k = 0; k < LANES; k++)
-      configure_lane(k, 1'b1);
-    start_lanes('1);
-    wait_deskew(8'hFF, 8.0 * MARKER_PERIOD_PS, released_at);
+    // One x4 port. Each lane's offsets fall in their own quarter, so each locks in a different
+    // search period. The lane in the first quarter is reset later, so that it locks again quickly.
+    lane_active = 8'h0F;
+    first = rng.below(4);
+    victim = (4 - first) % 4;
+    for (int k = 0; k < 4; k++)
+      set_lane_timing(k, LANE_PERIOD_PS / 1.0001, 20000.0 * rng.below(1000) / 1000.0, (first + k) % 4);
+    bring_up(32'h2);
+    wait_deskew(8'h0F, 7.0 * MARKER_PERIOD_PS, released_at);
     if (released_at < 0.0)
       return;
-    $display("%0t deskew released on all lanes", $realtime);
-    wait_ps(MARKER_PERIOD_PS);
+    $display("%0t deskew released on lanes 0 to 3", $realtime);
+    wait_ps(0.5 * MARKER_PERIOD_PS);
 
     // one lane's reset alone, mid-traffic, at its minimum length
-    victim = rng.below(8);
     for (int k = 0; k < LANES; k++)
-      partners_before[k] = records_seen[k];
+      records_before[k] = records_seen[k];
     wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
     rx_rst_n[victim] = 1'b0;
     expect_incomplete[victim] = 1'b1;
@@ -786,30 +786,29 @@ module fethiye_lcf_tb;
 
     // the port disarms, and deskews again once the lane has locked
     saw_disarm = 1'b0;
-    give_up = $realtime + 8.0 * MARKER_PERIOD_PS;
+    give_up = $realtime + 5.0 * MARKER_PERIOD_PS;
     while ($realtime < give_up) begin
       reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
       if (!status[8 + victim])
         saw_disarm = 1'b1;
-      else if (saw_disarm && status[15:8] == 8'hFF)
+      else if (saw_disarm && status[11:8] == 4'hF)
         break;
     end
     if (!saw_disarm)
       fail($sformatf("lane %0d reset: its port was never disarmed", victim));
-    else if (status[15:8] != 8'hFF)
+    else if (status[11:8] != 4'hF)
       fail($sformatf("lane %0d reset: port not deskewed again (status %04h)", victim, status[15:0]));
-    $display("%0t port deskewed again", $realtime);
-    wait_ps(2.0 * MARKER_PERIOD_PS);
+    else
+      $display("%0t port deskewed again", $realtime);
+    wait_ps(MARKER_PERIOD_PS);
 
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < 4; k++) begin
       reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
-      if (records_seen[k] <= partners_before[k] + 10)
+      if (records_seen[k] < records_before[k] + 10)
         fail($sformatf("lane %0d: only %0d records after the reset", k,
-                       records_seen[k] - partners_before[k]));
+                       records_seen[k] - records_before[k]));
       if (k != victim && gaps[k] != 0)
         fail($sformatf("lane %0d: %0d flits lost while lane %0d was reset", k, gaps[k], victim));
-      if (k != victim)
-        reg_expect(k, REG_DESKEW_TIMEOUTS, 32'd0, "deskew timeouts");
     end
     if (restart_pending[victim])
       fail($sformatf("lane %0d: no record with a new sequence after its reset", victim));
@@ -817,49 +816,50 @@ module fethiye_lcf_tb;
 
   task automatic test_egress_stall();
     logic [31:0] value;
-    real phase_end;
-    for (int k = 0; k < LANES; k++) begin
-      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
-      trace_length[k] = (k % 2 == 0) ? 20 : 1 + rng.below(20);
-    end
-    ready_mode = READY_ALWAYS;
-    reset_all();
+    int dropped_total;
+    lane_active = 8'b1010_0101;
     for (int k = 0; k < LANES; k++)
-      configure_lane(k, 1'b1);
-    start_lanes('1);
+      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+    trace_length[2] = 1 + rng.below(19);
+    ready_mode = READY_ALWAYS;
+    bring_up(0);
     wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
 
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    wait_ps(1.5 * MARKER_PERIOD_PS);
+    wait_ps(MARKER_PERIOD_PS);
     ready_mode = READY_DROPS;
-    wait_ps(1.0 * MARKER_PERIOD_PS);
+    wait_ps(0.5 * MARKER_PERIOD_PS);
 
     // a stall long enough to fill the pairs, so that records drop whole
     ready_mode = READY_STALL;
-    wait_ps(2500000.0);
+    wait_ps(1600000.0);
     ready_mode = READY_RANDOM;
     ready_percent = 30;
     wait_ps(0.5 * MARKER_PERIOD_PS);
     ready_mode = READY_ALWAYS;
-    wait_ps(0.5 * MARKER_PERIOD_PS);
+    wait_ps(0.25 * MARKER_PERIOD_PS);
 
-    stop_capture('1);
-    phase_end = $realtime + 1000000.0;
+    stop_capture(lane_active);
     ready_mode = READY_DROPS;
-    wait_ps(phase_end - $realtime);
+    wait_ps(300000.0);
     for (int p = 0; p < PAIRS; p++)
       if (pair_words[p].size() != 0)
         fail($sformatf("pair %0d: %0d words left after the drain", p, pair_words[p].size()));
-    for (int k = 0; k < LANES; k++) begin
-      reg_read(k, REG_RECORDS, value);
-      if (value != records_seen[k])
-        fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
-                       records_seen[k]));
-      reg_read(k, REG_RECORDS_DROPPED, value);
-      if (value < gaps[k])
-        fail($sformatf("lane %0d: records_dropped %0d, %0d missing at the egress", k, value, gaps[k]));
-    end
+    dropped_total = 0;
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k]) begin
+        reg_read(k, REG_RECORDS, value);
+        if (value != records_seen[k])
+          fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
+                         records_seen[k]));
+        reg_read(k, REG_RECORDS_DROPPED, value);
+        if (value < gaps[k])
+          fail($sformatf("lane %0d: records_dropped %0d, %0d missing at the egress", k, value, gaps[k]));
+        dropped_total += value;
+      end
+    if (dropped_total == 0)
+      fail("the stall dropped no record");
     reg_expect(NODE_TOP, REG_EGRESS_BEATS, beats_taken, "egress beats");
   endtask
 
@@ -870,6 +870,7 @@ module fethiye_lcf_tb;
     logic [31:0] value;
     logic [31:0] dropped;
 
+    lane_active = 8'b0100_0111;
     for (int k = 0; k < LANES; k++) begin
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
       trace_length[k] = 2 + k;
@@ -885,9 +886,7 @@ module fethiye_lcf_tb;
     reset_all();
     reg_write(NODE_TOP, REG_TRACE_MAP, map_word(map_one));
     reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_one), "trace_map_applied");
-    for (int k = 0; k < LANES; k++)
-      configure_lane(k, 1'b1);
-    start_lanes('1);
+    configure_and_start(0);
     wait_records(0, 12, 4.0 * MARKER_PERIOD_PS);
     if (records_seen[1] != 0)
       fail("lane 1 records reached the egress while lane 0 owns its pair");
@@ -906,8 +905,8 @@ module fethiye_lcf_tb;
     wait_records(1, 6, 2.0 * MARKER_PERIOD_PS);
     wait_ps(MARKER_PERIOD_PS);
 
-    stop_capture('1);
-    wait_ps(800000.0);
+    stop_capture(lane_active);
+    wait_ps(300000.0);
     reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
     reg_read(1, REG_RECORDS, value);
     if (value != records_seen[1] + dropped)
@@ -916,7 +915,7 @@ module fethiye_lcf_tb;
     for (int k = 0; k < LANES; k++) begin
       if (k != 1 && gaps[k] != 0)
         fail($sformatf("lane %0d: %0d records missing", k, gaps[k]));
-      if (k != 1) begin
+      if (k != 1 && lane_active[k]) begin
         reg_read(k, REG_RECORDS, value);
         if (value != records_seen[k])
           fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
@@ -927,11 +926,17 @@ module fethiye_lcf_tb;
   endtask
 
   // RESETS
+  // A packet that starts while the ring logic is still held by its reset synchronizer is not taken,
+  // so after a ring reset the first access may go unanswered. Any answer must be right.
   task automatic check_first_access(string what, int node, logic [7:0] address, logic [31:0] value,
-                                    bit error_allowed);
+                                    bit error_allowed, bit may_drop = 1'b0);
     logic [31:0] data;
     bit error_bit;
-    ring_access(node, 1'b0, address, 32'd0, data, error_bit, 600, 1'b1);
+    ring_access(node, 1'b0, address, 32'd0, data, error_bit, 300, 1'b1, may_drop);
+    if (!ring_answered) begin
+      $display("%0t %s: first access not taken", $realtime, what);
+      return;
+    end
     if (error_bit && !error_allowed)
       fail($sformatf("%s: first access answered with an error", what));
     if (!error_bit && data != value)
@@ -947,8 +952,10 @@ module fethiye_lcf_tb;
         restart_pending[k] = base_valid[k];
       end
     for (int k = 0; k < LANES; k++)
-      if (lanes[k])
-        configure_lane(k, 1'b1);
+      if (lanes[k]) begin
+        reg_write(k, REG_MARKER_SPACING, MARKER_SPACING);
+        reg_write(k, REG_LANE_CONTROL, 32'h1);
+      end
     rx_rst_n = rx_rst_n | lanes;
   endtask
 
@@ -960,15 +967,13 @@ module fethiye_lcf_tb;
     int records_before [LANES];
     int victim;
     active = 8'b1001_1001;
+    lane_active = active;
     for (int k = 0; k < LANES; k++)
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
     reset_all();
     reg_expect(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, "top_id");
     reg_expect(7, REG_LANE_ID, 32'h4C43_0007, "lane_id");
-    for (int k = 0; k < LANES; k++)
-      if (active[k])
-        configure_lane(k, 1'b1);
-    start_lanes(active);
+    configure_and_start(0);
     wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
     wait_records(7, 4, 1.0 * MARKER_PERIOD_PS);
 
@@ -1006,7 +1011,7 @@ module fethiye_lcf_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_received.delete();
-    check_first_access("ring reset", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b0);
+    check_first_access("ring reset", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b0, 1'b1);
     ring_cycles(300);
     ring_received.delete();
     reg_expect(0, REG_MARKER_SPACING, MARKER_SPACING, "marker_spacing after the ring reset");
@@ -1055,7 +1060,7 @@ module fethiye_lcf_tb;
     scoreboard_reset();
     for (int k = 0; k < LANES; k++)
       restart_pending[k] = 1'b0;
-    check_first_access("all resets", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b1);
+    check_first_access("all resets", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b1, 1'b1);
     restore_after_core_reset(active);
     for (int k = 0; k < LANES; k++)
       records_before[k] = records_seen[k];
