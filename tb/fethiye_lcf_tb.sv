@@ -34,6 +34,7 @@ module fethiye_lcf_tb;
   localparam logic [7:0] REG_DESKEW_STATUS = 8'h04;
   localparam logic [7:0] REG_DESKEW_ERRORS_0 = 8'h08;
   localparam logic [7:0] REG_CROSSBAR_DROPPED_0 = 8'h10;
+  localparam logic [7:0] REG_RING_DROPPED = 8'h07;
   localparam logic [7:0] REG_EGRESS_BEATS = 8'h18;
 
   // CLOCKS AND PORTS
@@ -923,6 +924,46 @@ module fethiye_lcf_tb;
       end
     end
     reg_expect(NODE_TOP, REG_CROSSBAR_DROPPED_0, 32'd0, "crossbar_dropped_0");
+    check_ring_sharing();
+  endtask
+
+  // Packets for other blocks pass unchanged, and a burst of requests overflows the master's queue.
+  task automatic check_ring_sharing();
+    packet_t passing [2];
+    packet_t response;
+    int answered;
+    logic [31:0] dropped;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    passing[0] = make_request(12, 1'b1, 8'h33, 32'h1234_5678);
+    passing[1] = passing[0];
+    passing[1].flit0[15:12] = 4'd9;
+    passing[1].flit0[10] = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      ring_send(passing[i]);
+      ring_cycles(30);
+      if (ring_received.size() != 1 || ring_received[0] != passing[i])
+        fail($sformatf("ring: packet %04h %04h %04h for another block did not pass unchanged",
+                       passing[i].flit0, passing[i].flit1, passing[i].flit2));
+      ring_received.delete();
+    end
+
+    for (int i = 0; i < 7; i++)
+      ring_send(make_request(7, 1'b0, REG_LANE_ID, 32'd0));
+    ring_cycles(300);
+    answered = 0;
+    while (ring_received.size() > 0) begin
+      response = ring_received.pop_front();
+      if (response != {16'h7400, 16'h0007, 16'h4C43})
+        fail($sformatf("ring: burst response %04h %04h %04h", response.flit0, response.flit1,
+                       response.flit2));
+      answered++;
+    end
+    ring_busy = 1'b0;
+    reg_read(NODE_TOP, REG_RING_DROPPED, dropped);
+    if (answered == 7 || answered + dropped != 7)
+      fail($sformatf("ring: burst of 7 requests gave %0d responses and %0d drops", answered, dropped));
   endtask
 
   // RESETS
