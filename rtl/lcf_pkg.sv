@@ -13,7 +13,7 @@ package lcf_pkg;
   localparam int GROUPS_PER_CODEWORD = 68;
   localparam int FLIT_SYMBOLS = 512;                // first 5,120 message bits
   localparam int FLIT_GROUPS = 64;
-  localparam int GF_POLY = 11'h409;                 // x^10 + x^3 + 1
+  localparam logic [10:0] GF_POLY = 11'h409;       // x^10 + x^3 + 1
 
   // MARKER CODEWORD
   // Three symbols of each FEC lane, in the order they are sent.

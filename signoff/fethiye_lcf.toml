@@ -1,0 +1,33 @@
+include = "signoff/fethiye_lcf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/fethiye_lcf/synth.v"
+def = "build/flow/fethiye_lcf/final.def"
+gds = "build/flow/fethiye_lcf/final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "lcf_lane"
+lef = "build/flow/lcf_lane/lcf_lane.lef"
+gds = "build/flow/lcf_lane/final.gds"
+lib = { slow = "build/flow/lcf_lane/lcf_lane_ss.lib", fast = "build/flow/lcf_lane/lcf_lane_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fethiye_lcf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fethiye_lcf.sdc"]
