@@ -175,7 +175,8 @@
  "macros": [
   "fakeregfile_32x46",
   "fakeregfile_128x64",
-  "fakeram7_256x256"
+  "fakeram7_256x256",
+  "lcf_lane"
  ],
  "platform": "asap7",
  "flow": {
