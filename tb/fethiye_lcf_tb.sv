@@ -45,7 +45,6 @@ module fethiye_lcf_tb;
   logic scan_clk = 1'b0;
   logic [LANES-1:0] rx_lane_clk = '0;
   logic [LANES-1:0] rx_rst_n = '0;
-  logic [127:0] rx_data [LANES];
 
   logic [1023:0] egress_tdata;
   logic [127:0] egress_tkeep;
@@ -77,28 +76,28 @@ module fethiye_lcf_tb;
     .ring_out_data (ring_out_data),
     .rx_lane_clk_0 (rx_lane_clk[0]),
     .rx_rst_n_0 (rx_rst_n[0]),
-    .rx_data_0 (rx_data[0]),
+    .rx_data_0 (g_lane[0].rx_word),
     .rx_lane_clk_1 (rx_lane_clk[1]),
     .rx_rst_n_1 (rx_rst_n[1]),
-    .rx_data_1 (rx_data[1]),
+    .rx_data_1 (g_lane[1].rx_word),
     .rx_lane_clk_2 (rx_lane_clk[2]),
     .rx_rst_n_2 (rx_rst_n[2]),
-    .rx_data_2 (rx_data[2]),
+    .rx_data_2 (g_lane[2].rx_word),
     .rx_lane_clk_3 (rx_lane_clk[3]),
     .rx_rst_n_3 (rx_rst_n[3]),
-    .rx_data_3 (rx_data[3]),
+    .rx_data_3 (g_lane[3].rx_word),
     .rx_lane_clk_4 (rx_lane_clk[4]),
     .rx_rst_n_4 (rx_rst_n[4]),
-    .rx_data_4 (rx_data[4]),
+    .rx_data_4 (g_lane[4].rx_word),
     .rx_lane_clk_5 (rx_lane_clk[5]),
     .rx_rst_n_5 (rx_rst_n[5]),
-    .rx_data_5 (rx_data[5]),
+    .rx_data_5 (g_lane[5].rx_word),
     .rx_lane_clk_6 (rx_lane_clk[6]),
     .rx_rst_n_6 (rx_rst_n[6]),
-    .rx_data_6 (rx_data[6]),
+    .rx_data_6 (g_lane[6].rx_word),
     .rx_lane_clk_7 (rx_lane_clk[7]),
     .rx_rst_n_7 (rx_rst_n[7]),
-    .rx_data_7 (rx_data[7]),
+    .rx_data_7 (g_lane[7].rx_word),
     .scan_clk (scan_clk),
     .scan_en (1'b0),
     .test_mode (1'b0),
@@ -112,9 +111,9 @@ module fethiye_lcf_tb;
   real core_period_ps;
   real lane_period_ps [LANES];
   real lane_phase_ps [LANES];
-  bit clocks_ready;
+  bit clocks_ready = 1'b0;
   logic [LANES-1:0] lane_active = '1;
-  int errors;
+  int errors = 0;
   LaneSource source [LANES];
   Random rng;
 
@@ -148,6 +147,8 @@ module fethiye_lcf_tb;
   always #(SCAN_PERIOD_PS / 2.0) scan_clk = ~scan_clk;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [127:0] rx_word = '0;
+
     initial begin
       wait (clocks_ready);
       // lanes left out of a run have no clock, as with their SerDes down
@@ -157,7 +158,7 @@ module fethiye_lcf_tb;
     end
 
     always @(posedge rx_lane_clk[k])
-      rx_data[k] <= source[k].next_word();
+      rx_word <= source[k].next_word();
   end
 
   // ERRORS AND WATCHDOG
@@ -203,9 +204,9 @@ module fethiye_lcf_tb;
 
   packet_t ring_received [$];
   logic [15:0] ring_flits [3];
-  int ring_flit_count;
-  bit ring_busy;
-  bit ring_answered;
+  int ring_flit_count = 0;
+  bit ring_busy = 1'b0;
+  bit ring_answered = 1'b0;
   bit ring_idle_seen = 1'b1;
 
   always @(posedge ring_clk) begin
@@ -328,14 +329,14 @@ module fethiye_lcf_tb;
   typedef enum {READY_ALWAYS, READY_RANDOM, READY_DROPS, READY_STALL} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 70;
-  bit egress_checking;
-  bit held_valid;
+  bit egress_checking = 1'b0;
+  bit held_valid = 1'b0;
   logic [1023:0] held_data;
   logic [127:0] held_keep;
   logic [2:0] held_dest;
-  int beats_taken;
-  int core_cycle_count;
-  int reset_cycles;
+  int beats_taken = 0;
+  int core_cycle_count = 0;
+  int reset_cycles = 0;
 
   always @(posedge core_clk) begin
     core_cycle_count <= core_cycle_count + 1;
@@ -871,6 +872,8 @@ module fethiye_lcf_tb;
     logic [31:0] value;
     logic [31:0] dropped;
 
+    real give_up;
+
     lane_active = 8'b0100_0111;
     for (int k = 0; k < LANES; k++) begin
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
@@ -889,11 +892,15 @@ module fethiye_lcf_tb;
     reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_one), "trace_map_applied");
     configure_and_start(0);
     wait_records(0, 12, 4.0 * MARKER_PERIOD_PS);
+    give_up = $realtime + 2.0 * MARKER_PERIOD_PS;
+    do
+      reg_read(1, REG_RECORDS, value);
+    while (value < 4 && $realtime < give_up);
+    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
+    if (value < 4 || dropped == 0)
+      fail($sformatf("lane 1 sent %0d records, crossbar_dropped_1 is %0d", value, dropped));
     if (records_seen[1] != 0)
       fail("lane 1 records reached the egress while lane 0 owns its pair");
-    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
-    if (dropped == 0)
-      fail("crossbar_dropped_1 did not count");
 
     // new map with records in flight
     allow_map(map_two);
@@ -906,24 +913,23 @@ module fethiye_lcf_tb;
     wait_records(1, 6, 2.0 * MARKER_PERIOD_PS);
     wait_ps(MARKER_PERIOD_PS);
 
+    // While lanes 2 and 6 swap pairs, both can select pair 2 for a moment, and lane 2 owns it
+    // then, so a record of lane 6 may be dropped and counted. Every record is delivered or counted.
     stop_capture(lane_active);
     wait_ps(300000.0);
-    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
-    reg_read(1, REG_RECORDS, value);
-    if (value != records_seen[1] + dropped)
-      fail($sformatf("lane 1: %0d records sent, %0d at the egress and %0d dropped at the crossbar",
-                     value, records_seen[1], dropped));
-    for (int k = 0; k < LANES; k++) begin
-      if (k != 1 && gaps[k] != 0)
-        fail($sformatf("lane %0d: %0d records missing", k, gaps[k]));
-      if (k != 1 && lane_active[k]) begin
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k]) begin
+        reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'(k), dropped);
         reg_read(k, REG_RECORDS, value);
-        if (value != records_seen[k])
-          fail($sformatf("lane %0d: records counter %0d, %0d records at the egress", k, value,
-                         records_seen[k]));
+        if (value != records_seen[k] + dropped)
+          fail($sformatf("lane %0d: %0d records sent, %0d at the egress and %0d dropped at the crossbar",
+                         k, value, records_seen[k], dropped));
+        if (k != 1 && gaps[k] > dropped)
+          fail($sformatf("lane %0d: %0d records missing, %0d dropped at the crossbar", k, gaps[k],
+                         dropped));
+        if (k == 0 && dropped != 0)
+          fail($sformatf("lane 0: crossbar_dropped_0 is %0d", dropped));
       end
-    end
-    reg_expect(NODE_TOP, REG_CROSSBAR_DROPPED_0, 32'd0, "crossbar_dropped_0");
     check_ring_sharing();
   endtask
 
@@ -1119,6 +1125,22 @@ module fethiye_lcf_tb;
     for (int k = 0; k < LANES; k++) begin
       trace_length[k] = 20;
       allowed_pairs[k] = 8'(1 << k);
+      base_valid[k] = 1'b0;
+      restart_pending[k] = 1'b0;
+      expect_incomplete[k] = 1'b0;
+      base[k] = 0;
+      first_index[k] = 0;
+      last_seq[k] = 0;
+      last_timestamp[k] = 0;
+      records_seen[k] = 0;
+      uncorrectable_seen[k] = 0;
+      incomplete_seen[k] = 0;
+      gaps[k] = 0;
+      seen[k].delete();
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_words[p].delete();
+      pair_broken[p] = 1'b0;
     end
     started = $realtime;
     $display("test %s seed %0d core period %0.3f ps", test_name, seed, core_period_ps);

@@ -24,7 +24,7 @@ package fethiye_lcf_tb_pkg;
   int gf_log [1024];
   int generator [PARITY + 1];
   int marker_codeword [N_SYMBOLS];
-  bit tables_ready;
+  bit tables_ready = 1'b0;
 
   function automatic int gf_mul(int a, int b);
     if (a == 0 || b == 0)
@@ -178,6 +178,13 @@ package fethiye_lcf_tb_pkg;
       end
       max_errors = 15;
       uncorrectable_period = 0;
+      prefix_bits = 0;
+      skew_words = 0;
+      running = 1'b0;
+      index = 0;
+      position = N_SYMBOLS;
+      pending = '0;
+      pending_bits = 0;
     endfunction
 
     function bit is_marker(int codeword_index);
