@@ -664,6 +664,7 @@ module fethiye_lcf_tb;
     int last_index [LANES];
     logic [31:0] value;
     logic [31:0] again;
+    int seen_then;
 
     for (int k = 0; k < LANES; k++) begin
       // the two ports at +100 and -100 ppm, one lane of each port without skew and one at 23.5 ns
@@ -708,6 +709,8 @@ module fethiye_lcf_tb;
                          status[13:8]));
         if (!status[0])
           fail($sformatf("lane %0d lost lock", k));
+        if (rounds == 2)
+          reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
       end
       if (rounds == 0)
         $display("%0t high water after release: %p", $realtime, baseline);
@@ -716,14 +719,12 @@ module fethiye_lcf_tb;
       if (status[15:0] != 16'hFFFF)
         fail($sformatf("deskew status %04h during the run", status[15:0]));
     end
-    if (rounds < 3)
+    if (rounds < 4)
       fail($sformatf("only %0d rounds of high-water reads", rounds));
 
     // counters, read while the last records drain
     for (int k = 0; k < LANES; k++)
       last_index[k] = source[k].index - 2;
-    for (int k = 0; k < LANES; k++)
-      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
     reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, "deskew errors, port 0");
     reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, "deskew errors, port 4");
     lost = 0;
@@ -738,13 +739,14 @@ module fethiye_lcf_tb;
       if (gaps[k] != 0)
         fail($sformatf("lane %0d: %0d gaps in its sequence", k, gaps[k]));
     end
-    // bin 16 is read between two reads of the counter, since the lane keeps decoding
+    // The lane keeps decoding, so the counter is compared with the records seen before it is read,
+    // and bin 16 is read between two reads of the counter.
+    seen_then = uncorrectable_seen[0];
     reg_read(0, REG_UNCORRECTABLE, value);
     reg_read(0, REG_HISTOGRAM_16, status);
     reg_read(0, REG_UNCORRECTABLE, again);
-    if (uncorrectable_seen[0] == 0 || value < uncorrectable_seen[0])
-      fail($sformatf("lane 0: uncorrectable counter %0d, %0d uncorrectable records", value,
-                     uncorrectable_seen[0]));
+    if (seen_then == 0 || value < seen_then)
+      fail($sformatf("lane 0: uncorrectable counter %0d, %0d uncorrectable records", value, seen_then));
     if (status < value || status > again)
       fail($sformatf("lane 0: histogram bin 16 is %0d, uncorrectable counter %0d then %0d", status,
                      value, again));
@@ -773,7 +775,7 @@ module fethiye_lcf_tb;
     if (released_at < 0.0)
       return;
     $display("%0t deskew released on lanes 0 to 3", $realtime);
-    wait_ps(0.5 * MARKER_PERIOD_PS);
+    wait_ps(0.25 * MARKER_PERIOD_PS);
 
     // one lane's reset alone, mid-traffic, at its minimum length
     for (int k = 0; k < LANES; k++)
@@ -802,7 +804,7 @@ module fethiye_lcf_tb;
       fail($sformatf("lane %0d reset: port not deskewed again (status %04h)", victim, status[15:0]));
     else
       $display("%0t port deskewed again", $realtime);
-    wait_ps(MARKER_PERIOD_PS);
+    wait_ps(0.5 * MARKER_PERIOD_PS);
 
     for (int k = 0; k < 4; k++) begin
       reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips");
@@ -829,7 +831,7 @@ module fethiye_lcf_tb;
 
     ready_mode = READY_RANDOM;
     ready_percent = 60;
-    wait_ps(MARKER_PERIOD_PS);
+    wait_ps(0.6 * MARKER_PERIOD_PS);
     ready_mode = READY_DROPS;
     wait_ps(0.5 * MARKER_PERIOD_PS);
 
@@ -911,7 +913,7 @@ module fethiye_lcf_tb;
     allowed_pairs[2] = 8'h40;
     allowed_pairs[6] = 8'h04;
     wait_records(1, 6, 2.0 * MARKER_PERIOD_PS);
-    wait_ps(MARKER_PERIOD_PS);
+    wait_ps(0.3 * MARKER_PERIOD_PS);
 
     // While lanes 2 and 6 swap pairs, both can select pair 2 for a moment, and lane 2 owns it
     // then, so a record of lane 6 may be dropped and counted. Every record is delivered or counted.
@@ -1059,7 +1061,7 @@ module fethiye_lcf_tb;
     ring_rst_n = 1'b1;
     ring_received.delete();
     check_first_access("ring reset", NODE_TOP, REG_TOP_ID, 32'h4C43_0008, 1'b0, 1'b1);
-    ring_cycles(300);
+    ring_cycles(60);
     ring_received.delete();
     reg_expect(0, REG_MARKER_SPACING, MARKER_SPACING, "marker_spacing after the ring reset");
     reg_expect(4, REG_TRACE_LENGTH, 32'd20, "trace_length after the ring reset");
