@@ -21,6 +21,7 @@ cell_libs = $(foreach vt,$(VTS), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 SS_LIBS = $(call cell_libs,SS)
 FF_LIBS = $(call cell_libs,FF)
+TT_LIBS = $(call cell_libs,TT)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_FILE = $(PLATFORM_DIR)/setRC.tcl
@@ -40,6 +41,7 @@ RESET_PORTS = core_rst_n ring_rst_n $(foreach lane,0 1 2 3 4 5 6 7,rx_rst_n_$(la
 BLOCK_LEFS = $(LANE_DIR)/lcf_lane.lef
 BLOCK_SS_LIBS = $(LANE_DIR)/lcf_lane_ss.lib
 BLOCK_FF_LIBS = $(LANE_DIR)/lcf_lane_ff.lib
+BLOCK_TT_LIBS = $(LANE_DIR)/lcf_lane_tt.lib
 BLACKBOXES = lcf_lane
 endif
 
@@ -51,6 +53,7 @@ export SYNTH_BLACKBOXES = $(BLACKBOXES)
 export SYNTH_EFFORT
 export SS_LIB_FILES = $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_SS_LIBS)
 export FF_LIB_FILES = $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_FF_LIBS)
+export TT_LIB_FILES = $(TT_LIBS) $(MACRO_LIBS) $(BLOCK_TT_LIBS)
 export LEF_FILES = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
 export HOOK_DIR = $(LAYOUT_HOOKS)
 
@@ -111,7 +114,8 @@ abstract-lane:
 
 abstract-views:
 	$(call stage,abstract,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl, \
-	  CORNER=ss $(LAYOUT) flow/common/abstract.tcl && CORNER=ff $(LAYOUT) flow/common/abstract.tcl)
+	  CORNER=ss $(LAYOUT) flow/common/abstract.tcl && CORNER=tt $(LAYOUT) flow/common/abstract.tcl && \
+	  CORNER=ff $(LAYOUT) flow/common/abstract.tcl)
 
 images: place
 	$(call stage,images,$(FLOW_DIR)/place.def flow/common/images.py, \
@@ -121,3 +125,25 @@ flow: images check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CONTINUOUS INTEGRATION
+# Each sign-off call gets a folder of its own, because a run empties its folder first
+CHECK_DIR = build/check
+SIGNOFF = signoff run -j $(THREADS)
+
+.PHONY: check check-bench check-flow check-early
+
+check: check-bench check-flow check-early
+
+check-bench:
+	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench --out $(CHECK_DIR)/lcf_lane_bench
+	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench --out $(CHECK_DIR)/fethiye_lcf_bench
+
+check-flow:
+	$(MAKE) flow LEVEL=lcf_lane
+	$(MAKE) abstract
+	$(MAKE) flow LEVEL=fethiye_lcf
+
+check-early: check-flow
+	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early
+	$(SIGNOFF) signoff/fethiye_lcf.toml --early $(FLOW_ROOT)/fethiye_lcf/place.def --out $(CHECK_DIR)/fethiye_lcf_early

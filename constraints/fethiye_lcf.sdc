@@ -92,10 +92,6 @@ if {$mode ne "func"} {
   # No hold relation exists for an asynchronous reset
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 
-  # SCAN OUTPUTS
-  # The chains carry data only in shift mode
-  set_false_path -to [get_ports scan_out*]
-
   # CLOCK DOMAIN CROSSINGS
   # The ring master reaches the top's registers through a request and acknowledge handshake, and
   # every crossing ends in a synchronizer or in a register loaded by a synchronized strobe

@@ -104,10 +104,6 @@ if {$mode ne "func"} {
     set_false_path -hold -from [get_ports lane_index*]
   }
 
-  # SCAN OUTPUTS
-  # The chains carry data only in shift mode
-  set_false_path -to [get_ports scan_out*]
-
   # CLOCK DOMAIN CROSSINGS
   # The lane, core and ring clocks are asynchronous. Every crossing ends in a synchronizer or in a
   # register loaded by a synchronized strobe, so the data path is bounded to one core period.

@@ -22,7 +22,7 @@ model = ["models/fakeram7_256x256.sv"]
 name = "lcf_lane"
 lef = "build/flow/lcf_lane/lcf_lane.lef"
 gds = "build/flow/lcf_lane/final.gds"
-lib = { slow = "build/flow/lcf_lane/lcf_lane_ss.lib", fast = "build/flow/lcf_lane/lcf_lane_ff.lib" }
+lib = { slow = "build/flow/lcf_lane/lcf_lane_ss.lib", typical = "build/flow/lcf_lane/lcf_lane_tt.lib", fast = "build/flow/lcf_lane/lcf_lane_ff.lib" }
 
 [[mode]]
 name = "func"

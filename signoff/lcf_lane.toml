@@ -29,6 +29,27 @@ modes = ["func"]
 input_ns = [0.0, 0.48]
 against = "pin"
 
+# One core cycle from a top flop to the partition's input flop, shared with the top's wiring
+[[timing.port]]
+name = ["deskew_release", "timestamp"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["deskew_arm", "trace_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["trace_data", "trace_valid", "trace_last"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["deskew_marker", "lane_locked"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
