@@ -287,21 +287,26 @@ module lcf_elastic_buffer_tb;
     deskew_arm = 1'b1;
     max_write_occupancy = 0;
     wait_holding(4 * MARKER_WORDS);
-    while (!deskew_timeout) begin
+    for (int cycle = 0; !deskew_timeout; cycle++) begin
       @(posedge rclk);
+      if (cycle > 200) begin
+        fail("no timeout while holding");
+        break;
+      end
       if (!holding && !deskew_timeout) begin
         fail("hold ended without release or timeout");
         break;
       end
     end
     timeouts++;
+    if (max_write_occupancy < EB_TIMEOUT_OCCUPANCY) fail($sformatf("timeout at write-side occupancy %0d", max_write_occupancy));
+    if (max_write_occupancy > EB_TIMEOUT_OCCUPANCY + 3) fail($sformatf("late timeout at write-side occupancy %0d", max_write_occupancy));
     core_cycles(1);
     if (holding || deskew_marker) fail("still holding after timeout");
     if (threshold_set) fail("threshold set by a timeout");
     core_cycles(200);
     if (slips_seen != slips_before) fail($sformatf("timeout hold: %0d slips", slips_seen - slips_before));
     $display("timeout: largest write-side occupancy %0d", max_write_occupancy);
-    if (max_write_occupancy < EB_TIMEOUT_OCCUPANCY) fail("timeout before the timeout occupancy");
     release_pulse();
     if (threshold_set) fail("release taken after a timeout");
     @(negedge rclk);
@@ -364,10 +369,12 @@ module lcf_elastic_buffer_tb;
     // high-water mark, cleared from the core side
     core_cycles(40);
     if (int'(high_water_core) < max_write_occupancy) fail($sformatf("high-water %0d below %0d", high_water_core, max_write_occupancy));
-    @(negedge rclk);
+    // clear in a cycle that also takes a new sample, which the cleared mark must then show
+    @(negedge rclk iff (u_cdc.request_seen && !u_cdc.sample_ack));
     high_water_clear = 1'b1;
     @(negedge rclk);
     high_water_clear = 1'b0;
+    if (high_water_core != u_cdc.sample) fail("clear with a new sample does not take the sample");
     max_write_occupancy = 0;
     core_cycles(60);
     if (int'(high_water_core) < max_write_occupancy || high_water_core >= 6'(EB_TIMEOUT_OCCUPANCY)) begin
@@ -437,6 +444,13 @@ module lcf_elastic_buffer_tb;
     $display("%0d entries read, %0d slips", entries_read, slips_seen);
     if (errors == 0) $display("PASS lcf_elastic_buffer_tb");
     else $display("FAIL lcf_elastic_buffer_tb: %0d errors", errors);
+    $finish;
+  end
+
+  // A hung scenario fails
+  initial begin
+    #(60_000_000);
+    fail("testbench timed out");
     $finish;
   end
 
