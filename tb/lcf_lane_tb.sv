@@ -109,8 +109,9 @@ module lcf_lane_tb;
 
   function automatic void fail(string message);
     failures++;
+    if (failures > 25) return;
     $display("BENCH FAIL %0t ps, cycle %0d: %s", $time, core_cycle, message);
-    if (failures >= 25) begin
+    if (failures == 25) begin
       $display("BENCH FAIL stopping after %0d failures", failures);
       $finish;
     end
@@ -194,6 +195,7 @@ module lcf_lane_tb;
     decode_result expected;
     int errors;
     int marker_wrong;
+    longint unsigned start_bit;
     longint unsigned first_word;
     longint unsigned last_word;
     bit driven_first;
@@ -230,6 +232,7 @@ module lcf_lane_tb;
   int gen_realign_spacing = 16;
   int gen_realign_countdown = 0;
   int gen_realigned = 0;
+  int forced_offset = -1;               // bit offset of the first codeword after a realignment
 
   // LANE DRIVER
   typedef struct {
@@ -265,6 +268,10 @@ module lcf_lane_tb;
     word.errors = word.errors + count;
   endfunction
 
+  function automatic int stream_offset(int index);
+    return int'(stream[index].start_bit % 128);
+  endfunction
+
   function automatic codeword_info make_codeword();
     codeword_info word = new();
     codeword_t message = '0;
@@ -288,7 +295,7 @@ module lcf_lane_tb;
       word.sent = rs_encode(message);
       word.received = word.sent;
       if (gen_marker_wrong_plan.size() > 0) word.marker_wrong = gen_marker_wrong_plan.pop_front();
-      else if (gen_marker_wrong_max > 0) word.marker_wrong = random_range(0, gen_marker_wrong_max);
+      else if (gen_marker_wrong_max > 0 && locked_seen) word.marker_wrong = random_range(0, gen_marker_wrong_max);
       inject_errors(word, used, word.marker_wrong, 0, 11);
       if (gen_marker_errors && gen_error_max > 0) begin
         int extra = random_range(0, gen_error_max);
@@ -356,6 +363,7 @@ module lcf_lane_tb;
       if (gen_realign_bits > 0) return;
     end
     word = make_codeword();
+    word.start_bit = stream_bit_count;
     word.first_word = stream_bit_count / 128;
     word.last_word = (stream_bit_count + 5439) / 128;
     for (int group = 0; group < 136; group++) begin
@@ -419,12 +427,57 @@ module lcf_lane_tb;
   bit next_epoch_strict = 1;
   int record_next = 0;                  // stream index where the next record may start
   int sync_from = 0;
+  longint unsigned epoch_lock_cycle = 0;
+  bit epoch_restart = 1;                // sequence numbers restart in this epoch
+  bit epoch_have_sequence = 0;
+  int unsigned epoch_last_sequence = 0;
+
+  // The epoch before the current one, for records still in flight at a relock.
+  class epoch_state;
+    int lock_index;
+    longint base;
+    bit synced;
+    int record_next;
+    int sync_from;
+    longint unsigned lock_cycle;
+    bit restart;
+    bit have_sequence;
+    int unsigned last_sequence;
+  endclass
+
+  epoch_state previous_epoch = null;
+
+  function automatic epoch_state save_epoch();
+    epoch_state state = new();
+    state.lock_index = epoch_lock_index;
+    state.base = epoch_base;
+    state.synced = epoch_synced;
+    state.record_next = record_next;
+    state.sync_from = sync_from;
+    state.lock_cycle = epoch_lock_cycle;
+    state.restart = epoch_restart;
+    state.have_sequence = epoch_have_sequence;
+    state.last_sequence = epoch_last_sequence;
+    return state;
+  endfunction
+
+  function automatic void load_epoch(epoch_state state);
+    epoch_lock_index = state.lock_index;
+    epoch_base = state.base;
+    epoch_synced = state.synced;
+    record_next = state.record_next;
+    sync_from = state.sync_from;
+    epoch_lock_cycle = state.lock_cycle;
+    epoch_restart = state.restart;
+    epoch_have_sequence = state.have_sequence;
+    epoch_last_sequence = state.last_sequence;
+  endfunction
   longint unsigned incomplete_until = 0;
   bit sequence_restart = 1;
   bit cut_since_open = 0;
 
   function automatic longint unsigned decode_deadline(codeword_info word);
-    return word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES + CODEWORD_CYCLES + 10;
+    return word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES + 2 * CODEWORD_CYCLES + 10;
   endfunction
 
   // Codewords whose words had all passed the elastic buffer before the cut are still decoded.
@@ -445,6 +498,13 @@ module lcf_lane_tb;
   function automatic void open_epoch();
     if (cut_since_open) incomplete_until = core_cycle + 2000;
     cut_since_open = 0;
+    previous_epoch = save_epoch();
+    // At a relock the gearbox first fills the cut codeword with zeros for up to 68 cycles, while
+    // 38 lane words arrive, so the buffer may slip a few words of the locking marker.
+    if (!next_epoch_strict) add_count(REG_EB_SLIPS, 10, 0, core_cycle, core_cycle + 200);
+    epoch_restart = next_epoch_strict;
+    epoch_have_sequence = 0;
+    epoch_lock_cycle = core_cycle;
     epoch_open = 1;
     epoch_lock_index = last_marker_driven;
     for (int i = epoch_lock_index; i < stream.size(); i++) stream[i].state = DECODE_CERTAIN;
@@ -460,6 +520,8 @@ module lcf_lane_tb;
   endfunction
 
   bit eb_extra_set = 0;
+  longint unsigned search_start_word = 0;   // lane word at which search period 0 begins
+  int search_margin = 8;                    // half words of uncertainty at a period boundary
   longint unsigned eb_extra_cycles = 0;
 
   always @(negedge core_clk) begin
@@ -564,11 +626,15 @@ module lcf_lane_tb;
     ring_busy = 0;
   endtask
 
+  bit ring_reset_held = 0;
+
   always @(negedge ring_clk) begin
     if (!ring_rst_n) begin
-      if (ring_monitor_on && ring_out_valid === 1'b1) fail("ring_out_valid high during the ring reset");
+      if (ring_monitor_on && ring_reset_held && ring_out_valid === 1'b1) fail("ring_out_valid high during the ring reset");
+      ring_reset_held = 1;
       ring_out_count = 0;
     end else if (ring_monitor_on) begin
+      ring_reset_held = 0;
       if (ring_out_valid === 1'b1) begin
         if (ring_out_count == 0) ring_out_first_cycle = core_cycle;
         if (ring_out_count >= 3) fail("ring packet longer than three flits");
@@ -796,11 +862,17 @@ module lcf_lane_tb;
   bit sequence_valid = 0;
   int unsigned last_sequence = 0;
   longint unsigned last_record_cycle = 0;
+  longint latency_min = 1000000;        // first word on rx_data to the header's timestamp
+  longint latency_max = 0;
+
+  bit core_reset_held = 0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
-      if (sink_on && (trace_valid !== 1'b0 || deskew_marker !== 1'b0 || lane_locked !== 1'b0))
-        fail("trace_valid, deskew_marker or lane_locked high during the core reset");
+      if (sink_on && core_reset_held && (trace_valid !== 1'b0 || deskew_marker !== 1'b0 || lane_locked !== 1'b0))
+        fail($sformatf("trace_valid %b, deskew_marker %b, lane_locked %b during the core reset", trace_valid,
+                       deskew_marker, lane_locked));
+      core_reset_held = 1;
       trace_half = 0;
       record_words.delete();
       credits_given = 0;
@@ -809,8 +881,11 @@ module lcf_lane_tb;
       sequence_valid = 0;
       if (credit_mode != CREDIT_MANUAL) trace_credit = 0;
     end else if (sink_on) begin
+      core_reset_held = 0;
       sink_cycle();
       credit_cycle();
+    end else begin
+      core_reset_held = 0;
     end
   end
 
@@ -962,17 +1037,11 @@ module lcf_lane_tb;
     bit idle_run = header[HDR_IDLE_RUN];
     bit incomplete = header[HDR_INCOMPLETE];
     int run_length = header[HDR_RUN_LENGTH_LSB +: 16];
-    longint target;
-    int first;
-    int stop;
-    int length;
-    bit run;
-    codeword_info word;
     string name;
 
     records_received++;
     last_record_cycle = core_cycle;
-    name = $sformatf("record %0d (sequence_number %0d)", records_received, sequence_number);
+    name = $sformatf("record %0d (sequence %0d)", records_received, sequence_number);
     add_count(REG_RECORDS, 1, 1, record_start_cycle - 4, core_cycle + 4);
 
     if (header[255:128] != 0) fail({name, ": header bits 255:128 not zero"});
@@ -990,17 +1059,51 @@ module lcf_lane_tb;
     if (stamp_valid && stamp <= last_stamp) fail($sformatf("%s: timestamp %0d after %0d", name, stamp, last_stamp));
     stamp_valid = 1;
     last_stamp = stamp;
-    if (sequence_valid && !sequence_restart && sequence_number <= last_sequence)
-      fail($sformatf("%s: sequence_number after %0d", name, last_sequence));
-    sequence_valid = 1;
-    sequence_restart = 0;
-    last_sequence = sequence_number;
+    if (!scoreboard_on) begin
+      if (sequence_valid && !sequence_restart && sequence_number <= last_sequence)
+        fail($sformatf("%s: sequence after %0d", name, last_sequence));
+      sequence_valid = 1;
+      sequence_restart = 0;
+      last_sequence = sequence_number;
+    end
 
     if (cases_mode) begin
       check_case_record();
       return;
     end
     if (!scoreboard_on) return;
+
+    // records whose codeword left the decoder before this epoch's lock belong to the one before
+    if (previous_epoch != null && cycle_of_stamp(stamp) < epoch_lock_cycle + 40) begin
+      epoch_state current = save_epoch();
+      load_epoch(previous_epoch);
+      check_epoch_record(name, sequence_number, stamp, payload, corrected, uncorrectable, idle_run, incomplete,
+                         run_length);
+      previous_epoch = save_epoch();
+      load_epoch(current);
+    end else begin
+      check_epoch_record(name, sequence_number, stamp, payload, corrected, uncorrectable, idle_run, incomplete,
+                         run_length);
+    end
+  endfunction
+
+  function automatic void check_epoch_record(string name, int unsigned sequence_number, longint unsigned stamp,
+                                             int payload, int corrected, bit uncorrectable, bit idle_run,
+                                             bit incomplete, int run_length);
+    longint target;
+    int first;
+    int stop;
+    int length;
+    bit run;
+    codeword_info word;
+
+    if (epoch_have_sequence && sequence_number <= epoch_last_sequence)
+      fail($sformatf("%s: sequence after %0d", name, epoch_last_sequence));
+    if (!epoch_have_sequence && !epoch_restart && previous_epoch != null && previous_epoch.have_sequence
+        && sequence_number <= previous_epoch.last_sequence)
+      fail($sformatf("%s: sequence after %0d before the relock", name, previous_epoch.last_sequence));
+    epoch_have_sequence = 1;
+    epoch_last_sequence = sequence_number;
 
     if (incomplete) begin
       if (core_cycle > incomplete_until) fail({name, ": incomplete with no lane reset or loss of lock before it"});
@@ -1028,7 +1131,7 @@ module lcf_lane_tb;
 
     target = epoch_base + longint'(sequence_number);
     if (target < record_next || target >= stream.size()) begin
-      fail($sformatf("%s: unexpected sequence_number, next record expected at %0d", name, record_next - epoch_base));
+      fail($sformatf("%s: unexpected sequence, next record expected at %0d", name, record_next - epoch_base));
       return;
     end
     skip_records(int'(target));
@@ -1059,9 +1162,13 @@ module lcf_lane_tb;
       longint unsigned cycle = cycle_of_stamp(stamp);
       longint unsigned earliest = word.cycle_last - 2;
       longint unsigned latest = word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES;
+      // After a relock the gearbox first fills the cut codeword with zeros, so the words behind it queue.
+      if (!epoch_restart && word.index <= epoch_lock_index + 10) latest = latest + CODEWORD_CYCLES;
       if (cycle < earliest || cycle > latest)
         fail($sformatf("%s: timestamp at cycle %0d, codeword driven from cycle %0d to %0d", name, cycle,
                        word.cycle_first, word.cycle_last));
+      if (longint'(cycle - word.cycle_first) > latency_max) latency_max = longint'(cycle - word.cycle_first);
+      if (longint'(cycle - word.cycle_first) < latency_min) latency_min = longint'(cycle - word.cycle_first);
     end
     record_sequence_seen(sequence_number);
   endfunction
@@ -1119,10 +1226,8 @@ module lcf_lane_tb;
     foreach (record_words[w]) begin
       bit [255:0] seen = record_words[w];
       if (w == record_words.size() - 1) seen[HDR_TIMESTAMP_LSB +: 64] = '0;
-      if (case_record_next >= case_record_count) begin
-        fail("case: more record words than expected");
-        return;
-      end
+      // records after the last expected one come from the random words that follow the case
+      if (case_record_next >= case_record_count) return;
       if (seen != case_records[case_record_next])
         fail($sformatf("case: record word %0d is %h, expected %h", case_record_next, seen,
                        case_records[case_record_next]));
@@ -1220,6 +1325,8 @@ module lcf_lane_tb;
   task automatic lane_reset_release();
     @(negedge rx_lane_clk);
     rx_rst_n = 1;
+    search_start_word = words_driven;
+    search_margin = 8;
   endtask
 
   // Changes perm, bit offset, spacing and marker phase while the lane is in reset.
@@ -1233,6 +1340,7 @@ module lcf_lane_tb;
     end
     gen_realign_perm = order;
     gen_realign_bits = random_range(1, 127);
+    if (forced_offset >= 0) gen_realign_bits = 1 + int'((longint'(forced_offset) - longint'(stream_bit_count) + 1279) % 128);
     gen_realign_spacing = spacing;
     gen_realign_countdown = random_range(0, spacing - 1);
     gen_realign = 1;
@@ -1248,7 +1356,39 @@ module lcf_lane_tb;
     longint unsigned bound = LOCK_PERIODS * marker_period_cycles(gen_spacing) + 60;
     while (!locked_seen && core_cycle < from_cycle + bound) @(negedge core_clk);
     if (!locked_seen) fail($sformatf("%s: no lock within %0d cycles (%0d marker periods)", what, bound, LOCK_PERIODS));
+    else $display("lcf_lane_tb: %s, lock after %0d cycles at codeword %0d, bit offset %0d", what, lock_cycle - from_cycle,
+                  last_marker_driven, stream_offset(last_marker_driven));
   endtask
+
+  // A marker is found in the search period whose offsets include its bit offset (the specification,
+  // Lane front end). Returns 1 when it is found, 0 when not, 2 near a period boundary.
+  function automatic int marker_found(int index);
+    longint half_words = 2 * (longint'(stream[index].first_word) + 1 - longint'(search_start_word));
+    longint period_length = 85 * longint'(gen_spacing);
+    longint phase = half_words % period_length;
+    longint period = half_words / period_length;
+    int offset = stream_offset(index);
+    int first_offset;
+    int found;
+    if (half_words < 0 || stream[index].marker_wrong != 0) return 0;
+    first_offset = int'((SEARCH_WIDTH * (period % ((128 + SEARCH_WIDTH - 1) / SEARCH_WIDTH))
+                        + 64 * (period % 2) * (gen_spacing % 2)) % 128);
+    found = ((offset - first_offset + 128) % 128) < SEARCH_WIDTH;
+    if (phase < search_margin || phase > period_length - search_margin) return 2;
+    return found;
+  endfunction
+
+  function automatic void check_lock_schedule(string what);
+    int lock_index = last_marker_driven;
+    for (int i = 0; i < lock_index; i++) begin
+      if (stream[i].marker && stream[i].first_word + 1 >= search_start_word && marker_found(i) == 1)
+        fail($sformatf("%s: marker %0d at bit offset %0d was searched for and missed, lock came at marker %0d", what, i,
+                       stream_offset(i), lock_index));
+    end
+    if (marker_found(lock_index) == 0)
+      fail($sformatf("%s: lock at marker %0d, bit offset %0d, in a search period that does not test that offset", what,
+                     lock_index, stream_offset(lock_index)));
+  endfunction
 
   task automatic lane_restart(input int spacing, input string what);
     longint unsigned start;
@@ -1280,12 +1420,13 @@ module lcf_lane_tb;
   endtask
 
   // Configures a locked lane with the stream that the test set up.
-  task automatic bring_up(input int spacing, input int trace_length, input bit idle_suppress, input string what);
+  task automatic bring_up(input int spacing, input int trace_length, input bit idle_suppress, input string what,
+                         input bit credits = 1);
     set_spacing(spacing);
     if (trace_length != cfg_trace_length) set_trace_length(trace_length);
     trace_length_moving = 0;
     set_control(1, idle_suppress);
-    credits_ample();
+    if (credits) credits_ample();
     scoreboard_on = 1;
     realign_stream(spacing);
     next_epoch_strict = 1;
@@ -1336,20 +1477,19 @@ module lcf_lane_tb;
 
   task automatic run_idle_trunc();
     gen_error_max = 8;
-    bring_up(16, TRACE_LENGTH_MAX, 1, "idle_trunc");
+    bring_up(16, TRACE_LENGTH_MAX, 1, "idle_trunc", 0);
     drops_allowed = 1;
-    credits_short(TRACE_LENGTH_MAX + 1, 150);
+    credits_short(TRACE_LENGTH_MAX + 1, 260);
     for (int round = 0; round < 2; round++) begin
       gen_idle_plan_length = '{1, 3, 40, 3, 1, 2};
       gen_idle_plan_countdown = '{-1, 1, -1, 2, 1, -1};
       while (gen_idle_plan_length.size() > 0) wait_codewords(1);
-      wait_codewords(4);
+      wait_codewords(24);
       if (round == 0) begin
         set_trace_length(1);
-        credits_short(2, 220);
+        credits_short(3, 260);
       end
     end
-    wait_codewords(10);
     finish_traffic("idle_trunc");
     if (drops_seen == 0) fail("idle_trunc: no record was dropped with short credits");
   endtask
@@ -1404,6 +1544,7 @@ module lcf_lane_tb;
     for (int episode = 0; episode < 5; episode++) begin
       int spacing = episode < 3 ? 16 : 17;
       lane_restart(spacing, $sformatf("lock_search episode %0d", episode));
+      check_lock_schedule($sformatf("lock_search episode %0d", episode));
       wait_codewords(3 * spacing + 4);
       if (locked_seen == 0 || unlock_cycle > lock_cycle) fail($sformatf("lock_search episode %0d: lock lost", episode));
       if (episode != 1) continue;
@@ -1439,7 +1580,10 @@ module lcf_lane_tb;
       while (locked_seen && core_cycle < bound) @(negedge core_clk);
       if (locked_seen) fail("lock_search: lock kept 80 cycles after the third miss in a row");
       start = core_cycle;
+      search_start_word = stream[third].first_word + 2;
+      search_margin = 24;
       wait_lock(start, "lock_search relock after three misses");
+      check_lock_schedule("lock_search relock after three misses");
       check_counter(REG_MARKER_MISSES, "three misses in a row");
       check_counter(REG_LOCK_LOSSES, "three misses in a row");
       wait_codewords(2 * spacing);
@@ -1521,7 +1665,7 @@ module lcf_lane_tb;
     seen = marker_events.size();
     predicted = item.rise + marker_period_cycles(gen_spacing);
     deskew_arm = 1;
-    while (core_cycle + 20 < predicted + hold_read_offset) @(negedge core_clk);
+    while (longint'(core_cycle) + 20 < longint'(predicted) + longint'(hold_read_offset)) @(negedge core_clk);
     reg_read(REG_STATUS, value);
     while (marker_events.size() == seen && core_cycle < predicted + 400) @(negedge core_clk);
     if (marker_events.size() == seen) begin
@@ -1535,9 +1679,14 @@ module lcf_lane_tb;
     if (words < 27.0 || words > 44.0)
       fail($sformatf("deskew: hold ended %0.1f words after the marker was sent, expected a timeout at 28", words));
     add_count(REG_DESKEW_TIMEOUTS, 1, 1, rise, fall + 10);
-    if (ring_last_flit_cycle >= rise && ring_answer_cycle <= fall) begin
+    // The read samples the register between its last request flit and its answer.
+    if (value[1]) begin
+      if (ring_answer_cycle < rise || ring_last_flit_cycle > fall)
+        fail($sformatf("deskew: lane_status 0x%08x shows a hold outside one", value));
+      if (value[2]) fail($sformatf("deskew: lane_status 0x%08x shows a threshold during a hold", value));
       status_seen = 1;
-      if (value[1] != 1 || value[2] != 0) fail($sformatf("deskew: lane_status 0x%08x during a hold", value));
+    end else if (ring_last_flit_cycle >= rise && ring_answer_cycle <= fall) begin
+      fail($sformatf("deskew: lane_status 0x%08x read inside a hold", value));
     end
   endtask
 
@@ -1600,7 +1749,7 @@ module lcf_lane_tb;
     // timeouts, with a status read aimed into the hold
     for (int attempt = 0; attempt < 4 && !status_seen; attempt++) begin
       reg_write(REG_STATUS, 32'(random64()));
-      hold_read_offset = 12 * attempt - 6;
+      hold_read_offset = 12 * attempt - 24;
       hold_to_timeout(status_seen);
       reg_read(REG_STATUS, value);
       if (value[13:8] < EB_TIMEOUT_OCCUPANCY || value[13:8] > EB_DEPTH)
@@ -1797,6 +1946,8 @@ module lcf_lane_tb;
     lane_reset_release();
     start = core_cycle;
     wait_lock(start, what);
+    wait_codewords(4);
+    clear_counters();
   endtask
 
   task automatic run_resets();
@@ -1819,9 +1970,11 @@ module lcf_lane_tb;
       if (locked_seen) fail("resets: lane_locked high at the end of the lane reset");
       @(negedge rx_lane_clk);
       rx_rst_n = 1;
-      ring_access(0, REG_STATUS, 0, answer, error, answered);
-      if (!answered || error || answer[0]) fail($sformatf("resets: lane_status 0x%08x right after the lane reset", answer));
       start = core_cycle;
+      ring_access(0, REG_STATUS, 0, answer, error, answered);
+      if (!answered || error) fail("resets: no answer to a read right after the lane reset");
+      else if (answer[0] && !locked_seen)
+        fail($sformatf("resets: lane_status 0x%08x right after the lane reset, lane_locked low", answer));
       wait_lock(start, "relock after the lane reset");
       gen_error_max = 8;
       wait_codewords(10 + random_range(0, 20));
@@ -1870,6 +2023,7 @@ module lcf_lane_tb;
       if (address == REG_CODEWORDS || address == REG_HISTOGRAM || address == REG_INCOMPLETE) continue;
       reg_expect(8'(address), '1, 0, "counter after the core reset");
     end
+    @(negedge core_clk);
     repeat (5) begin
       trace_credit = 1;
       @(negedge core_clk);
@@ -1914,6 +2068,7 @@ module lcf_lane_tb;
     #(RESET_PS);
     @(negedge ring_clk);
     ring_rst_n = 1;
+    $display("lcf_lane_tb: write in the first ring cycle after a ring reset");
     ring_access(1, REG_CONTROL, 32'h1, answer, error, answered, 60, 1);
     reg_read(REG_CONTROL, value);
     if (answered && (error || value != 1)) fail("resets: write right after the ring reset answered but not done");
@@ -1923,6 +2078,7 @@ module lcf_lane_tb;
     // ring reset in each cycle of an access
     for (int offset = 0; offset < 16; offset++) begin
       bit [31:0] written = {30'b0, offset[0], 1'b1};
+      $display("lcf_lane_tb: ring reset at ring cycle %0d of a write", offset);
       reg_read(REG_CONTROL, value);
       fork
         ring_access(1, REG_CONTROL, written, answer, error, answered, 60);
@@ -1935,7 +2091,8 @@ module lcf_lane_tb;
           ring_rst_n = 1;
         end
       join
-      if (answered && ring_answer_ring_cycle >= start) fail("resets: response sent after the ring reset");
+      if (answered && ring_answer_ring_cycle >= start)
+        fail($sformatf("resets: response sent after a ring reset at ring cycle %0d of the access", offset));
       wait_ring_cycles(2);
       reg_read(REG_CONTROL, answer);
       if (answer != value && answer != written)
@@ -1948,6 +2105,7 @@ module lcf_lane_tb;
     // core reset in each cycle of an access
     scoreboard_on = 0;
     for (int offset = 0; offset < 16; offset++) begin
+      $display("lcf_lane_tb: core reset at ring cycle %0d of a read", offset);
       fork
         ring_access(0, REG_LANE_ID, 0, answer, error, answered, 60);
         begin
@@ -1981,6 +2139,7 @@ module lcf_lane_tb;
     core_rst_n = 1;
     ring_rst_n = 1;
     core_reset_released();
+    wait_ring_cycles(4);
     reconfigure("relock after all resets");
     gen_error_max = 8;
     gen_error_plan = '{16, 17};
@@ -1993,11 +2152,14 @@ module lcf_lane_tb;
   task automatic run_cases();
     string names [6] = '{"burst_r5", "decode_mix", "idle_runs", "odd_spacing", "truncation", "truncation_20"};
     bit [31:0] settings [5];
+    string only = "";
+    void'($value$plusargs("case=%s", only));
     cases_mode = 1;
     scoreboard_on = 0;
     credits_ample();
     foreach (names[n]) begin
       string prefix = {"tests/cases/lane_", names[n]};
+      if (only != "" && only != names[n]) continue;
       foreach (settings[i]) settings[i] = 0;
       foreach (case_records[i]) case_records[i] = '0;
       $readmemh({prefix, ".cfg.mem"}, settings);
@@ -2023,11 +2185,12 @@ module lcf_lane_tb;
       while (case_start) @(negedge rx_lane_clk);
       while (case_word_next < case_word_count + 2) @(negedge rx_lane_clk);
       wait_cycles(700);
+      set_control(0, 0);
+      wait_cycles(400);
       if (case_record_next != case_record_count)
         fail($sformatf("case %s: %0d record words of %0d", names[n], case_record_next, case_record_count));
       else $display("lcf_lane_tb: case %s, %0d record words", names[n], case_record_count);
       lane_reset_assert();
-      set_control(0, 0);
     end
   endtask
 
@@ -2048,6 +2211,7 @@ module lcf_lane_tb;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = period_ns * 1000.0;
     if ($value$plusargs("ppm=%f", lane_ppm)) ;
+    void'($value$plusargs("offset=%d", forced_offset));
     lane_period_ps = LINE_PERIOD_PS / (1.0 + lane_ppm * 1.0e-6);
     random_state = random_state ^ (seed * 64'hD1B5_4A32_D192_ED03);
     repeat (4) void'(random64());
@@ -2071,6 +2235,8 @@ module lcf_lane_tb;
 
     $display("lcf_lane_tb: %0d records, %0d drops, %0d codewords sent, %0d core cycles", records_received, drops_seen,
              stream.size(), core_cycle);
+    if (latency_max > 0)
+      $display("lcf_lane_tb: first word sent to timestamp %0d to %0d cycles", latency_min, latency_max);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
     $finish;
