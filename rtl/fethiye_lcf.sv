@@ -84,12 +84,11 @@ module fethiye_lcf (
   logic [7:0]          read_valid;
   logic [7:0][1:0]     read_count;
   logic [7:0][511:0]   read_data;
-  logic [1:0]          slot_free;
-  logic [1:0]          capture_valid;
-  logic [1:0]          capture_first;
-  logic [1:0][1:0]     capture_pair;
-  logic [1:0][1:0]     capture_count;
-  logic [1:0][511:0]   capture_data;
+  logic [1:0]          beat_ready;
+  logic [1:0][1023:0]  beat_data;
+  logic [1:0][2:0]     beat_words;
+  logic [1:0][1:0]     beat_pair;
+  logic [1:0]          beat_take;
   logic                beat_sent;
 
   // Registers and ring
@@ -549,12 +548,11 @@ module fethiye_lcf (
     .read_valid    (read_valid[3:0]),
     .read_count    (read_count[3:0]),
     .read_data     (read_data[3:0]),
-    .slot_free     (slot_free[0]),
-    .capture_valid (capture_valid[0]),
-    .capture_first (capture_first[0]),
-    .capture_pair  (capture_pair[0]),
-    .capture_count (capture_count[0]),
-    .capture_data  (capture_data[0])
+    .beat_ready    (beat_ready[0]),
+    .beat_data     (beat_data[0]),
+    .beat_words    (beat_words[0]),
+    .beat_pair     (beat_pair[0]),
+    .beat_take     (beat_take[0])
   );
 
   lcf_reader u_reader_1 (
@@ -566,23 +564,21 @@ module fethiye_lcf (
     .read_valid    (read_valid[7:4]),
     .read_count    (read_count[7:4]),
     .read_data     (read_data[7:4]),
-    .slot_free     (slot_free[1]),
-    .capture_valid (capture_valid[1]),
-    .capture_first (capture_first[1]),
-    .capture_pair  (capture_pair[1]),
-    .capture_count (capture_count[1]),
-    .capture_data  (capture_data[1])
+    .beat_ready    (beat_ready[1]),
+    .beat_data     (beat_data[1]),
+    .beat_words    (beat_words[1]),
+    .beat_pair     (beat_pair[1]),
+    .beat_take     (beat_take[1])
   );
 
   lcf_egress u_egress (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
-    .capture_valid (capture_valid),
-    .capture_first (capture_first),
-    .capture_pair  (capture_pair),
-    .capture_count (capture_count),
-    .capture_data  (capture_data),
-    .slot_free     (slot_free),
+    .beat_ready    (beat_ready),
+    .beat_data     (beat_data),
+    .beat_words    (beat_words),
+    .beat_pair     (beat_pair),
+    .beat_take     (beat_take),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tdest  (egress_tdest),

@@ -12,7 +12,7 @@ module lcf_bank_pair (
   input  logic         read_grant,
   output logic         write_next,      // a bank is written in the next cycle
   output logic         has_words,       // committed words not yet read
-  output logic         read_valid,
+  output logic         read_valid,      // two cycles after the grant
   output logic [1:0]   read_count,      // words taken by the read, zero without one
   output logic [511:0] read_data        // first word in bits 255:0, zero without a read
 );
@@ -30,10 +30,12 @@ module lcf_bank_pair (
   logic [8:0]   write_slot;
   logic         read_now;
   logic [1:0]   take;
-  logic [1:0]   taken;
   logic [9:0]   committed;              // words of the record committed now
   logic [9:0]   available;              // committed words not yet read
-  logic [9:0]   available_next;
+  logic [9:0]   available_kept;         // next value without a read
+  logic [9:0]   available_read;         // next value with a read
+  logic         bank_valid;             // bank outputs hold a read
+  logic [1:0]   bank_count;
   logic [7:0]   row_a;
   logic [7:0]   row_b;
   logic         write_a;
@@ -84,11 +86,13 @@ module lcf_bank_pair (
   // READ SIDE
   // Bank B holds the odd words. An odd read pointer takes bank A one row further on, so that a
   // read always returns the next two words in order.
+  // Both outcomes are computed ahead of the grant, which comes from the engine across the bank row
+  // and only selects between them.
   assign read_now = read_grant && !write_now;
   assign take = (available[9:1] != '0) ? 2'd2 : {1'b0, available[0]};
-  assign taken = read_now ? take : 2'd0;
   assign committed = (write_now && in_last) ? write_pointer - commit_pointer : 10'd0;
-  assign available_next = available - 10'(taken) + committed;
+  assign available_kept = available + committed;
+  assign available_read = available - 10'(take) + committed;
   assign row_b = read_pointer[8:1];
   assign row_a = read_pointer[8:1] + 8'(read_pointer[0]);
 
@@ -97,20 +101,41 @@ module lcf_bank_pair (
       read_pointer <= '0;
       available <= '0;
       has_words <= 1'b0;
-      read_valid <= 1'b0;
-      read_count <= '0;
+      bank_valid <= 1'b0;
+      bank_count <= '0;
       swap <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + 10'(taken);
-      available <= available_next;
-      has_words <= available_next != '0;
-      read_valid <= read_now;
-      read_count <= taken;
+      if (read_now) begin
+        read_pointer <= read_pointer + 10'(take);
+        available <= available_read;
+        has_words <= available_read != '0;
+        bank_count <= take;
+      end else begin
+        available <= available_kept;
+        has_words <= available_kept != '0;
+        bank_count <= '0;
+      end
+      bank_valid <= read_now;
       swap <= read_pointer[0];
     end
   end
 
-  assign read_data = !read_valid ? '0 : swap ? {rdata_a, rdata_b} : {rdata_b, rdata_a};
+  // READ REGISTER
+  // The read is registered here, beside the banks, before it crosses to the engine. Data is zero
+  // without a read, so the engine can OR its four pairs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_count <= '0;
+    end else begin
+      read_valid <= bank_valid;
+      read_count <= bank_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= !bank_valid ? '0 : swap ? {rdata_a, rdata_b} : {rdata_b, rdata_a};
+  end
 
   // BANKS
   lcf_ram_256x256 u_bank_a (

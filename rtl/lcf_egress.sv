@@ -1,127 +1,136 @@
-// Egress register and the slots where the read engines assemble their beats.
-module lcf_egress #(
-  parameter int SLOTS = 3               // per engine
-) (
-  input  logic              clk,
-  input  logic              rst_n,
+// Egress output registers A and B, loaded in turn and shown at the pins by a replicated select.
+module lcf_egress (
+  input  logic                clk,
+  input  logic                rst_n,
 
   // READ ENGINES
-  input  logic [1:0]        capture_valid,
-  input  logic [1:0]        capture_first,
-  input  logic [1:0][1:0]   capture_pair,
-  input  logic [1:0][1:0]   capture_count,
-  input  logic [1:0][511:0] capture_data,
-  output logic [1:0]        slot_free,
+  input  logic [1:0]          beat_ready,
+  input  logic [1:0][1023:0]  beat_data,
+  input  logic [1:0][2:0]     beat_words,
+  input  logic [1:0][1:0]     beat_pair,
+  output logic [1:0]          beat_take,
 
   // AXI4-STREAM
-  output logic [1023:0]     egress_tdata,
-  output logic [127:0]      egress_tkeep,
-  output logic [2:0]        egress_tdest,
-  output logic              egress_tvalid,
-  input  logic              egress_tready,
-  output logic              beat_sent
+  output logic [1023:0]       egress_tdata,
+  output logic [127:0]        egress_tkeep,
+  output logic [2:0]          egress_tdest,
+  output logic                egress_tvalid,
+  input  logic                egress_tready,
+  output logic                beat_sent
 );
 
-  localparam int INDEX_BITS = $clog2(SLOTS);
+  localparam int PIN_BITS = 1024 + 128 + 3 + 1;   // tdata, tkeep, tdest, tvalid
+  localparam int SELECT_LOADS = 32;
+  localparam int SELECTS = PIN_BITS / SELECT_LOADS;
 
-  logic [1:0][SLOTS-1:0][1023:0] slot_data;
-  logic [1:0][SLOTS-1:0][2:0]    slot_words;
-  logic [1:0][SLOTS-1:0][1:0]    slot_pair;
-  logic [1:0][SLOTS-1:0]         slot_full;
-  logic [1:0][INDEX_BITS-1:0]    head;
-  logic [1:0][INDEX_BITS-1:0]    tail;
-  logic                          last_engine;
+  // Output registers, 0 is A and 1 is B
+  logic [1:0][1023:0]  out_data;
+  logic [1:0][127:0]   out_keep;
+  logic [1:0][2:0]     out_dest;
+  logic [1:0]          out_valid;
+  logic [1:0][PIN_BITS-1:0] out_bits;
 
-  logic [1:0]                    ready;
-  logic                          engine;
-  logic                          load;
-  logic [1023:0]                 next_data;
-  logic [2:0]                    next_words;
-  logic [1:0]                    next_pair;
+  logic [SELECTS-1:0]  select;          // register at the pins, one copy per group of pins
+  logic                select_last;
+  logic                fill;            // register loaded next
+  logic                last_engine;
 
-  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
-    return (index == INDEX_BITS'(SLOTS - 1)) ? '0 : index + 1'b1;
-  endfunction
+  logic                transfer;
+  logic                taken_last;      // the register at select_last left at the last edge
+  logic [1:0]          free;
+  logic                engine;
+  logic                load;
+  logic [127:0]        next_keep;
+  logic [PIN_BITS-1:0] pin_bits;
 
-  // ASSEMBLY
-  // The second read of a beat lands right after the words of the first, which brings one or
-  // two.
-  for (genvar e = 0; e < 2; e++) begin : g_engine
-    always_ff @(posedge clk) begin
-      if (capture_valid[e] && capture_first[e]) begin
-        slot_data[e][tail[e]][511:0] <= capture_data[e];
-        slot_words[e][tail[e]] <= {1'b0, capture_count[e]};
-        slot_pair[e][tail[e]] <= capture_pair[e];
-      end else if (capture_valid[e]) begin
-        if (slot_words[e][tail[e]] == 3'd2) begin
-          slot_data[e][tail[e]][1023:512] <= capture_data[e];
-        end else begin
-          slot_data[e][tail[e]][767:256] <= capture_data[e];
-        end
-        slot_words[e][tail[e]] <= slot_words[e][tail[e]] + 3'(capture_count[e]);
-      end
-    end
+  // SELECT
+  // egress_tready reaches only these flops. Each copy drives the multiplexers of its own group of
+  // pins, and synthesis keeps every copy because registers are kept.
+  assign transfer = egress_tready && egress_tvalid;
 
+  for (genvar copy = 0; copy < SELECTS; copy++) begin : g_select
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_full[e] <= '0;
-        tail[e] <= '0;
-        head[e] <= '0;
-        slot_free[e] <= 1'b0;
+        select[copy] <= 1'b0;
       end else begin
-        slot_free[e] <= 1'b0;
-        if (capture_valid[e] && !capture_first[e]) begin
-          slot_full[e][tail[e]] <= 1'b1;
-          tail[e] <= advance(tail[e]);
-        end
-        if (load && ready[e] && engine == 1'(e)) begin
-          slot_full[e][head[e]] <= 1'b0;
-          head[e] <= advance(head[e]);
-          slot_free[e] <= 1'b1;
-        end
+        select[copy] <= select[copy] ^ transfer;
       end
     end
-
-    assign ready[e] = slot_full[e][head[e]];
   end
 
-  // OUTPUT REGISTER
-  // The register advances when egress_tready is high or egress_tvalid is low. The load enable is a
-  // multiplexer at every output flop's data input, not a clock gate, so that the output flops
-  // keep the plain clock that is balanced against the capture-memory controller.
-  assign load = egress_tready || !egress_tvalid;
-  assign engine = (ready == 2'b11) ? !last_engine : ready[1];
-  assign next_data = slot_data[engine][head[engine]];
-  assign next_words = slot_words[engine][head[engine]];
-  assign next_pair = slot_pair[engine][head[engine]];
+  // PINS
+  // The last copy also takes the four pins left over
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      out_bits[index] = {out_valid[index], out_dest[index], out_keep[index], out_data[index]};
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < PIN_BITS; bit_index++) begin : g_pin
+    localparam int COPY = (bit_index / SELECT_LOADS < SELECTS) ? bit_index / SELECT_LOADS : SELECTS - 1;
+
+    assign pin_bits[bit_index] = select[COPY] ? out_bits[1][bit_index] : out_bits[0][bit_index];
+  end
+
+  assign {egress_tvalid, egress_tdest, egress_tkeep, egress_tdata} = pin_bits;
+
+  // LOADING
+  // Decided from flops only. A register is free when empty or when it left at the last edge, and
+  // the registers are filled in the order the pins show them.
+  assign taken_last = select[0] ^ select_last;
+  assign beat_sent = taken_last;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      free[index] = !out_valid[index] || (taken_last && select_last == 1'(index));
+    end
+  end
+
+  assign engine = (beat_ready == 2'b11) ? !last_engine : beat_ready[1];
+  assign load = free[fill] && beat_ready != 2'b00;
+  assign beat_take[0] = load && !engine;
+  assign beat_take[1] = load && engine;
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      next_keep[32*word +: 32] = {32{3'(word) < beat_words[engine]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      egress_tvalid <= 1'b0;
+      select_last <= 1'b0;
+      fill <= 1'b0;
       last_engine <= 1'b1;
-      beat_sent <= 1'b0;
+      out_valid <= '0;
     end else begin
-      beat_sent <= egress_tvalid && egress_tready;
+      select_last <= select[0];
       if (load) begin
-        egress_tvalid <= ready != 2'b00;
-      end
-      if (load && ready != 2'b00) begin
+        fill <= !fill;
         last_engine <= engine;
+      end
+      for (int index = 0; index < 2; index++) begin
+        if (load && fill == 1'(index)) begin
+          out_valid[index] <= 1'b1;
+        end else if (taken_last && select_last == 1'(index)) begin
+          out_valid[index] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && ready != 2'b00) begin
-      egress_tdata <= next_data;
-      egress_tdest <= {engine, next_pair};
-      for (int word = 0; word < 4; word++) begin
-        egress_tkeep[32*word +: 32] <= {32{3'(word) < next_words}};
+    for (int index = 0; index < 2; index++) begin
+      if (load && fill == 1'(index)) begin
+        out_data[index] <= beat_data[engine];
+        out_keep[index] <= next_keep;
+        out_dest[index] <= {engine, beat_pair[engine]};
       end
     end
   end
 
   // ASSERTIONS
+  // The copies never differ, and a register at the pins is never loaded while it holds a beat
   logic checking;                       // out of reset, for the assertions only
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,10 +142,9 @@ module lcf_egress #(
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (checking) begin
-        assert (!(capture_valid[e] && capture_first[e] && slot_full[e][tail[e]]));
-      end
+    if (checking) begin
+      assert (select == '0 || select == '1);
+      assert (!(load && fill == select[0] && out_valid[fill]));
     end
   end
 

@@ -1,6 +1,6 @@
 // Read engine of four bank pairs: two reads of one pair make one egress beat.
 module lcf_reader #(
-  parameter int SLOTS = 3               // egress slots of this engine
+  parameter int SLOTS = 3               // beats between grant and egress
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,34 +14,51 @@ module lcf_reader #(
   input  logic [3:0][511:0] read_data,
 
   // EGRESS
-  input  logic              slot_free,
-  output logic              capture_valid,
-  output logic              capture_first,   // first read of a beat
-  output logic [1:0]        capture_pair,
-  output logic [1:0]        capture_count,
-  output logic [511:0]      capture_data
+  output logic              beat_ready,      // the oldest slot holds a whole beat
+  output logic [1023:0]     beat_data,
+  output logic [2:0]        beat_words,
+  output logic [1:0]        beat_pair,
+  input  logic              beat_take
 );
 
   localparam int CREDIT_BITS = $clog2(SLOTS + 1);
+  localparam int INDEX_BITS = $clog2(SLOTS);
 
   logic                   beat_open;    // first read granted, second still to come
-  logic [1:0]             beat_pair;
+  logic [1:0]             beat_pair_granted;
   logic [1:0]             last_pair;
-  logic [CREDIT_BITS-1:0] credits;      // free egress slots
+  logic [CREDIT_BITS-1:0] credits;      // free slots
   logic                   grant_first;
   logic [1:0]             grant_pair;
   logic                   read_first;
   logic [1:0]             read_pair;
+  logic                   arrive_first;
+  logic [1:0]             arrive_pair;
+  logic [1:0]             first_words;  // words of the first read of the beat being filled
+
+  logic [SLOTS-1:0][1023:0]  slot_data;
+  logic [SLOTS-1:0][2:0]     slot_words;
+  logic [SLOTS-1:0][1:0]     slot_pair;
+  logic [SLOTS-1:0]          slot_full;
+  logic [INDEX_BITS-1:0]     head;
+  logic [INDEX_BITS-1:0]     tail;
 
   logic                   second;
   logic                   start;
   logic [3:0]             eligible;
   logic [1:0]             pick;
+  logic                   arrive;
+  logic [1:0]             arrive_count;
+  logic [511:0]           arrive_data;
+
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(SLOTS - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   // GRANTS
   // A pair is never granted in a cycle when it writes, and not in the cycle after a grant,
   // whose read has yet to show in has_words.
-  assign second = beat_open && !write_next[beat_pair];
+  assign second = beat_open && !write_next[beat_pair_granted];
   assign eligible = has_words & ~write_next & ~read_grant;
   assign start = !beat_open && credits != '0 && eligible != '0;
 
@@ -59,7 +76,7 @@ module lcf_reader #(
     if (!rst_n) begin
       read_grant <= '0;
       beat_open <= 1'b0;
-      beat_pair <= '0;
+      beat_pair_granted <= '0;
       last_pair <= 2'd3;
       credits <= CREDIT_BITS'(SLOTS);
       grant_first <= 1'b0;
@@ -67,43 +84,78 @@ module lcf_reader #(
     end else begin
       read_grant <= '0;
       if (second) begin
-        read_grant[beat_pair] <= 1'b1;
+        read_grant[beat_pair_granted] <= 1'b1;
         beat_open <= 1'b0;
       end else if (start) begin
         read_grant[pick] <= 1'b1;
         beat_open <= 1'b1;
-        beat_pair <= pick;
+        beat_pair_granted <= pick;
         last_pair <= pick;
       end
       grant_first <= start;
-      grant_pair <= second ? beat_pair : pick;
-      credits <= credits - CREDIT_BITS'(start) + CREDIT_BITS'(slot_free);
+      grant_pair <= second ? beat_pair_granted : pick;
+      credits <= credits - CREDIT_BITS'(start) + CREDIT_BITS'(beat_take);
     end
   end
 
-  // CAPTURE
-  // Read data comes from the pairs zero unless read, so the engine's bus is an OR
+  // READ PIPELINE
+  // Grant, bank read, then the pair's own read register. Read data comes from the pairs zero
+  // unless read, so the engine's bus is an OR.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_first <= 1'b0;
       read_pair <= '0;
-      capture_valid <= 1'b0;
-      capture_first <= 1'b0;
-      capture_pair <= '0;
-      capture_count <= '0;
+      arrive_first <= 1'b0;
+      arrive_pair <= '0;
     end else begin
       read_first <= grant_first;
       read_pair <= grant_pair;
-      capture_valid <= |read_valid;
-      capture_first <= read_first;
-      capture_pair <= read_pair;
-      capture_count <= read_count[0] | read_count[1] | read_count[2] | read_count[3];
+      arrive_first <= read_first;
+      arrive_pair <= read_pair;
     end
   end
 
+  assign arrive = |read_valid;
+  assign arrive_count = read_count[0] | read_count[1] | read_count[2] | read_count[3];
+  assign arrive_data = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+
+  // BEAT ASSEMBLY
+  // The second read lands right after the words of the first, which brings one or two
   always_ff @(posedge clk) begin
-    capture_data <= read_data[0] | read_data[1] | read_data[2] | read_data[3];
+    if (arrive && arrive_first) begin
+      slot_data[tail][511:0] <= arrive_data;
+      slot_pair[tail] <= arrive_pair;
+      first_words <= arrive_count;
+    end else if (arrive && first_words == 2'd2) begin
+      slot_data[tail][1023:512] <= arrive_data;
+      slot_words[tail] <= 3'd2 + 3'(arrive_count);
+    end else if (arrive) begin
+      slot_data[tail][767:256] <= arrive_data;
+      slot_words[tail] <= 3'(first_words) + 3'(arrive_count);
+    end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= '0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (arrive && !arrive_first) begin
+        slot_full[tail] <= 1'b1;
+        tail <= advance(tail);
+      end
+      if (beat_take) begin
+        slot_full[head] <= 1'b0;
+        head <= advance(head);
+      end
+    end
+  end
+
+  assign beat_ready = slot_full[head];
+  assign beat_data = slot_data[head];
+  assign beat_words = slot_words[head];
+  assign beat_pair = slot_pair[head];
 
   // ASSERTIONS
   logic checking;                       // out of reset, for the assertions only
@@ -119,7 +171,10 @@ module lcf_reader #(
   always_ff @(posedge clk) begin
     if (checking) begin
       assert ((read_valid & (read_valid - 4'd1)) == '0);
-      assert (!(read_first && |read_valid && read_count == '0));
+      assert (!(arrive_first && arrive && arrive_count == '0));
+      assert (!arrive_first || arrive);
+      assert (!(arrive && arrive_first && slot_full[tail]));
+      assert (!(beat_take && !beat_ready));
     end
   end
 

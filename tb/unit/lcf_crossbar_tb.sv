@@ -25,12 +25,11 @@ module lcf_crossbar_tb;
   logic [7:0]        has_words;
   logic [7:0]        read_valid;
   logic [7:0][511:0] read_data;
-  logic [1:0]        slot_free;
-  logic [1:0]        capture_valid;
-  logic [1:0]        capture_first;
-  logic [1:0][1:0]   capture_pair;
-  logic [1:0][1:0]   capture_count;
-  logic [1:0][511:0] capture_data;
+  logic [1:0]         beat_ready;
+  logic [1:0][1023:0] beat_data;
+  logic [1:0][2:0]    beat_words;
+  logic [1:0][1:0]    beat_pair;
+  logic [1:0]         beat_take;
   logic [1023:0]     egress_tdata;
   logic [127:0]      egress_tkeep;
   logic [2:0]        egress_tdest;
@@ -81,24 +80,22 @@ module lcf_crossbar_tb;
       .read_valid    (read_valid[4*engine +: 4]),
       .read_count    (read_count[4*engine +: 4]),
       .read_data     (read_data[4*engine +: 4]),
-      .slot_free     (slot_free[engine]),
-      .capture_valid (capture_valid[engine]),
-      .capture_first (capture_first[engine]),
-      .capture_pair  (capture_pair[engine]),
-      .capture_count (capture_count[engine]),
-      .capture_data  (capture_data[engine])
+      .beat_ready    (beat_ready[engine]),
+      .beat_data     (beat_data[engine]),
+      .beat_words    (beat_words[engine]),
+      .beat_pair     (beat_pair[engine]),
+      .beat_take     (beat_take[engine])
     );
   end
 
   lcf_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_n),
-    .capture_valid (capture_valid),
-    .capture_first (capture_first),
-    .capture_pair  (capture_pair),
-    .capture_count (capture_count),
-    .capture_data  (capture_data),
-    .slot_free     (slot_free),
+    .beat_ready    (beat_ready),
+    .beat_data     (beat_data),
+    .beat_words    (beat_words),
+    .beat_pair     (beat_pair),
+    .beat_take     (beat_take),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tdest  (egress_tdest),

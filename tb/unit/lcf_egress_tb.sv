@@ -1,38 +1,37 @@
-// Egress register and skid slots against two read-engine models and a random sink.
+// Egress registers A and B against two read-engine models and a random sink.
 `timescale 1ns / 1ps
 module lcf_egress_tb;
 
+  // The engine model starts a beat with a free slot, at most every other cycle, and shows it
+  // five cycles later, as lcf_reader does from grant to a full slot.
   localparam int SLOTS = 3;
+  localparam int FILL_CYCLES = 5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #1 clk = ~clk;
 
-  logic [1:0]        capture_valid;
-  logic [1:0]        capture_first;
-  logic [1:0][1:0]   capture_pair;
-  logic [1:0][1:0]   capture_count;
-  logic [1:0][511:0] capture_data;
-  logic [1:0]        slot_free;
-  logic [1023:0]     egress_tdata;
-  logic [127:0]      egress_tkeep;
-  logic [2:0]        egress_tdest;
-  logic              egress_tvalid;
-  logic              egress_tready = 1'b0;
-  logic              beat_sent;
+  logic [1:0]         beat_ready;
+  logic [1:0][1023:0] beat_data;
+  logic [1:0][2:0]    beat_words;
+  logic [1:0][1:0]    beat_pair;
+  logic [1:0]         beat_take;
+  logic [1023:0]      egress_tdata;
+  logic [127:0]       egress_tkeep;
+  logic [2:0]         egress_tdest;
+  logic               egress_tvalid;
+  logic               egress_tready = 1'b0;
+  logic               beat_sent;
 
-  lcf_egress #(
-    .SLOTS (SLOTS)
-  ) dut (
+  lcf_egress dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .capture_valid (capture_valid),
-    .capture_first (capture_first),
-    .capture_pair  (capture_pair),
-    .capture_count (capture_count),
-    .capture_data  (capture_data),
-    .slot_free     (slot_free),
+    .beat_ready    (beat_ready),
+    .beat_data     (beat_data),
+    .beat_words    (beat_words),
+    .beat_pair     (beat_pair),
+    .beat_take     (beat_take),
     .egress_tdata  (egress_tdata),
     .egress_tkeep  (egress_tkeep),
     .egress_tdest  (egress_tdest),
@@ -45,11 +44,14 @@ module lcf_egress_tb;
     logic [1023:0] data;
     int            words;
     int            pair;
+    int            ready_at;
   } beat_t;
 
   int    failures = 0;
   bit    traffic = 1'b0;
   int    busy_percent = 60;
+  int    cycle = 0;
+  beat_t slots [2][$];                  // started, in order, shown once ready_at is reached
   beat_t expected [2][$];
   int    made [2];
   int    taken [2];
@@ -57,66 +59,71 @@ module lcf_egress_tb;
   int    both_waiting = 0;
   int    alternated = 0;
 
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
   // ENGINE MODELS
-  // A beat is two captures, the second one or more cycles after the first, and starts only
-  // with a free slot, as the read engine does.
   for (genvar engine = 0; engine < 2; engine++) begin : g_engine
-    int            credits;
-    bit            open;
-    int            first_words;
-    beat_t         beat;
+    int credits;
+    bit started_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credits <= SLOTS;
-        open <= 1'b0;
-        capture_valid[engine] <= 1'b0;
-        capture_first[engine] <= 1'b0;
+        started_last <= 1'b0;
+        beat_ready[engine] <= 1'b0;
+        slots[engine].delete();
         expected[engine].delete();
       end else begin
-        automatic int credits_now = credits + int'(slot_free[engine]);
-        capture_valid[engine] <= 1'b0;
-        capture_first[engine] <= 1'b0;
-        if (open && $urandom_range(99) < 70) begin
-          automatic logic [511:0] data = {16{$urandom()}} ^ {$urandom(), $urandom(), $urandom()};
-          automatic int words = $urandom_range(2);
-          capture_valid[engine] <= 1'b1;
-          capture_count[engine] <= 2'(words);
-          capture_data[engine] <= data;
-          for (int word = 0; word < words; word++) begin
-            beat.data[256*(first_words + word) +: 256] = data[256*word +: 256];
+        automatic int credits_now = credits;
+        started_last <= 1'b0;
+        if (beat_take[engine]) begin
+          if (!beat_ready[engine]) begin
+            $display("FAIL engine %0d taken without a beat", engine);
+            failures++;
+          end else begin
+            void'(slots[engine].pop_front());
+            credits_now++;
           end
-          beat.words = first_words + words;
+        end
+        if (traffic && !started_last && credits > 0 && $urandom_range(99) < busy_percent) begin
+          automatic beat_t beat;
+          beat.words = $urandom_range(1, 4);
+          beat.pair = 4 * engine + $urandom_range(3);
+          for (int word = 0; word < 32; word++) begin
+            beat.data[32*word +: 32] = $urandom();
+          end
+          beat.ready_at = cycle + FILL_CYCLES;
+          slots[engine].push_back(beat);
           expected[engine].push_back(beat);
           made[engine]++;
-          open <= 1'b0;
-        end else if (!open && traffic && credits_now > 0 && $urandom_range(99) < busy_percent) begin
-          automatic logic [511:0] data = {16{$urandom()}} ^ {$urandom(), $urandom()};
-          automatic int words = $urandom_range(1, 2);
-          automatic int pair = $urandom_range(3);
-          credits_now = credits_now - 1;
-          capture_valid[engine] <= 1'b1;
-          capture_first[engine] <= 1'b1;
-          capture_count[engine] <= 2'(words);
-          capture_pair[engine] <= 2'(pair);
-          capture_data[engine] <= data;
-          beat.data = 'x;
-          beat.data[511:0] = data;
-          beat.pair = 4 * engine + pair;
-          first_words <= words;
-          open <= 1'b1;
+          credits_now--;
+          started_last <= 1'b1;
         end
         credits <= credits_now;
+
+        // Head slot as the next cycle shows it
+        beat_ready[engine] <= 1'b0;
+        if (slots[engine].size() != 0 && slots[engine][0].ready_at <= cycle + 1) begin
+          beat_ready[engine] <= 1'b1;
+          beat_data[engine] <= slots[engine][0].data;
+          beat_words[engine] <= 3'(slots[engine][0].words);
+          beat_pair[engine] <= 2'(slots[engine][0].pair);
+        end
       end
     end
   end
 
   // SINK
-  // tready mostly high, with single-cycle drops, long stalls and long idle runs
+  // tready mostly high, with single-cycle drops, long stalls and long idle runs, or always high
   int stall = 0;
+  bit always_ready = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (stall > 0) begin
+    if (always_ready) begin
+      egress_tready <= 1'b1;
+    end else if (stall > 0) begin
       stall <= stall - 1;
       egress_tready <= 1'b0;
     end else if ($urandom_range(499) == 0) begin
@@ -175,33 +182,46 @@ module lcf_egress_tb;
     end
   end
 
-  // Both engines with a beat waiting: they take turns
-  logic last_known = 1'b0;
+  // Both engines with a beat waiting and a register to load: they take turns
   logic check_turn = 1'b0;
-  logic turn_from;
+  logic turn_engine;
   logic last_engine;
+  logic last_known = 1'b0;
 
   always_ff @(posedge clk) begin
     check_turn <= 1'b0;
-    if (check_turn && egress_tdest[2] == turn_from) begin
-      $display("FAIL engine %0d sent twice while both had a beat", turn_from);
-      failures++;
-    end else if (check_turn) begin
-      alternated++;
-    end
     if (!rst_n) begin
       last_known <= 1'b0;
-    end else if (egress_tvalid && egress_tready) begin
-      last_engine <= egress_tdest[2];
+    end else if (beat_take != 2'b00) begin
+      last_engine <= beat_take[1];
       last_known <= 1'b1;
-    end
-    if (rst_n && (egress_tvalid || last_known) && (!egress_tvalid || egress_tready) &&
-        dut.ready == 2'b11) begin
-      both_waiting++;
-      check_turn <= 1'b1;
-      turn_from <= egress_tvalid ? egress_tdest[2] : last_engine;
+      if (beat_ready == 2'b11 && last_known) begin
+        both_waiting++;
+        if (beat_take[1] == last_engine) begin
+          $display("FAIL engine %0d loaded twice while both had a beat", last_engine);
+          failures++;
+        end else begin
+          alternated++;
+        end
+      end
     end
   end
+
+  // Beats taken per cycle while both engines stream and tready stays high
+  task automatic measure_rate();
+    int start_count;
+    always_ready = 1'b1;
+    busy_percent = 100;
+    repeat (100) @(posedge clk);
+    start_count = taken[0] + taken[1];
+    repeat (2000) @(posedge clk);
+    $display("%0d beats in 2000 cycles with tready high", taken[0] + taken[1] - start_count);
+    if (taken[0] + taken[1] - start_count < 1999) begin
+      $display("FAIL the egress does not reach one beat a cycle");
+      failures++;
+    end
+    always_ready = 1'b0;
+  endtask
 
   task automatic drain();
     traffic = 1'b0;
@@ -225,13 +245,8 @@ module lcf_egress_tb;
     taken = '{0, 0};
     counted = 0;
     rst_n = 1'b1;
-    busy_percent = 100;
+    measure_rate();
     repeat (20000) @(posedge clk);
-    // Slots come back, so the engines keep up with the sink
-    if (taken[0] + taken[1] < 6000) begin
-      $display("FAIL %0d beats in 20000 busy cycles", taken[0] + taken[1]);
-      failures++;
-    end
     busy_percent = 30;
     repeat (20000) @(posedge clk);
     drain();
@@ -247,7 +262,7 @@ module lcf_egress_tb;
       $display("FAIL beat_sent counted %0d of %0d beats", counted, taken[0] + taken[1]);
       failures++;
     end
-    $display("%0d cycles with both engines waiting, %0d alternated", both_waiting, alternated);
+    $display("%0d loads with both engines waiting, %0d alternated", both_waiting, alternated);
     if (both_waiting == 0) begin
       $display("FAIL both engines never waited together");
       failures++;
