@@ -57,7 +57,11 @@ module fethiye_lcf (
   // Clocks and resets of the top's own logic
   logic                core_clock;
   logic                ring_clock;
-  logic                core_reset_n;
+  logic                central_reset_n; // deskew, time base, registers
+  logic                crossbar_reset_n;
+  logic [7:0]          pair_reset_n;
+  logic [1:0]          reader_reset_n;
+  logic                egress_reset_n;
   logic                ring_reset_n;
   logic                count_reset_n;   // core reset released on ring_clock
 
@@ -132,11 +136,46 @@ module fethiye_lcf (
     .clk       (ring_clock)
   );
 
-  lcf_reset_sync u_core_reset_sync (
+  // The core reset is released by a synchronizer in each region of the die, so that no release
+  // net crosses the outline. Regions leave reset up to a cycle apart, and none of them moves data
+  // before the lanes have taken credits from the crossbar, many cycles later.
+  lcf_reset_sync u_central_reset_sync (
     .clk       (core_clock),
     .arst_n    (core_rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_reset_n)
+    .rst_n     (central_reset_n)
+  );
+
+  lcf_reset_sync u_crossbar_reset_sync (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (crossbar_reset_n)
+  );
+
+  for (genvar pair = 0; pair < 8; pair++) begin : g_pair_reset
+    lcf_reset_sync u_reset_sync (
+      .clk       (core_clock),
+      .arst_n    (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n     (pair_reset_n[pair])
+    );
+  end
+
+  for (genvar engine = 0; engine < 2; engine++) begin : g_reader_reset
+    lcf_reset_sync u_reset_sync (
+      .clk       (core_clock),
+      .arst_n    (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n     (reader_reset_n[engine])
+    );
+  end
+
+  lcf_reset_sync u_egress_reset_sync (
+    .clk       (core_clock),
+    .arst_n    (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n     (egress_reset_n)
   );
 
   lcf_reset_sync u_ring_reset_sync (
@@ -393,7 +432,7 @@ module fethiye_lcf (
   // DESKEW AND TIME BASE
   lcf_deskew_ctrl u_deskew_ctrl (
     .clk            (core_clock),
-    .rst_n          (core_reset_n),
+    .rst_n          (central_reset_n),
     .port_mode      (port_mode),
     .lane_locked    (lane_locked),
     .deskew_marker  (deskew_marker),
@@ -405,7 +444,7 @@ module fethiye_lcf (
 
   lcf_time_base u_time_base (
     .clk       (core_clock),
-    .rst_n     (core_reset_n),
+    .rst_n     (central_reset_n),
     .count     (time_count),
     .timestamp (timestamp)
   );
@@ -413,7 +452,7 @@ module fethiye_lcf (
   // TRACE PATH
   lcf_crossbar u_crossbar (
     .clk               (core_clock),
-    .rst_n             (core_reset_n),
+    .rst_n             (crossbar_reset_n),
     .lane_valid        (trace_valid),
     .lane_data         (trace_data),
     .lane_last         (trace_last),
@@ -429,7 +468,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_0 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[0]),
     .in_valid   (pair_valid[0]),
     .in_data    (pair_data[0]),
     .in_last    (pair_last[0]),
@@ -443,7 +482,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_1 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[1]),
     .in_valid   (pair_valid[1]),
     .in_data    (pair_data[1]),
     .in_last    (pair_last[1]),
@@ -457,7 +496,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_2 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[2]),
     .in_valid   (pair_valid[2]),
     .in_data    (pair_data[2]),
     .in_last    (pair_last[2]),
@@ -471,7 +510,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_3 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[3]),
     .in_valid   (pair_valid[3]),
     .in_data    (pair_data[3]),
     .in_last    (pair_last[3]),
@@ -485,7 +524,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_4 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[4]),
     .in_valid   (pair_valid[4]),
     .in_data    (pair_data[4]),
     .in_last    (pair_last[4]),
@@ -499,7 +538,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_5 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[5]),
     .in_valid   (pair_valid[5]),
     .in_data    (pair_data[5]),
     .in_last    (pair_last[5]),
@@ -513,7 +552,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_6 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[6]),
     .in_valid   (pair_valid[6]),
     .in_data    (pair_data[6]),
     .in_last    (pair_last[6]),
@@ -527,7 +566,7 @@ module fethiye_lcf (
 
   lcf_bank_pair u_pair_7 (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[7]),
     .in_valid   (pair_valid[7]),
     .in_data    (pair_data[7]),
     .in_last    (pair_last[7]),
@@ -541,7 +580,7 @@ module fethiye_lcf (
 
   lcf_reader u_reader_0 (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (reader_reset_n[0]),
     .write_next    (write_next[3:0]),
     .has_words     (has_words[3:0]),
     .read_grant    (read_grant[3:0]),
@@ -557,7 +596,7 @@ module fethiye_lcf (
 
   lcf_reader u_reader_1 (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (reader_reset_n[1]),
     .write_next    (write_next[7:4]),
     .has_words     (has_words[7:4]),
     .read_grant    (read_grant[7:4]),
@@ -573,7 +612,7 @@ module fethiye_lcf (
 
   lcf_egress u_egress (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (egress_reset_n),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data),
     .beat_words    (beat_words),
@@ -617,7 +656,7 @@ module fethiye_lcf (
     .ring_clk   (ring_clock),
     .ring_rst_n (ring_reset_n),
     .core_clk   (core_clock),
-    .core_rst_n (core_reset_n),
+    .core_rst_n (central_reset_n),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),
@@ -635,7 +674,7 @@ module fethiye_lcf (
 
   lcf_top_regs u_top_regs (
     .clk                 (core_clock),
-    .rst_n               (core_reset_n),
+    .rst_n               (central_reset_n),
     .reg_valid           (reg_valid),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
