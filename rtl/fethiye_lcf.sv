@@ -74,7 +74,7 @@ module fethiye_lcf (
   logic [7:0]          deskew_marker;
   logic [7:0]          deskew_release;
   logic [7:0]          lane_locked;
-  logic [63:0]         timestamp;
+  logic [7:0][63:0]    timestamp;
   logic [7:0]          ring_valid;
   logic [7:0][15:0]    ring_data;
 
@@ -208,7 +208,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[0]),
     .deskew_release (deskew_release[0]),
     .lane_locked    (lane_locked[0]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[0]),
     .lane_index     (3'd0),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -237,7 +237,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[1]),
     .deskew_release (deskew_release[1]),
     .lane_locked    (lane_locked[1]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[1]),
     .lane_index     (3'd1),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -266,7 +266,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[2]),
     .deskew_release (deskew_release[2]),
     .lane_locked    (lane_locked[2]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[2]),
     .lane_index     (3'd2),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -295,7 +295,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[3]),
     .deskew_release (deskew_release[3]),
     .lane_locked    (lane_locked[3]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[3]),
     .lane_index     (3'd3),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -324,7 +324,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[4]),
     .deskew_release (deskew_release[4]),
     .lane_locked    (lane_locked[4]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[4]),
     .lane_index     (3'd4),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -353,7 +353,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[5]),
     .deskew_release (deskew_release[5]),
     .lane_locked    (lane_locked[5]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[5]),
     .lane_index     (3'd5),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -382,7 +382,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[6]),
     .deskew_release (deskew_release[6]),
     .lane_locked    (lane_locked[6]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[6]),
     .lane_index     (3'd6),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),
@@ -411,7 +411,7 @@ module fethiye_lcf (
     .deskew_marker  (deskew_marker[7]),
     .deskew_release (deskew_release[7]),
     .lane_locked    (lane_locked[7]),
-    .timestamp      (timestamp),
+    .timestamp      (timestamp[7]),
     .lane_index     (3'd7),
     .scan_clk       (scan_clk),
     .scan_en        (scan_en),

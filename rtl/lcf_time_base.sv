@@ -1,9 +1,9 @@
-// Core-cycle time base with its broadcast register.
+// Core-cycle time base with one broadcast register per partition.
 module lcf_time_base (
-  input  logic        clk,
-  input  logic        rst_n,
-  output logic [63:0] count,        // for the top registers
-  output logic [63:0] timestamp     // to every partition
+  input  logic             clk,
+  input  logic             rst_n,
+  output logic [63:0]      count,       // for the top registers
+  output logic [7:0][63:0] timestamp    // one copy per partition
 );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -14,13 +14,15 @@ module lcf_time_base (
     end
   end
 
-  // Every partition takes this one register stage, placed at the centre of the crossbar strip,
-  // then its own input flop, so that all eight see the same count in the same cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timestamp <= '0;
-    end else begin
-      timestamp <= count;
+  // Each partition has its own copy, which placement puts between the counter and that
+  // partition, so that no path crosses half the die in one cycle. All eight see the same count.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_copy
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timestamp[lane] <= '0;
+      end else begin
+        timestamp[lane] <= count;
+      end
     end
   end
 
