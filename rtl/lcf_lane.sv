@@ -2,7 +2,7 @@
 module lcf_lane
   import lcf_pkg::*;
 #(
-  parameter int SEARCH_OFFSETS = 32
+  parameter int SEARCH_OFFSETS = 8
 ) (
   // SOUTH
   input  logic         rx_lane_clk,
