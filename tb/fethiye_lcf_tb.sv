@@ -12,6 +12,8 @@ module fethiye_lcf_tb;
   localparam real SCAN_PERIOD_PS = 5000.0;
   localparam real RESET_MIN_PS = 40000.0;
   localparam real MARKER_PERIOD_PS = 85.0 * MARKER_SPACING / 2.0 * LANE_PERIOD_PS;
+  // Longest search before lock: ceil(128 / 8) + 1 marker periods at the partition's search width
+  localparam real LOCK_PS = 17.0 * MARKER_PERIOD_PS;
 
   // LANE REGISTERS
   localparam logic [7:0] REG_LANE_ID = 8'h00;
@@ -675,7 +677,7 @@ module fethiye_lcf_tb;
     end
     bring_up(32'hA);
 
-    wait_deskew(8'hFF, 8.0 * MARKER_PERIOD_PS, released_at);
+    wait_deskew(8'hFF, LOCK_PS + 8.0 * MARKER_PERIOD_PS, released_at);
     if (released_at < 0.0)
       return;
     $display("%0t deskew released on all lanes", $realtime);
@@ -771,7 +773,7 @@ module fethiye_lcf_tb;
     for (int k = 0; k < 4; k++)
       set_lane_timing(k, LANE_PERIOD_PS / 1.0001, 20000.0 * rng.below(1000) / 1000.0, (first + k) % 4);
     bring_up(32'h2);
-    wait_deskew(8'h0F, 7.0 * MARKER_PERIOD_PS, released_at);
+    wait_deskew(8'h0F, LOCK_PS + 7.0 * MARKER_PERIOD_PS, released_at);
     if (released_at < 0.0)
       return;
     $display("%0t deskew released on lanes 0 to 3", $realtime);
@@ -790,7 +792,7 @@ module fethiye_lcf_tb;
 
     // the port disarms, and deskews again once the lane has locked
     saw_disarm = 1'b0;
-    give_up = $realtime + 5.0 * MARKER_PERIOD_PS;
+    give_up = $realtime + LOCK_PS + 5.0 * MARKER_PERIOD_PS;
     while ($realtime < give_up) begin
       reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
       if (!status[8 + victim])
@@ -827,7 +829,7 @@ module fethiye_lcf_tb;
     trace_length[2] = 1 + rng.below(19);
     ready_mode = READY_ALWAYS;
     bring_up(0);
-    wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
+    wait_records(0, 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
 
     ready_mode = READY_RANDOM;
     ready_percent = 60;
@@ -893,7 +895,7 @@ module fethiye_lcf_tb;
     reg_write(NODE_TOP, REG_TRACE_MAP, map_word(map_one));
     reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_one), "trace_map_applied");
     configure_and_start(0);
-    wait_records(0, 12, 4.0 * MARKER_PERIOD_PS);
+    wait_records(0, 12, LOCK_PS + 4.0 * MARKER_PERIOD_PS);
     give_up = $realtime + 2.0 * MARKER_PERIOD_PS;
     do
       reg_read(1, REG_RECORDS, value);
@@ -912,7 +914,7 @@ module fethiye_lcf_tb;
     reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_two), "trace_map_applied");
     allowed_pairs[2] = 8'h40;
     allowed_pairs[6] = 8'h04;
-    wait_records(1, 6, 2.0 * MARKER_PERIOD_PS);
+    wait_records(1, 6, LOCK_PS + 2.0 * MARKER_PERIOD_PS);
     wait_ps(0.3 * MARKER_PERIOD_PS);
 
     // While lanes 2 and 6 swap pairs, both can select pair 2 for a moment, and lane 2 owns it
@@ -1023,8 +1025,8 @@ module fethiye_lcf_tb;
     reg_expect(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, "top_id");
     reg_expect(7, REG_LANE_ID, 32'h4C43_0007, "lane_id");
     configure_and_start(0);
-    wait_records(0, 4, 3.0 * MARKER_PERIOD_PS);
-    wait_records(7, 4, 1.0 * MARKER_PERIOD_PS);
+    wait_records(0, 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
+    wait_records(7, 4, LOCK_PS + 1.0 * MARKER_PERIOD_PS);
 
     // lane reset alone
     victim = 3;
@@ -1038,7 +1040,7 @@ module fethiye_lcf_tb;
     @(negedge ring_clk);
     rx_rst_n[victim] = 1'b1;
     check_first_access("lane reset", victim, REG_MARKER_SPACING, MARKER_SPACING, 1'b0);
-    wait_records(victim, records_before[victim] + 4, 3.0 * MARKER_PERIOD_PS);
+    wait_records(victim, records_before[victim] + 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
     for (int k = 0; k < LANES; k++)
       if (active[k] && k != victim && gaps[k] != 0)
         fail($sformatf("lane %0d: records lost during the reset of lane %0d", k, victim));
@@ -1081,7 +1083,7 @@ module fethiye_lcf_tb;
     check_first_access("core reset", 0, REG_MARKER_SPACING, 32'd4096, 1'b1);
     reg_expect(0, REG_LANE_CONTROL, 32'd0, "lane_control after the core reset");
     restore_after_core_reset(active);
-    wait_records(0, records_seen[0] + 4, 4.0 * MARKER_PERIOD_PS);
+    wait_records(0, records_seen[0] + 4, LOCK_PS + 4.0 * MARKER_PERIOD_PS);
 
     // a longer core reset, with accesses to blocks in reset
     core_rst_n = 1'b0;
@@ -1113,8 +1115,8 @@ module fethiye_lcf_tb;
     restore_after_core_reset(active);
     for (int k = 0; k < LANES; k++)
       records_before[k] = records_seen[k];
-    wait_records(0, records_before[0] + 4, 4.0 * MARKER_PERIOD_PS);
-    wait_records(4, records_before[4] + 4, 1.0 * MARKER_PERIOD_PS);
+    wait_records(0, records_before[0] + 4, LOCK_PS + 4.0 * MARKER_PERIOD_PS);
+    wait_records(4, records_before[4] + 4, LOCK_PS + 1.0 * MARKER_PERIOD_PS);
     reg_read(0, REG_EB_SLIPS, value);
     if (value != 0)
       fail($sformatf("lane 0: %0d elastic buffer slips", value));
