@@ -235,6 +235,6 @@ module lcf_elastic_buffer
 
   // CHECKS
   // a read never arrives at a full head and skid
-  assert property (@(posedge rclk) !(in_flight & head_full & skid_full & ~consume));
+  assert property (@(posedge rclk) disable iff (!read_rst_n) !(in_flight & head_full & skid_full & ~consume));
 
 endmodule
