@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the SS corner with ideal clocks unless a
+row says otherwise, and times are in ps. A run's record is the file named in its first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS core_clk
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells / area
+   * - `r01 <r01_first_synthesis.rst>`_
+     - lcf_lane
+     - 53db5db
+     - synthesis, N = 32
+     -
+     -
+     -
+     -
+     -
+     - 76,625 cells
+   * - `r01 <r01_first_synthesis.rst>`_
+     - lcf_lane
+     - bddb138
+     - synthesis, N = 8
+     -
+     -
+     -
+     -
+     -
+     - 74,488 cells
+   * - `r02 <r02_first_placement.rst>`_
+     - lcf_lane
+     - 53db5db
+     - placement
+     - +20.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,153 um2, 63%
+   * - `r02 <r02_first_placement.rst>`_
+     - fethiye_lcf
+     - 53db5db
+     - placement
+     - -335.6
+     - -172,499
+     - not run
+     - not run
+     - not run
+     - 55,215 cells, 70%
