@@ -460,6 +460,7 @@ module fethiye_lcf (
     .trace_map         (trace_map),
     .trace_map_applied (trace_map_applied),
     .record_dropped    (record_dropped),
+    .pair_rst_n        (pair_reset_n),
     .pair_valid        (pair_valid),
     .pair_data         (pair_data),
     .pair_last         (pair_last),

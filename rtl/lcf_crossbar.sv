@@ -15,6 +15,7 @@ module lcf_crossbar (
   output logic [7:0]        record_dropped,     // pulse per record of a lane that owns no pair
 
   // BANK PAIRS
+  input  logic [7:0]        pair_rst_n,         // each pair's own release, for the second stage
   output logic [7:0]        pair_valid,
   output logic [7:0][127:0] pair_data,
   output logic [7:0]        pair_last,
@@ -133,22 +134,29 @@ module lcf_crossbar (
   end
 
   // SECOND STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= '0;
-      pair_last <= '0;
-    end else begin
-      for (int pair = 0; pair < 8; pair++) begin
-        pair_valid[pair] <= 1'b0;
-        pair_last[pair] <= 1'b0;
+  // These flops are placed beside their pairs, so they are reset by each pair's own synchronizer
+  for (genvar pair = 0; pair < 8; pair++) begin : g_second
+    logic valid;
+    logic last;
+
+    always_ff @(posedge clk or negedge pair_rst_n[pair]) begin
+      if (!pair_rst_n[pair]) begin
+        valid <= 1'b0;
+        last <= 1'b0;
+      end else begin
+        valid <= 1'b0;
+        last <= 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
           if (route[lane][pair]) begin
-            pair_valid[pair] <= 1'b1;
-            pair_last[pair] <= in_last[lane];
+            valid <= 1'b1;
+            last <= in_last[lane];
           end
         end
       end
     end
+
+    assign pair_valid[pair] = valid;
+    assign pair_last[pair] = last;
   end
 
   // At most one lane routes to a pair, so the data is an AND-OR of the lanes

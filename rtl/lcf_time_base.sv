@@ -16,14 +16,9 @@ module lcf_time_base (
 
   // Each partition has its own copy, which placement puts between the counter and that
   // partition, so that no path crosses half the die in one cycle. All eight see the same count.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_copy
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        timestamp[lane] <= '0;
-      end else begin
-        timestamp[lane] <= count;
-      end
-    end
+  // The copies have no reset, since they hold the reset count one cycle after the counter does.
+  always_ff @(posedge clk) begin
+    timestamp <= {8{count}};
   end
 
 endmodule

@@ -48,6 +48,7 @@ module lcf_crossbar_tb;
     .trace_map         (trace_map),
     .trace_map_applied (trace_map_applied),
     .record_dropped    (record_dropped),
+    .pair_rst_n        ({8{rst_n}}),
     .pair_valid        (pair_valid),
     .pair_data         (pair_data),
     .pair_last         (pair_last),
