@@ -363,10 +363,20 @@ A beat carries one to four words, ``egress_tkeep`` marks them (32 bytes each, fr
 ``egress_tdest`` names the pair. Every beat has ``egress_tlast`` set. A beat holds fewer than four
 words only when the pair has no more committed words.
 
-The egress register advances when ``egress_tready`` is high or ``egress_tvalid`` is low. Its load
-enable is a multiplexer at the data input of each output flop, with no clock gate, so the clock at the
-output flops is the plain tree that is held to the capture-memory controller's clock. A skid buffer
-behind it gives the reader a registered ready.
+Each engine assembles its beats in three slots. Every pair registers its read data beside its banks,
+and the engine ORs its four pairs into the slot of the beat being filled. A beat is started only
+while a slot is free, and its slot is full six cycles after the first read is granted, so three slots
+keep an engine at one beat every two cycles.
+
+The egress has two output registers, A and B, each holding one beat with its ``egress_tkeep``,
+``egress_tdest`` and valid flag. The pins show A or B through a 2:1 multiplexer at every pin. The
+select is one flop copied 36 times, each copy driving the multiplexers of 32 pins, and every copy
+changes when a beat is taken (``egress_tready`` and ``egress_tvalid`` high). A and B are loaded in
+turn, from the slots of the engines, and only from flops. A register is loaded when it is empty or
+when it was taken at the last clock edge, so the one just taken is loaded again in the next cycle
+and the egress sends one beat a cycle while both engines have beats. When both engines have a full
+slot, they are served in turn. The register at the pins is never loaded while it holds a beat, so a
+beat stays on the pins unchanged until it is taken.
 
 Time base
 ~~~~~~~~~
@@ -529,7 +539,7 @@ Boundary timing
    * - egress outputs
      - 340 ps output delay, flop under its pin
    * - ``egress_tready``
-     - 305 ps input delay, then the enable multiplexers of the output register
+     - 305 ps input delay, then the 36 select flops of the egress
    * - ring in and out
      - 2.0 ns input and output delay
    * - shift mode ports
@@ -538,11 +548,12 @@ Boundary timing
 Where one delay is given it is the maximum, and the minimum is 0. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
 
-The ``egress_tready`` path has 678 - 20 - 305 = 353 ps from the pin to the output flops' data inputs,
-with their clock at the controller's 550 ps. A buffer tree to about 1,160 multiplexer selects takes
-about 180 ps at the slow corner and the multiplexer and setup about 60 ps, which leaves about 110 ps for
-derates and the tree's tolerance. A clock gate in that path would also need its clock earlier than
-550 ps by its own delay, which is why the egress register has none.
+The ``egress_tready`` path has 678 - 20 - 305 = 353 ps from the pin to the select flops, with their
+clock at the controller's 550 ps. It drives only the 36 select copies, through an AND with
+``egress_tvalid`` and an XOR at each copy, so it needs a small buffer tree and no load enable of the
+1,160 output flops. Because A and B are loaded from flops alone, no path runs from ``egress_tready`` to
+the output data. The egress flops have no clock gate, so their clock is the plain tree that is held to
+the capture-memory controller's clock.
 
 Sizes and margins
 -----------------
