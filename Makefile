@@ -123,6 +123,10 @@ images: place
 
 flow: images check-floorplan
 
+# Any script against the level's databases, for reports between runs: make layout-script SCRIPT=FILE
+layout-script:
+	$(LAYOUT) $(SCRIPT)
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 

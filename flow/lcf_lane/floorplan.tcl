@@ -79,11 +79,14 @@ foreach inst $elastic {
 # west, with a channel between them that carries the stack's pins.
 set delay [macros_of fakeregfile_128x64]
 set delay_channel 5.3
-set stack_x [expr {$core_x2 - 8.36}]
-set stack_top [expr {$core_y2 - 0.06 * $core_height}]
-place_on_grid [lindex $delay 0] $stack_x [expr {$stack_top - 2 * 33.6}] R0
-place_on_grid [lindex $delay 1] $stack_x [expr {$stack_top - 33.6}] R0
-place_on_grid [lindex $delay 2] [expr {$stack_x - $delay_channel - 8.36}] [expr {$stack_top - 33.6}] R0
+# Pitches are whole sites and rows, so the snapped stack never overlaps.
+set delay_pitch_y [expr {ceil(33.6 / $row_height) * $row_height}]
+set delay_pitch_x [expr {ceil((8.36 + $delay_channel) / $site_width) * $site_width}]
+set stack_x [expr {floor(($core_x2 - 8.36) / $site_width) * $site_width}]
+set stack_y [expr {round(($core_y2 - 0.06 * $core_height - 2 * $delay_pitch_y - $margin) / $row_height) * $row_height + $margin}]
+place_on_grid [lindex $delay 0] $stack_x $stack_y R0
+place_on_grid [lindex $delay 1] $stack_x [expr {$stack_y + $delay_pitch_y}] R0
+place_on_grid [lindex $delay 2] [expr {$stack_x - $delay_pitch_x}] [expr {$stack_y + $delay_pitch_y}] R0
 
 # ROWS AND TAPS
 # Rows keep 2 um from every macro. What is left of them in the channel beside the delay-buffer
