@@ -22,7 +22,7 @@ module lcf_bank_pair (
   logic [127:0] first_half;
   logic [9:0]   write_pointer;          // next free slot, with a wrap bit
   logic [9:0]   read_pointer;
-  logic [9:0]   commit_pointer;         // end of the last record whose header is written
+  logic [9:0]   record_words;           // slots taken since the last commit
   logic [8:0]   header_slot;
   logic         swap;
 
@@ -57,7 +57,7 @@ module lcf_bank_pair (
       half <= 1'b0;
       in_record <= 1'b0;
       write_pointer <= '0;
-      commit_pointer <= '0;
+      record_words <= '0;
       header_slot <= '0;
     end else begin
       if (in_valid) begin
@@ -67,12 +67,14 @@ module lcf_bank_pair (
         in_record <= 1'b1;
         header_slot <= write_pointer[8:0];
         write_pointer <= write_pointer + 10'd1;
+        record_words <= record_words + 10'd1;
       end
       if (write_now && in_last) begin
         in_record <= 1'b0;
-        commit_pointer <= write_pointer;
+        record_words <= '0;
       end else if (write_now) begin
         write_pointer <= write_pointer + 10'd1;
+        record_words <= record_words + 10'd1;
       end
     end
   end
@@ -90,7 +92,9 @@ module lcf_bank_pair (
   // and only selects between them.
   assign read_now = read_grant && !write_now;
   assign take = (available[9:1] != '0) ? 2'd2 : {1'b0, available[0]};
-  assign committed = (write_now && in_last) ? write_pointer - commit_pointer : 10'd0;
+  // The record's length is counted as its slots are taken, so the commit adds it without a
+  // subtraction on the path to has_words.
+  assign committed = (write_now && in_last) ? record_words : 10'd0;
   assign available_kept = available + committed;
   assign available_read = available - 10'(take) + committed;
   assign row_b = read_pointer[8:1];

@@ -46,6 +46,9 @@ module lcf_crossbar (
   logic [7:0]        drop_word;
   logic [7:0]        idle;
   logic [7:0][7:0]   route;             // lane, pair
+  logic [7:0][7:0]   mid_route;
+  logic [7:0][127:0] mid_data;
+  logic [7:0]        mid_last;
 
   // Map and ownership
   logic [7:0][2:0]   applied;
@@ -133,6 +136,23 @@ module lcf_crossbar (
     end
   end
 
+  // MIDDLE STAGE
+  // A lane's transfer can travel the whole crossbar strip, more wire than one cycle carries, so
+  // it is registered once on the way, between the lane's input register and the pairs' muxes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_route <= '0;
+      mid_last <= '0;
+    end else begin
+      mid_route <= route;
+      mid_last <= in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mid_data <= in_data;
+  end
+
   // SECOND STAGE
   // These flops are placed beside their pairs, so they are reset by each pair's own synchronizer
   for (genvar pair = 0; pair < 8; pair++) begin : g_second
@@ -147,9 +167,9 @@ module lcf_crossbar (
         valid <= 1'b0;
         last <= 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
-          if (route[lane][pair]) begin
+          if (mid_route[lane][pair]) begin
             valid <= 1'b1;
-            last <= in_last[lane];
+            last <= mid_last[lane];
           end
         end
       end
@@ -164,7 +184,7 @@ module lcf_crossbar (
     for (int pair = 0; pair < 8; pair++) begin
       automatic logic [127:0] data = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        data = data | (in_data[lane] & {128{route[lane][pair]}});
+        data = data | (mid_data[lane] & {128{mid_route[lane][pair]}});
       end
       pair_data[pair] <= data;
     end

@@ -29,6 +29,9 @@ module lcf_reader #(
   logic [1:0]             last_pair;
   logic [CREDIT_BITS-1:0] credits;      // free slots
   logic                   grant_first;
+  logic                   grant_any;
+  logic                   read_any;
+  logic                   arrive_any;
   logic [1:0]             grant_pair;
   logic                   read_first;
   logic [1:0]             read_pair;
@@ -80,6 +83,7 @@ module lcf_reader #(
       last_pair <= 2'd3;
       credits <= CREDIT_BITS'(SLOTS);
       grant_first <= 1'b0;
+      grant_any <= 1'b0;
       grant_pair <= '0;
     end else begin
       read_grant <= '0;
@@ -93,6 +97,7 @@ module lcf_reader #(
         last_pair <= pick;
       end
       grant_first <= start;
+      grant_any <= start || second;
       grant_pair <= second ? beat_pair_granted : pick;
       credits <= credits - CREDIT_BITS'(start) + CREDIT_BITS'(beat_take);
     end
@@ -100,22 +105,28 @@ module lcf_reader #(
 
   // READ PIPELINE
   // Grant, bank read, then the pair's own read register. Read data comes from the pairs zero
-  // unless read, so the engine's bus is an OR.
+  // unless read, so the engine's bus is an OR. A granted pair always reads, so the arrival is
+  // taken from the engine's own pipeline: the pairs' read_valid crosses the bank row and would
+  // otherwise drive the load enables of every slot register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_first <= 1'b0;
       read_pair <= '0;
+      read_any <= 1'b0;
       arrive_first <= 1'b0;
       arrive_pair <= '0;
+      arrive_any <= 1'b0;
     end else begin
       read_first <= grant_first;
       read_pair <= grant_pair;
+      read_any <= grant_any;
       arrive_first <= read_first;
       arrive_pair <= read_pair;
+      arrive_any <= read_any;
     end
   end
 
-  assign arrive = |read_valid;
+  assign arrive = arrive_any;
   assign arrive_count = read_count[0] | read_count[1] | read_count[2] | read_count[3];
   assign arrive_data = read_data[0] | read_data[1] | read_data[2] | read_data[3];
 
@@ -171,6 +182,7 @@ module lcf_reader #(
   always_ff @(posedge clk) begin
     if (checking) begin
       assert ((read_valid & (read_valid - 4'd1)) == '0);
+      assert (arrive_any == (read_valid != '0));
       assert (!(arrive_first && arrive && arrive_count == '0));
       assert (!arrive_first || arrive);
       assert (!(arrive && arrive_first && slot_full[tail]));

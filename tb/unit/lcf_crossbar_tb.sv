@@ -389,6 +389,12 @@ module lcf_crossbar_tb;
     set_map(3, 2);
     repeat (6000) @(posedge clk);
 
+    // A higher lane joins a lower lane's pair and owns none, then takes its pair back
+    set_map(2, 1);
+    repeat (3000) @(posedge clk);
+    set_map(2, 3);
+    repeat (3000) @(posedge clk);
+
     // Random maps, collisions included, and a busier phase
     start_percent = 20;
     for (int step = 0; step < 10; step++) begin
