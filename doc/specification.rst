@@ -332,7 +332,9 @@ Trace crossbar
 ~~~~~~~~~~~~~~
 
 The crossbar takes 128-bit transfers from the eight lanes and sends each record to a bank pair,
-with two pipeline stages each way. ``trace_map[k]`` selects the pair of lane k.
+with three register stages toward the pairs and two back. The middle stage sits at the centre of the
+crossbar strip, because a transfer from lane 0 to pair 7 crosses about 800 um, more wire than one core
+cycle carries. ``trace_map[k]`` selects the pair of lane k.
 
 * A written ``trace_map[k]`` is applied at a record boundary of lane k at the crossbar input. A
   record goes whole to the pair that was applied when its first transfer arrived.
