@@ -365,9 +365,10 @@ A beat carries one to four words, ``egress_tkeep`` marks them (32 bytes each, fr
 ``egress_tdest`` names the pair. Every beat has ``egress_tlast`` set. A beat holds fewer than four
 words only when the pair has no more committed words.
 
-Each engine assembles its beats in three slots. Every pair registers its read data beside its banks,
-and the engine ORs its four pairs into the slot of the beat being filled. A beat is started only
-while a slot is free, and its slot is full six cycles after the first read is granted, so three slots
+Each engine assembles its beats in four slots. Every pair registers its read data beside its banks,
+and the engine ORs its four pairs into an arrival register, because the four pairs span 330 um of the
+bank row, and steers it from there into the slot of the beat being filled. A beat is started only
+while a slot is free, and its slot is full seven cycles after the first read is granted, so four slots
 keep an engine at one beat every two cycles.
 
 The egress has two output registers, A and B, each holding one beat with its ``egress_tkeep``,

@@ -47,8 +47,9 @@ module lcf_crossbar (
   logic [7:0]        idle;
   logic [7:0][7:0]   route;             // lane, pair
   logic [7:0][7:0]   mid_route;
-  logic [7:0][127:0] mid_data;
-  logic [7:0]        mid_last;
+  logic [1:0][7:0][127:0] mid_data;   // west copy for pairs 0-3, east copy for pairs 4-7
+  logic [1:0][7:0]        mid_last;
+  logic [7:0][1:0]   freed;              // words read out of each pair, registered on the way
 
   // Map and ownership
   logic [7:0][2:0]   applied;
@@ -145,12 +146,13 @@ module lcf_crossbar (
       mid_last <= '0;
     end else begin
       mid_route <= route;
-      mid_last <= in_last;
+      mid_last <= {in_last, in_last};
     end
   end
 
+  // Each copy feeds one half of the strip, so no net runs both ways from the middle
   always_ff @(posedge clk) begin
-    mid_data <= in_data;
+    mid_data <= {in_data, in_data};
   end
 
   // SECOND STAGE
@@ -169,7 +171,7 @@ module lcf_crossbar (
         for (int lane = 0; lane < 8; lane++) begin
           if (mid_route[lane][pair]) begin
             valid <= 1'b1;
-            last <= mid_last[lane];
+            last <= mid_last[pair / 4][lane];
           end
         end
       end
@@ -184,20 +186,30 @@ module lcf_crossbar (
     for (int pair = 0; pair < 8; pair++) begin
       automatic logic [127:0] data = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        data = data | (mid_data[lane] & {128{mid_route[lane][pair]}});
+        data = data | (mid_data[pair / 4][lane] & {128{mid_route[lane][pair]}});
       end
       pair_data[pair] <= data;
     end
   end
 
   // CREDITS
+  // Freed words come from pairs up to 400 um away and are registered before the pool arithmetic.
+  // Occupancy and pool both take them a cycle late, so their sum with the balances stays 512.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed <= '0;
+    end else begin
+      freed <= pair_freed;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       pair_credit[lane] = is_owner[lane] && send[applied[lane]];
       return_credit[lane] = !pair_credit[lane] && owed[lane] != '0;
     end
     for (int pair = 0; pair < 8; pair++) begin
-      pool_next[pair] = pool[pair] - 10'(send[pair]) + 10'(pair_freed[pair]);
+      pool_next[pair] = pool[pair] - 10'(send[pair]) + 10'(freed[pair]);
       pause[pair] = map_state != MAP_IDLE && (3'(pair) == new_pair || 3'(pair) == old_pair);
     end
   end
@@ -217,7 +229,7 @@ module lcf_crossbar (
         for (int lane = 0; lane < 8; lane++) begin
           arrived = arrived || (pass_word[lane] && applied[lane] == 3'(pair));
         end
-        occupancy[pair] <= occupancy[pair] + 10'(arrived) - 10'(pair_freed[pair]);
+        occupancy[pair] <= occupancy[pair] + 10'(arrived) - 10'(freed[pair]);
         send[pair] <= !pause[pair] && has_owner[pair] && pool_next[pair] != '0;
         if (map_state == MAP_RELOAD && 3'(pair) == new_pair) begin
           pool[pair] <= new_pair_reload;
@@ -282,8 +294,8 @@ module lcf_crossbar (
     end
     new_pair_claim = 11'(occupancy[new_pair]) + 11'(new_owner_balance);
     old_pair_claim = 11'(occupancy[old_pair]) + 11'(old_owner_balance);
-    new_pair_reload = 10'd512 - occupancy[new_pair] - new_pair_balance + 10'(pair_freed[new_pair]);
-    old_pair_reload = 10'd512 - occupancy[old_pair] - old_pair_balance + 10'(pair_freed[old_pair]);
+    new_pair_reload = 10'd512 - occupancy[new_pair] - new_pair_balance + 10'(freed[new_pair]);
+    old_pair_reload = 10'd512 - occupancy[old_pair] - old_pair_balance + 10'(freed[old_pair]);
 
     lanes_ready = idle[candidate] && &(idle | ~(is_owner & ~new_is_owner));
     pools_ready = new_pair_claim <= PAIR_WORDS && old_pair_claim <= PAIR_WORDS;

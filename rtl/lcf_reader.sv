@@ -1,6 +1,6 @@
 // Read engine of four bank pairs: two reads of one pair make one egress beat.
 module lcf_reader #(
-  parameter int SLOTS = 3               // beats between grant and egress
+  parameter int SLOTS = 4               // beats between grant and egress
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -37,6 +37,11 @@ module lcf_reader #(
   logic [1:0]             read_pair;
   logic                   arrive_first;
   logic [1:0]             arrive_pair;
+  logic                   land_first;
+  logic [1:0]             land_pair;
+  logic                   land;
+  logic [1:0]             land_count;
+  logic [511:0]           land_data;
   logic [1:0]             first_words;  // words of the first read of the beat being filled
 
   logic [SLOTS-1:0][1023:0]  slot_data;
@@ -116,6 +121,10 @@ module lcf_reader #(
       arrive_first <= 1'b0;
       arrive_pair <= '0;
       arrive_any <= 1'b0;
+      land_first <= 1'b0;
+      land_pair <= '0;
+      land <= 1'b0;
+      land_count <= '0;
     end else begin
       read_first <= grant_first;
       read_pair <= grant_pair;
@@ -123,6 +132,10 @@ module lcf_reader #(
       arrive_first <= read_first;
       arrive_pair <= read_pair;
       arrive_any <= read_any;
+      land_first <= arrive_first;
+      land_pair <= arrive_pair;
+      land <= arrive;
+      land_count <= arrive_count;
     end
   end
 
@@ -130,19 +143,26 @@ module lcf_reader #(
   assign arrive_count = read_count[0] | read_count[1] | read_count[2] | read_count[3];
   assign arrive_data = read_data[0] | read_data[1] | read_data[2] | read_data[3];
 
+  // ARRIVAL REGISTER
+  // The four pairs span 330 um of the bank row, so their read data is registered once at the
+  // engine before it is steered into a slot.
+  always_ff @(posedge clk) begin
+    land_data <= arrive_data;
+  end
+
   // BEAT ASSEMBLY
   // The second read lands right after the words of the first, which brings one or two
   always_ff @(posedge clk) begin
-    if (arrive && arrive_first) begin
-      slot_data[tail][511:0] <= arrive_data;
-      slot_pair[tail] <= arrive_pair;
-      first_words <= arrive_count;
-    end else if (arrive && first_words == 2'd2) begin
-      slot_data[tail][1023:512] <= arrive_data;
-      slot_words[tail] <= 3'd2 + 3'(arrive_count);
-    end else if (arrive) begin
-      slot_data[tail][767:256] <= arrive_data;
-      slot_words[tail] <= 3'(first_words) + 3'(arrive_count);
+    if (land && land_first) begin
+      slot_data[tail][511:0] <= land_data;
+      slot_pair[tail] <= land_pair;
+      first_words <= land_count;
+    end else if (land && first_words == 2'd2) begin
+      slot_data[tail][1023:512] <= land_data;
+      slot_words[tail] <= 3'd2 + 3'(land_count);
+    end else if (land) begin
+      slot_data[tail][767:256] <= land_data;
+      slot_words[tail] <= 3'(first_words) + 3'(land_count);
     end
   end
 
@@ -152,7 +172,7 @@ module lcf_reader #(
       head <= '0;
       tail <= '0;
     end else begin
-      if (arrive && !arrive_first) begin
+      if (land && !land_first) begin
         slot_full[tail] <= 1'b1;
         tail <= advance(tail);
       end
@@ -185,7 +205,7 @@ module lcf_reader #(
       assert (arrive_any == (read_valid != '0));
       assert (!(arrive_first && arrive && arrive_count == '0));
       assert (!arrive_first || arrive);
-      assert (!(arrive && arrive_first && slot_full[tail]));
+      assert (!(land && land_first && slot_full[tail]));
       assert (!(beat_take && !beat_ready));
     end
   end

@@ -389,11 +389,14 @@ module lcf_crossbar_tb;
     set_map(3, 2);
     repeat (6000) @(posedge clk);
 
-    // A higher lane joins a lower lane's pair and owns none, then takes its pair back
-    set_map(2, 1);
-    repeat (3000) @(posedge clk);
-    set_map(2, 3);
-    repeat (3000) @(posedge clk);
+    // Each higher lane in turn joins lane 0's pair and owns none, then takes its own pair back
+    for (int lane = 1; lane < 8; lane++) begin
+      automatic int own = int'(trace_map[3*lane +: 3]);
+      set_map(lane, int'(trace_map[2:0]));
+      repeat (2000) @(posedge clk);
+      set_map(lane, own);
+      repeat (1000) @(posedge clk);
+    end
 
     // Random maps, collisions included, and a busier phase
     start_percent = 20;
