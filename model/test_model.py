@@ -12,7 +12,10 @@ from lcf_model import records  # noqa: E402
 from lcf_model import rs  # noqa: E402
 from lcf_model import stream  # noqa: E402
 
-PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "lcf_pkg.sv")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+PACKAGE = os.path.join(ROOT, "rtl", "lcf_pkg.sv")
+DESIGN = os.path.join(ROOT, "rtl", "lcf_lane.sv")
+LANE_BENCH = os.path.join(ROOT, "tb", "lcf_lane_tb.sv")
 
 
 def rejects(check, *arguments):
@@ -52,8 +55,8 @@ def check_key_equation(codeword, errors):
         assert rs.forney(lambda_poly, omega, position) == value
 
 
-def check_marker_found(words, spacing, start_bit, perm):
-    lock = stream.search(words, spacing)
+def check_marker_found(words, spacing, start_bit, perm, offsets=64, start_word=0):
+    lock = stream.search(words, spacing, offsets, start_word)
     assert lock is not None, "no marker found"
     marker_word, offset, found_perm = lock
     assert marker_word * 128 + offset == start_bit, (marker_word, offset, start_bit)
@@ -146,13 +149,40 @@ def test_marker_detection():
     assert stream.marker_missed(stream.inject(stream.MARKER_CODEWORD, {0: 1, 5: 2, 11: 3, 7: 4})) is True
 
 
+def test_marker_found_in_its_period():
+    rng = random.Random(9)
+    spacing = 16
+    lane = stream.Lane(spacing, [3, 0, 1, 2], 5, 1, rng)
+    for _ in range(spacing + 3):
+        lane.add(flit.data_message(rng))
+    words = lane.words()
+    check_marker_found(words, spacing, lane.codewords[1 + spacing].start_bit, [3, 0, 1, 2], 8)
+    check_marker_found(words, spacing, lane.codewords[1].start_bit, [3, 0, 1, 2], 12)
+    check_marker_found(words, spacing, lane.codewords[1 + spacing].start_bit, [3, 0, 1, 2], 12, 50)
+
+
 def test_every_offset_searched():
-    for spacing in (16, 17, 4095):
-        for first in range(128):
-            hits = [marker for marker in range(4)
-                    if (first + 64 * marker * (spacing % 2)) % 128
-                    in stream.search_offsets(marker, 32, spacing)]
-            assert hits, (spacing, first)
+    for offsets in range(8, 66, 2):
+        periods = stream.search_periods(offsets)
+        covered = set()
+        for period in range(periods):
+            covered.update(stream.search_positions(period, offsets))
+        assert covered == set(range(64)), offsets
+    for offsets in (8, 10, 32, 64):
+        periods = stream.search_periods(offsets)
+        for spacing in (16, 17, 4095):
+            for start_word in (0, 7):
+                for first_bit in range(2 * 128 * start_word, 2 * 128 * start_word + 256):
+                    hits = [marker for marker in range(periods)
+                            if stream.marker_tested(first_bit + marker * spacing * stream.CODEWORD_BITS,
+                                                    spacing, offsets, start_word)]
+                    assert hits, (offsets, spacing, first_bit)
+
+
+def test_search_widths_agree():
+    design = re.search(r"parameter int SEARCH_OFFSETS = (\d+)", open(DESIGN).read())
+    bench = re.search(r"localparam int SEARCH_WIDTH = (\d+)", open(LANE_BENCH).read())
+    assert design and bench and design.group(1) == bench.group(1), "bench and design search widths differ"
 
 
 def test_header_fields():
@@ -183,7 +213,7 @@ def test_record_packing():
     for kind in kinds:
         lane.add(flit.idle_message(rng) if kind == "idle" else flit.data_message(rng))
     words = lane.words()
-    lock, decoded, made, open_run = capture.lane_records(words, spacing, 3, True, lane_index=6)
+    lock, decoded, made, open_run = capture.lane_records(words, spacing, 3, True, lane_index=6, offsets=64)
     assert open_run is None
     assert [r.header.sequence for r in made] == [1, 2, 4, 5, 6, 7, 8, 9, 10]
     assert [r.header.run_length for r in made][:4] == [0, 2, 0, 1]
@@ -224,6 +254,7 @@ def test_checks_reject_bad_inputs():
     words = lane.words()
     assert rejects(check_marker_found, words, 16, lane.codewords[1].start_bit + 1, [0, 1, 2, 3])
     assert rejects(check_marker_found, words, 16, lane.codewords[1].start_bit, [1, 0, 2, 3])
+    assert rejects(check_marker_found, words, 16, lane.codewords[1].start_bit, [0, 1, 2, 3], 8)
     header = records.Header(sequence=3, lane=1, words=2)
     assert rejects(check_header, header, [(99, 5, 3)])
     assert rejects(check_trace_split, [0, header.pack()], [False, True], [3])

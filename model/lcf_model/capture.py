@@ -3,9 +3,9 @@ from . import rs
 from . import stream
 
 
-def receive(words, spacing, offsets=32, phase_half_words=0):
+def receive(words, spacing, offsets=8, start_word=0):
     """Receiver view of a lane: lock, then every whole codeword from the locking marker on."""
-    lock = stream.search(words, spacing, offsets, phase_half_words)
+    lock = stream.search(words, spacing, offsets, start_word)
     if lock is None:
         return None, []
     marker_word, offset, perm = lock
@@ -33,8 +33,8 @@ def receive(words, spacing, offsets=32, phase_half_words=0):
     return lock, decoded
 
 
-def lane_records(words, spacing, trace_length, idle_suppress, lane_index=0, offsets=32):
-    lock, decoded = receive(words, spacing, offsets)
+def lane_records(words, spacing, trace_length, idle_suppress, lane_index=0, offsets=8, start_word=0):
+    lock, decoded = receive(words, spacing, offsets, start_word)
     if lock is None:
         raise ValueError("no marker found")
     made, open_run = records.make_records(decoded, lane_index, trace_length, idle_suppress)

@@ -171,12 +171,32 @@ class Lane:
 
 
 # MARKER SEARCH
-# Models the front end's search: window = previous word (bits 127:0) and current word (bits 255:128).
+# Models the front end's search. Each half word is tested at N/2 bit positions, and at the same
+# positions in the other half of the window, so a marker is found in the half word where it starts.
 
-def search_offsets(period, offsets, spacing):
-    periods = -(-128 // offsets)
-    base = offsets * (period % periods) + 64 * (period % 2) * (spacing % 2)
-    return [(base + i) % 128 for i in range(offsets)]
+def search_periods(offsets):
+    return -(-128 // offsets)
+
+
+def search_positions(period, offsets):
+    """Bit positions inside a half word that search period `period` tests."""
+    if offsets % 2 or not 8 <= offsets <= 64:
+        raise ValueError("search width must be even, 8 to 64: %d" % offsets)
+    half = offsets // 2
+    start = min((period % search_periods(offsets)) * half, 64 - half)
+    return list(range(start, start + half))
+
+
+def search_period(half_word, spacing, start_word=0):
+    """Search period of a half word, with period 0 starting at the low half of start_word."""
+    if half_word < 2 * start_word:
+        return None
+    return (half_word - 2 * start_word) // (85 * spacing)
+
+
+def marker_tested(start_bit, spacing, offsets, start_word=0):
+    period = search_period(start_bit // 64, spacing, start_word)
+    return period is not None and start_bit % 64 in search_positions(period, offsets)
 
 
 def match_marker(window_bits, offset):
@@ -196,17 +216,19 @@ def match_marker(window_bits, offset):
     return perm
 
 
-def search(words, spacing, offsets=32, phase_half_words=0):
+def search(words, spacing, offsets=8, start_word=0):
     """First hit of the search. Returns (word index of the marker's start, bit offset, perm) or None."""
-    period_half_words = 85 * spacing
     bits = words_to_bits(words)
-    for current in range(1, len(words)):
-        period = (2 * current + phase_half_words) // period_half_words
-        window = bits[(current - 1) * WORD_BITS:(current + 1) * WORD_BITS]
-        for offset in search_offsets(period, offsets, spacing):
-            perm = match_marker(window, offset)
+    marker_bits = SYMBOL_BITS * MARKER_SYMBOLS
+    for half_word in range(2 * start_word, len(bits) // 64):
+        period = search_period(half_word, spacing, start_word)
+        for position in search_positions(period, offsets):
+            start = 64 * half_word + position
+            if start + marker_bits > len(bits):
+                return None
+            perm = match_marker(bits[start:start + marker_bits], 0)
             if perm is not None:
-                return current - 1, offset, perm
+                return start // WORD_BITS, start % WORD_BITS, perm
     return None
 
 
