@@ -6,8 +6,13 @@ module lcf_lane_tb;
   import lcf_lane_tb_rs::*;
 
   // BENCH LIMITS
-  localparam int SEARCH_WIDTH = 32;                 // default SEARCH_OFFSETS of the partition
-  localparam int LOCK_PERIODS = (128 + SEARCH_WIDTH - 1) / SEARCH_WIDTH + 1;
+  localparam int SEARCH_WIDTH = 8;                  // SEARCH_OFFSETS of the partition
+  localparam int SEARCH_HALF = SEARCH_WIDTH / 2;    // positions tested in each half word
+  localparam int LOCK_PERIODS = (128 + SEARCH_WIDTH - 1) / SEARCH_WIDTH;
+  localparam int SEARCH_START_WORDS = 6;            // lane reset release to search period 0
+  localparam int RESTART_WORDS = 10;                // third missed marker to search period 0
+  localparam int LOCK_LATENCY_WORDS = 8;            // marker's last search word to the lock
+  localparam int LOCK_LATENCY_CYCLES = 20;          // lock to lane_locked
   localparam int FRONT_END_CYCLES = 40;             // rx_data pin to decoder input, buffer near empty
   localparam int DECODE_CYCLES = 150;
   localparam int CODEWORD_CYCLES = 68;
@@ -233,6 +238,7 @@ module lcf_lane_tb;
   int gen_realign_countdown = 0;
   int gen_realigned = 0;
   int forced_offset = -1;               // bit offset of the first codeword after a realignment
+  bit quick_lock = 1;
 
   // LANE DRIVER
   typedef struct {
@@ -1322,10 +1328,12 @@ module lcf_lane_tb;
     next_epoch_strict = 1;
   endtask
 
+  // The reset synchronizer and the spacing that the core sends again after the reset restart the
+  // search a few words after the release.
   task automatic lane_reset_release();
     @(negedge rx_lane_clk);
     rx_rst_n = 1;
-    search_start_word = words_driven;
+    search_start_word = words_driven + SEARCH_START_WORDS;
     search_margin = 8;
   endtask
 
@@ -1340,48 +1348,66 @@ module lcf_lane_tb;
     end
     gen_realign_perm = order;
     gen_realign_bits = random_range(1, 127);
-    if (forced_offset >= 0) gen_realign_bits = 1 + int'((longint'(forced_offset) - longint'(stream_bit_count) + 1279) % 128);
+    // Runs that do not test the search lock at once, on a position of search period 0.
+    if (quick_lock) gen_realign_bits = bits_to_offset(random_range(0, SEARCH_HALF - 1) + 64 * random_range(0, 1));
+    if (forced_offset >= 0) gen_realign_bits = bits_to_offset(forced_offset);
     gen_realign_spacing = spacing;
-    gen_realign_countdown = random_range(0, spacing - 1);
+    gen_realign_countdown = quick_lock ? 2 : random_range(0, spacing - 1);
     gen_realign = 1;
     while (gen_realign) @(negedge rx_lane_clk);
     repeat (4) @(negedge rx_lane_clk);
   endtask
 
+  // Random bits to insert so that the next codeword starts at the given bit offset of a word.
+  function automatic int bits_to_offset(int offset);
+    return 1 + int'((longint'(offset) + 127 - longint'(stream_bit_count % 128)) % 128);
+  endfunction
+
   function automatic longint unsigned marker_period_cycles(int spacing);
     return longint'(85.0 * spacing / 2.0 * lane_period_ps / core_period_ps) + 1;
   endfunction
 
+  // Every offset is tested within LOCK_PERIODS search periods of the search start.
   task automatic wait_lock(input longint unsigned from_cycle, input string what);
-    longint unsigned bound = LOCK_PERIODS * marker_period_cycles(gen_spacing) + 60;
-    while (!locked_seen && core_cycle < from_cycle + bound) @(negedge core_clk);
-    if (!locked_seen) fail($sformatf("%s: no lock within %0d cycles (%0d marker periods)", what, bound, LOCK_PERIODS));
-    else $display("lcf_lane_tb: %s, lock after %0d cycles at codeword %0d, bit offset %0d", what, lock_cycle - from_cycle,
-                  last_marker_driven, stream_offset(last_marker_driven));
+    longint unsigned last_word = search_start_word + longint'(search_margin / 2)
+                                 + longint'(LOCK_PERIODS) * 85 * longint'(gen_spacing) / 2 + LOCK_LATENCY_WORDS;
+    longint unsigned limit;
+    while (!locked_seen && words_driven <= last_word) @(negedge core_clk);
+    limit = core_cycle + LOCK_LATENCY_CYCLES;
+    while (!locked_seen && core_cycle < limit) @(negedge core_clk);
+    if (!locked_seen) begin
+      fail($sformatf("%s: no lock within %0d search periods (%0d cycles)", what, LOCK_PERIODS, core_cycle - from_cycle));
+      return;
+    end
+    $display("lcf_lane_tb: %s, lock after %0d cycles at codeword %0d, bit offset %0d", what, lock_cycle - from_cycle,
+             last_marker_driven, stream_offset(last_marker_driven));
+    check_lock_schedule(what);
   endtask
 
-  // A marker is found in the search period whose offsets include its bit offset (the specification,
-  // Lane front end). Returns 1 when it is found, 0 when not, 2 near a period boundary.
+  // A marker is found in the search period of the half word where it starts, when its bit in that
+  // half word is one of the period's positions (the specification, Lane front end). Returns 1 when
+  // it is found, 0 when not, 2 near a period boundary.
   function automatic int marker_found(int index);
-    longint half_words = 2 * (longint'(stream[index].first_word) + 1 - longint'(search_start_word));
+    longint half_word = longint'(stream[index].start_bit / 64) - 2 * longint'(search_start_word);
     longint period_length = 85 * longint'(gen_spacing);
-    longint phase = half_words % period_length;
-    longint period = half_words / period_length;
-    int offset = stream_offset(index);
-    int first_offset;
-    int found;
-    if (half_words < 0 || stream[index].marker_wrong != 0) return 0;
-    first_offset = int'((SEARCH_WIDTH * (period % ((128 + SEARCH_WIDTH - 1) / SEARCH_WIDTH))
-                        + 64 * (period % 2) * (gen_spacing % 2)) % 128);
-    found = ((offset - first_offset + 128) % 128) < SEARCH_WIDTH;
+    longint phase;
+    longint period;
+    int position = int'(stream[index].start_bit % 64);
+    int first_position;
+    if (stream[index].marker_wrong != 0 || half_word < -longint'(search_margin)) return 0;
+    if (half_word < longint'(search_margin)) return 2;
+    period = half_word / period_length;
+    phase = half_word % period_length;
     if (phase < search_margin || phase > period_length - search_margin) return 2;
-    return found;
+    first_position = int'(period % LOCK_PERIODS) * SEARCH_HALF;
+    if (first_position > 64 - SEARCH_HALF) first_position = 64 - SEARCH_HALF;
+    return position >= first_position && position < first_position + SEARCH_HALF;
   endfunction
 
   function automatic void check_lock_schedule(string what);
     int lock_index = last_marker_driven;
     for (int i = 0; i < lock_index; i++) begin
-      if (stream[i].marker && stream[i].first_word + 1 >= search_start_word && marker_found(i) == 1)
+      if (stream[i].marker && marker_found(i) == 1)
         fail($sformatf("%s: marker %0d at bit offset %0d was searched for and missed, lock came at marker %0d", what, i,
                        stream_offset(i), lock_index));
     end
@@ -1539,12 +1565,13 @@ module lcf_lane_tb;
     longint unsigned start;
     longint unsigned bound;
     int third;
+    quick_lock = 0;
     bring_up(16, 1, 0, "lock_search first lock");
     wait_codewords(8);
-    for (int episode = 0; episode < 5; episode++) begin
-      int spacing = episode < 3 ? 16 : 17;
+    for (int episode = 0; episode < 4; episode++) begin
+      int spacing = episode < 2 ? 16 : 17;
+      quick_lock = episode == 1;
       lane_restart(spacing, $sformatf("lock_search episode %0d", episode));
-      check_lock_schedule($sformatf("lock_search episode %0d", episode));
       wait_codewords(3 * spacing + 4);
       if (locked_seen == 0 || unlock_cycle > lock_cycle) fail($sformatf("lock_search episode %0d: lock lost", episode));
       if (episode != 1) continue;
@@ -1580,10 +1607,9 @@ module lcf_lane_tb;
       while (locked_seen && core_cycle < bound) @(negedge core_clk);
       if (locked_seen) fail("lock_search: lock kept 80 cycles after the third miss in a row");
       start = core_cycle;
-      search_start_word = stream[third].first_word + 2;
-      search_margin = 24;
+      search_start_word = stream[third].first_word + RESTART_WORDS;
+      search_margin = 8;
       wait_lock(start, "lock_search relock after three misses");
-      check_lock_schedule("lock_search relock after three misses");
       check_counter(REG_MARKER_MISSES, "three misses in a row");
       check_counter(REG_LOCK_LOSSES, "three misses in a row");
       wait_codewords(2 * spacing);
@@ -1675,9 +1701,10 @@ module lcf_lane_tb;
     item = marker_events[seen];
     rise = item.rise;
     fall = item.rise + item.width;
-    words = real'(fall - stream[last_marker_index(rise)].cycle_first) * core_period_ps / lane_period_ps;
-    if (words < 27.0 || words > 44.0)
-      fail($sformatf("deskew: hold ended %0.1f words after the marker was sent, expected a timeout at 28", words));
+    // The hold starts with the marker word and one or two behind it, and ends once the write side holds 28.
+    words = real'(fall - rise) * core_period_ps / lane_period_ps;
+    if (words < 25.0 || words > 29.0)
+      fail($sformatf("deskew: hold ended after %0.1f words, expected a timeout at 28 words", words));
     add_count(REG_DESKEW_TIMEOUTS, 1, 1, rise, fall + 10);
     // The read samples the register between its last request flit and its answer.
     if (value[1]) begin
@@ -1689,11 +1716,6 @@ module lcf_lane_tb;
       fail($sformatf("deskew: lane_status 0x%08x read inside a hold", value));
     end
   endtask
-
-  function automatic int last_marker_index(longint unsigned cycle);
-    for (int i = stream.size() - 1; i >= 0; i--) if (stream[i].marker && stream[i].driven_first && stream[i].cycle_first <= cycle) return i;
-    return 0;
-  endfunction
 
   int hold_read_offset = 0;
 
@@ -1841,7 +1863,7 @@ module lcf_lane_tb;
     // packets for other nodes pass unchanged
     for (int k = 0; k < 12; k++) begin
       bit [15:0] header = 16'(random64());
-      if (header[15:12] == {1'b0, lane_index}) header[15:12] = 4'd8 + 4'(k);
+      if (header[15:12] == {1'b0, lane_index}) header[15:12] = 4'd8 + 4'(k % 8);
       header[RING_HDR_RESPONSE] = k[0];
       ring_pass(header, 16'(random64()), 16'(random64()));
     end
@@ -1968,8 +1990,7 @@ module lcf_lane_tb;
       start = core_cycle;
       #(RESET_PS);
       if (locked_seen) fail("resets: lane_locked high at the end of the lane reset");
-      @(negedge rx_lane_clk);
-      rx_rst_n = 1;
+      lane_reset_release();
       start = core_cycle;
       ring_access(0, REG_STATUS, 0, answer, error, answered);
       if (!answered || error) fail("resets: no answer to a read right after the lane reset");
