@@ -12,3 +12,7 @@ LAYOUT_HOOKS = tools/hooks
 
 # TIMER
 TIMER = openroad -threads $(THREADS) -no_splash -exit
+
+# SIMULATION
+# Four-state gate simulation, without the cells' timing
+SIMULATOR = poppy sim -nospecify --threads 1
