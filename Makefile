@@ -90,7 +90,7 @@ sdc-check: synth
 	  SIGNOFF_MODE=func $(TIMER) flow/common/sdc_check.tcl && SIGNOFF_MODE=shift $(TIMER) flow/common/sdc_check.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOW_DIR)/synth.v $(SDC_FILE) $(COMMON) $(LEVEL_DIR)/floorplan.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,floorplan,$(FLOW_DIR)/synth.v $(SDC_FILE) $(COMMON) $(LEVEL_DIR)/floorplan.tcl flow/common/scan_swap.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) $(LEVEL_DIR)/floorplan.tcl)
 
 power: floorplan
@@ -98,11 +98,11 @@ power: floorplan
 	  $(LAYOUT) $(LEVEL_DIR)/power.tcl)
 
 place: power
-	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/place.tcl)
 
 check-floorplan: place
-	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR)
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR) $(CHECK_ARGS)
 
 # The partition's abstract and one timing view per corner, each corner in a session of its own
 abstract:
@@ -122,6 +122,44 @@ images: place
 	  $(PYTHON_EXE) flow/common/images.py place)
 
 flow: images check-floorplan
+
+# SCAN AND GATE SIMULATION
+# Gate netlist of a stage (place, or a later one), then every chain of the level shifted through.
+# At the top the partitions' chains run through the top's pins too. SCAN_SIM_ARGS=--plant-fault
+# ties one scan input low in a copy of the netlist, which must fail.
+STAGE ?= place
+SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim
+
+.PHONY: netlist scan-sim
+
+netlist:
+	STAGE=$(STAGE) $(LAYOUT) flow/common/netlist.tcl
+
+scan-sim: netlist $(if $(BLOCK_LEFS),netlist-lane)
+	$(PYTHON_EXE) scripts/scan_sim.py --top $(LEVEL) --netlist $(FLOW_DIR)/$(STAGE).v \
+	  --chains $(FLOW_DIR)/scan_chains.txt --work $(SCAN_SIM_DIR) \
+	  $(if $(BLOCK_LEFS),--block-netlist $(LANE_DIR)/$(STAGE).v --block-chains $(LANE_DIR)/scan_chains.txt) \
+	  $(SCAN_SIM_ARGS)
+
+# Four-state run of the netlist from an unknown start: no control output stays unknown after the
+# resets. XPROP_ARGS=+plant_x leaves an input unknown, which must fail.
+XPROP_DIR = $(FLOW_DIR)/xprop
+XPROP_NETLISTS = $(FLOW_DIR)/$(STAGE).v $(if $(BLOCK_LEFS),$(LANE_DIR)/$(STAGE).v)
+
+.PHONY: xprop
+
+xprop: netlist $(if $(BLOCK_LEFS),netlist-lane)
+	@mkdir -p $(XPROP_DIR)
+	$(PYTHON_EXE) scripts/cell_models.py $(XPROP_DIR)/cells.v $(XPROP_NETLISTS)
+	@if $(SIMULATOR) --top $(LEVEL)_xprop_tb $(XPROP_DIR)/cells.v $(sort $(wildcard models/*.sv)) $(XPROP_NETLISTS) \
+	  tb/gate/$(LEVEL)_xprop_tb.sv $(XPROP_ARGS) > $(XPROP_DIR)/run.log 2>&1 && grep -q "XPROP PASS" $(XPROP_DIR)/run.log; then \
+	  grep "XPROP" $(XPROP_DIR)/run.log; \
+	else \
+	  tail -n 12 $(XPROP_DIR)/run.log; echo "$(LEVEL) xprop: failed, see $(XPROP_DIR)/run.log"; exit 1; \
+	fi
+
+netlist-lane:
+	$(MAKE) netlist LEVEL=lcf_lane
 
 # Any script against the level's databases, for reports between runs: make layout-script SCRIPT=FILE
 layout-script:

@@ -6,9 +6,13 @@ import sys
 import tomllib
 from pathlib import Path
 
-LEVEL = sys.argv[1]
-FLOW_DIR = Path(sys.argv[2])
-DEF_FILE = Path(sys.argv[3]) if len(sys.argv) > 3 else FLOW_DIR / "place.def"
+# --plant-fault checks a copy of the chains with a first synchronizer stage moved to the end of the
+# first chain and the chain's first lockup latch taken out, which must fail
+PLANT_FAULT = "--plant-fault" in sys.argv
+ARGS = [arg for arg in sys.argv if arg != "--plant-fault"]
+LEVEL = ARGS[1]
+FLOW_DIR = Path(ARGS[2])
+DEF_FILE = Path(ARGS[3]) if len(ARGS) > 3 else FLOW_DIR / "place.def"
 FLOOR_FILE = FLOW_DIR / "floorplan.def"
 PLATFORM = Path(__import__("os").environ["PLATFORM_DIR"])
 
@@ -205,6 +209,91 @@ else:
     check_pins(r"core_clk|egress_.*", "top", middle - 175, middle + 175)
     check_pins(r"ring_.*", "left")
     check_pins(r"scan_.*|test_mode", "right")
+
+# SCAN CHAINS
+# Four chains a level, balanced, that hold every flop of the placed level once. A partition chain has
+# at most 2,600 flops, the plan's about 2,500. Where a chain changes clock domain a lockup latch
+# stands between the two flops, and no chain or domain run ends on a synchronizer's first stage.
+def read_chains(path):
+    chains = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain" and len(words) == 2:
+            chains.append({"entries": [], "ends": None})
+        elif chains and words[0] in ("input", "output") and len(words) == 2:
+            chains[-1][words[0]] = words[1]
+        elif chains and words[0] in ("flop", "lockup") and len(words) == 4 and words[1] in ("0", "1"):
+            chains[-1]["entries"].append((words[0], words[2], words[3]))
+        elif chains and words[0] == "end" and len(words) == 4:
+            chains[-1]["ends"] = (int(words[1]), int(words[2]))
+        else:
+            check(False, f"chain file line {number} reads: {line}")
+    return chains
+
+
+def first_stage(name, sync_sizes):
+    match = re.fullmatch(r"(.*_sync\.stage)\[(\d+)\].*", name)
+    return bool(match) and int(match.group(2)) < sync_sizes[match.group(1)] // 2
+
+
+chain_file = FLOW_DIR / "scan_chains.txt"
+check(chain_file.exists(), f"scan chain file {chain_file}")
+if chain_file.exists():
+    chains = read_chains(chain_file)
+    if PLANT_FAULT and chains:
+        entries = chains[0]["entries"]
+        moved = next(e for e in entries if re.search(r"_sync\.stage\[0\]", e[2]))
+        entries.remove(moved)
+        entries.append(moved)
+        lockups = [e for e in entries if e[0] == "lockup"]
+        if lockups:
+            entries.remove(lockups[0])
+        print(f"planted fault: {moved[2]} ends the first chain, {len(lockups[:1])} lockup latch taken out")
+    sync_sizes = {}
+    for chain in chains:
+        for kind, domain, name in chain["entries"]:
+            match = re.fullmatch(r"(.*_sync\.stage)\[(\d+)\].*", name)
+            if kind == "flop" and match:
+                sync_sizes[match.group(1)] = sync_sizes.get(match.group(1), 0) + 1
+    check(len(chains) == 4, f"{len(chains)} scan chains, planned 4")
+    lengths = [sum(1 for e in chain["entries"] if e[0] == "flop") for chain in chains]
+    if lengths:
+        check(max(lengths) - min(lengths) <= 10, f"chain lengths {lengths} balanced within 10 flops")
+    if LEVEL == "lcf_lane" and lengths:
+        check(max(lengths) <= 2600, f"longest partition chain {max(lengths)} flops, at most 2,600")
+    for index, chain in enumerate(chains):
+        entries = chain["entries"]
+        flops = [e for e in entries if e[0] == "flop"]
+        check(chain["ends"] == (len(flops), len(entries) - len(flops)),
+              f"chain {index} totals {chain['ends']} match its {len(flops)} flops and {len(entries) - len(flops)} latches")
+        check("input" in chain and "output" in chain, f"chain {index} from {chain.get('input')} to {chain.get('output')}")
+        check(bool(flops) and entries[-1][0] == "flop" and not first_stage(entries[-1][2], sync_sizes),
+              f"chain {index} ends on {entries[-1][2] if entries else 'nothing'}, not a first synchronizer stage")
+        missing = []
+        needless = []
+        early = []
+        for position in range(1, len(entries)):
+            before, after = entries[position - 1], entries[position]
+            if before[0] == "flop" and after[0] == "flop" and before[1] != after[1]:
+                missing.append(after[2])
+            if after[0] == "lockup":
+                following = entries[position + 1] if position + 1 < len(entries) else None
+                if before[0] != "flop" or following is None or following[0] != "flop" or following[1] == before[1]:
+                    needless.append(after[2])
+                elif first_stage(before[2], sync_sizes):
+                    early.append(before[2])
+        check(not missing, f"chain {index}: a lockup latch at every change of clock domain" + (f", none before {missing[:3]}" if missing else ""))
+        check(not needless, f"chain {index}: every lockup latch between two domains" + (f", not {needless[:3]}" if needless else ""))
+        check(not early, f"chain {index}: no lockup latch after a first synchronizer stage" + (f", {early[:3]}" if early else ""))
+    chained = [e[2] for chain in chains for e in chain["entries"] if e[0] == "flop"]
+    placed = {i[0] for i in instances if re.match(r"(SDFH|DFFASRHQN|DFFHQN|DFFLQN|DFFHQx|DFFLQx|DHL|DLL)", i[1])
+              and not i[0].startswith("scan_lockup")}
+    check(len(chained) == len(set(chained)), f"{len(chained)} chain entries, each flop once")
+    check(set(chained) == placed,
+          f"chains hold the {len(placed)} flops of the placed level ({len(placed - set(chained))} left out, "
+          f"{len(set(chained) - placed)} unknown)")
 
 if failures:
     print(f"{len(failures)} floorplan checks failed")

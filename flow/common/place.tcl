@@ -13,6 +13,7 @@ if {$design eq "lcf_lane"} {
 # GLOBAL PLACEMENT
 run_hook place
 global_placement -timing_driven -density $density
+source flow/common/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -105,5 +105,6 @@ set_io_pin_constraint -region right:* -pin_names {scan_clk scan_en test_mode sca
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 
+source flow/common/scan_swap.tcl
 run_hook floorplan
 save_stage floorplan
