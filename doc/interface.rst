@@ -468,6 +468,10 @@ Where requests meet
      - Answered at once with the error bit, data zero, nothing written.
    * - A ring access during the node's ring reset
      - Ignored. The master answers with an error after 256 ring cycles.
+   * - A packet under way when the node's ring reset ends
+     - The node is released two ``ring_clk`` cycles after ``ring_rst_n`` rises. A packet that started
+       before that is dropped whole, also when it is addressed to another node, and the node takes the
+       ring again from its next idle cycle. It neither answers nor passes on a fragment.
    * - ``deskew_release`` while the lane is not holding
      - Ignored.
    * - ``trace_map`` written while a record of that lane is in flight

@@ -32,11 +32,23 @@ module lcf_ring_node
   logic        dropping;
   logic        accepting;
   logic        busy;                    // a request is under way or its response waits
+  logic        aligned;                 // packet boundaries known since the reset
+  logic        last_idle;               // ring_in was idle in the last cycle
+  logic        synced;
 
-  assign header = ring_in_valid && in_flit == 2'd0;
+  // The reset synchronizer releases the node two cycles after ring_rst_n, possibly inside a
+  // packet. Unless the ring was idle in the cycle before, it is dropped up to its next idle cycle,
+  // so no fragment is taken or passed on. last_idle has no reset because it must sample the ring
+  // during the reset too.
+  always_ff @(posedge clk) begin
+    last_idle <= !ring_in_valid;
+  end
+
+  assign synced = aligned || last_idle;
+  assign header = ring_in_valid && synced && in_flit == 2'd0;
   assign for_node = ring_in_data[RING_HDR_NODE_LSB +: 4] == {1'b0, lane_index}
                  && !ring_in_data[RING_HDR_RESPONSE];
-  assign take = ring_in_valid && (header ? for_node : taking);
+  assign take = ring_in_valid && synced && (header ? for_node : taking);
 
   // OUTGOING RESPONSE
   logic        response_pending;
@@ -54,7 +66,7 @@ module lcf_ring_node
   // A packet whose header arrives while the response leaves has no slot on ring_out and is
   // dropped whole. This only happens after the master has timed out on this node.
   assign occupied = sending || sent;
-  assign drop = ring_in_valid && (header ? occupied && !for_node : dropping);
+  assign drop = ring_in_valid && (!synced || (header ? occupied && !for_node : dropping));
 
   always_comb begin
     case (send_flit)
@@ -75,11 +87,13 @@ module lcf_ring_node
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flit <= '0;
+      aligned <= 1'b0;
       taking <= 1'b0;
       dropping <= 1'b0;
       accepting <= 1'b0;
     end else begin
-      if (!ring_in_valid || in_flit == 2'd2) begin
+      aligned <= synced;
+      if (!ring_in_valid || !synced || in_flit == 2'd2) begin
         in_flit <= '0;
       end else begin
         in_flit <= in_flit + 2'd1;
