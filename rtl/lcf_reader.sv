@@ -25,6 +25,7 @@ module lcf_reader #(
   localparam int INDEX_BITS = $clog2(SLOTS);
 
   logic                   beat_open;    // first read granted, second still to come
+  logic [3:0]             granted;      // the engine's own copy of read_grant
   logic [1:0]             beat_pair_granted;
   logic [1:0]             last_pair;
   logic [CREDIT_BITS-1:0] credits;      // free slots
@@ -65,9 +66,10 @@ module lcf_reader #(
 
   // GRANTS
   // A pair is never granted in a cycle when it writes, and not in the cycle after a grant,
-  // whose read has yet to show in has_words.
+  // whose read has yet to show in has_words. The grant registers are placed toward their pairs,
+  // so the arbiter reads its own copy.
   assign second = beat_open && !write_next[beat_pair_granted];
-  assign eligible = has_words & ~write_next & ~read_grant;
+  assign eligible = has_words & ~write_next & ~granted;
   assign start = !beat_open && credits != '0 && eligible != '0;
 
   // Round robin from the pair after the last beat's
@@ -83,6 +85,7 @@ module lcf_reader #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_grant <= '0;
+      granted <= '0;
       beat_open <= 1'b0;
       beat_pair_granted <= '0;
       last_pair <= 2'd3;
@@ -92,11 +95,14 @@ module lcf_reader #(
       grant_pair <= '0;
     end else begin
       read_grant <= '0;
+      granted <= '0;
       if (second) begin
         read_grant[beat_pair_granted] <= 1'b1;
+        granted[beat_pair_granted] <= 1'b1;
         beat_open <= 1'b0;
       end else if (start) begin
         read_grant[pick] <= 1'b1;
+        granted[pick] <= 1'b1;
         beat_open <= 1'b1;
         beat_pair_granted <= pick;
         last_pair <= pick;
@@ -203,6 +209,7 @@ module lcf_reader #(
     if (checking) begin
       assert ((read_valid & (read_valid - 4'd1)) == '0);
       assert (arrive_any == (read_valid != '0));
+      assert (granted == read_grant);
       assert (!(arrive_first && arrive && arrive_count == '0));
       assert (!arrive_first || arrive);
       assert (!(land && land_first && slot_full[tail]));
