@@ -18,6 +18,7 @@ source flow/common/scan_stitch.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

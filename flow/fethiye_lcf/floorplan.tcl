@@ -36,7 +36,9 @@ set channel 8.0
 set pair_channel 15.0
 set halo 2.0
 set crossbar_strip 50.0
-set north_strip 10.0
+# The egress registers, muxes and skid buffer and the engines' beat slots come to about 5,000 um2
+# under the egress pins, which a 10 um strip can't hold within 150 um of egress_tready
+set north_strip 30.0
 set margin 1.08
 set side_strip 10.0
 
@@ -73,6 +75,98 @@ for {set pair 0} {$pair < 8} {incr pair} {
   place_on_grid [instance u_pair_$pair.u_bank_a.u_macro] $x $bank_y MY
   place_on_grid [instance u_pair_$pair.u_bank_b.u_macro] [expr {$x + $bank_width + $pair_channel}] $bank_y R0
 }
+
+# PAIR REGIONS
+# A pair's registers, the crossbar's second stage for it, its reset synchronizer and the gates of
+# their fan-in cones are fenced into the channel between its banks. Left free, placement pulls the
+# 512 read registers toward the reader and puts 600 um of wire behind the banks' read data. Gates
+# keep no hierarchical name in the flat netlist, so they are found through the cones, which stop
+# at registers and macros.
+proc is_cone_stop {inst} {
+  expr {[$inst isBlock] || [regexp {^(DFF|ASYNC|SDF|DHL|DLL|ICG|TAPCELL)} [[$inst getMaster] getName]]}
+}
+
+proc fan_in_cone {roots} {
+  set members {}
+  foreach inst $roots {
+    dict set members $inst 1
+  }
+  set front $roots
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $members $source] && ![is_cone_stop $source]} {
+            dict set members $source 1
+            lappend next $source
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $members]
+}
+
+for {set pair 0} {$pair < 8} {incr pair} {
+  set roots {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst isBlock]} {
+      continue
+    }
+    if {[string match "u_pair_$pair.*" $name] || [string match "g_pair_reset\\\[$pair\\\].*" $name] ||
+        [string match "u_crossbar.g_second\\\[$pair\\\].*" $name]} {
+      lappend roots $inst
+    } elseif {[regexp {^u_crossbar\.pair_data\[([0-9]+)\]} $name -> bit] && $bit / 128 == $pair} {
+      lappend roots $inst
+    }
+  }
+  set box_a [[instance u_pair_$pair.u_bank_a.u_macro] getBBox]
+  set box_b [[instance u_pair_$pair.u_bank_b.u_macro] getBBox]
+  set region [odb::dbRegion_create $block pair_$pair]
+  odb::dbBox_create $region [expr {[$box_a xMax] + round($halo * $dbu)}] [$box_a yMin] \
+    [expr {[$box_b xMin] - round($halo * $dbu)}] [$box_a yMax]
+  set area 0.0
+  set members [fan_in_cone $roots]
+  foreach inst $members {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "floorplan: region pair_%d holds %d cells, %.1f um2" $pair [llength $members] $area]
+}
+
+# CROSSBAR MIDDLE STAGE
+# Each lane's middle-stage register feeds all eight pairs, so every one is fenced at the middle of
+# the crossbar strip, which no pair is more than about 420 um from.
+set middle_width 120.0
+set middle_height 16.0
+set middle_x [expr {$margin + $core_width / 2 - $middle_width / 2}]
+set middle_y [expr {$margin + $lane_height + $halo + ($crossbar_strip - $middle_height) / 2}]
+set region [odb::dbRegion_create $block crossbar_middle]
+odb::dbBox_create $region [expr {round($middle_x * $dbu)}] [expr {round($middle_y * $dbu)}] \
+  [expr {round(($middle_x + $middle_width) * $dbu)}] [expr {round(($middle_y + $middle_height) * $dbu)}]
+set roots {}
+foreach inst [$block getInsts] {
+  if {[string match "u_crossbar.mid_*" [string map {\\ {}} [$inst getName]]]} {
+    lappend roots $inst
+  }
+}
+set members [fan_in_cone $roots]
+foreach inst $members {
+  $region addInst $inst
+}
+puts [format "floorplan: region crossbar_middle holds %d cells" [llength $members]]
 
 # ROWS AND TAPS
 # Rows keep 2 um from every macro and partition. The channels between partitions carry wires only:
