@@ -5,7 +5,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
 
-.PHONY: all synth sdc-check floorplan power place check-floorplan abstract images flow clean-flow
+.PHONY: all synth sdc-check floorplan power place cts route finish gds check-floorplan abstract images flow clean-flow
 
 all: flow
 
@@ -39,6 +39,7 @@ RESET_PORTS = core_rst_n ring_rst_n rx_rst_n
 ifeq ($(LEVEL),fethiye_lcf)
 RESET_PORTS = core_rst_n ring_rst_n $(foreach lane,0 1 2 3 4 5 6 7,rx_rst_n_$(lane))
 BLOCK_LEFS = $(LANE_DIR)/lcf_lane.lef
+BLOCK_GDS = $(LANE_DIR)/final.gds
 BLOCK_SS_LIBS = $(LANE_DIR)/lcf_lane_ss.lib
 BLOCK_FF_LIBS = $(LANE_DIR)/lcf_lane_ff.lib
 BLOCK_TT_LIBS = $(LANE_DIR)/lcf_lane_tt.lib
@@ -77,6 +78,7 @@ define stage
 endef
 
 COMMON = flow/common/setup.tcl
+POST_PLACE_COMMON = flow/common/corners.tcl
 LEVEL_DIR = flow/$(LEVEL)
 
 synth: $(if $(BLOCK_LEFS),abstract-lane)
@@ -101,19 +103,41 @@ place: power
 	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/place.tcl)
 
+cts: place
+	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/cts.tcl \
+	  flow/common/cts_repair.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl)
+
+route: cts
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) flow/common/route.tcl)
+
+# Final database, DEF and netlist, parasitics and the reports on them
+finish: route
+	$(call stage,finish,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/finish.tcl, \
+	  $(LAYOUT) flow/common/finish.tcl)
+
+# Register files and trace banks have no layout, and their cells stay empty
+GDS_FILES = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
+gds: finish
+	$(call stage,gds,$(FLOW_DIR)/final.def $(GDS_FILES) scripts/gds_merge.py, \
+	  $(PYTHON_EXE) scripts/gds_merge.py --def $(FLOW_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(LEF_FILES) --gds $(GDS_FILES) --allow-empty 'fake.*' --out $(FLOW_DIR)/final.gds)
+
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR) $(CHECK_ARGS)
 
-# The partition's abstract and one timing view per corner, each corner in a session of its own
+# The partition's abstract and one timing view per corner, each corner in a session of its own, from
+# the routed partition
 abstract:
-	$(MAKE) place LEVEL=lcf_lane
+	$(MAKE) gds LEVEL=lcf_lane
 	$(MAKE) abstract-views LEVEL=lcf_lane
 
 abstract-lane:
 	$(MAKE) abstract
 
 abstract-views:
-	$(call stage,abstract,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl, \
+	$(call stage,abstract,$(FLOW_DIR)/final.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl, \
 	  CORNER=ss $(LAYOUT) flow/common/abstract.tcl && CORNER=tt $(LAYOUT) flow/common/abstract.tcl && \
 	  CORNER=ff $(LAYOUT) flow/common/abstract.tcl)
 
@@ -121,7 +145,7 @@ images: place
 	$(call stage,images,$(FLOW_DIR)/place.def flow/common/images.py, \
 	  $(PYTHON_EXE) flow/common/images.py place)
 
-flow: images check-floorplan
+flow: images check-floorplan gds
 
 # SCAN AND GATE SIMULATION
 # Gate netlist of a stage (place, or a later one), then every chain of the level shifted through.

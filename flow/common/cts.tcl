@@ -1,0 +1,160 @@
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+read_stage place
+read_constraints
+
+# The scan clock reaches every domain through its root mux. With shift mode loaded, the tree
+# builder gives it a tree of its own that balances the domains against each other.
+set timing_modes {func shift}
+define_timing_scenes
+
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# The platform's clock wire values are those of the thin layers. Trunks run on M5 and M6.
+set_wire_rc -clock -layer M5
+
+# CLOCK MUXES AT THEIR PINS
+# The placer left the lane clock's mux near the scan clock pin on the north edge, so the lane clock
+# crossed the partition and came back. Each root mux goes next to the pin of its functional clock.
+set block [ord::get_db_block]
+set port_nets {}
+foreach clock [all_clocks] {
+  set port [$block findBTerm [get_name [get_property $clock sources]]]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {[$box xMin] + [$box getDX] / 2}]
+  set y [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
+  if {[$box xMin] <= [[$block getCoreArea] xMin]} {
+    set x [[$block getCoreArea] xMin]
+  } elseif {[$box xMax] >= [[$block getCoreArea] xMax]} {
+    set x [expr {[[$block getCoreArea] xMax] - 2000}]
+  }
+  set roots [lsort -unique [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]]
+  if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] isBlock]} {
+    continue
+  }
+  set mux [lindex $roots 0]
+  $mux setLocation $x $y
+  lappend port_nets [[$port getNet] getName]
+  puts "[get_name $clock] root [$mux getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would give the register files a branch of their own, clocked well before the
+# flops that talk to them. Their clock pins leave the clock nets here and get a leaf buffer of the
+# register tree once it is built. Hardened partitions at the top stay on the tree builder's sinks.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    dict lappend macro_clock_pins [list [$inst getName] [$net getName]] $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREES
+# A root mux at its pin needs no buffers on the port net. SLVT buffers keep the tree inside its
+# insertion budget at the slow corner.
+if {[llength $port_nets]} {
+  set_cts_config -skip_nets $port_nets
+}
+set cts_args {}
+run_hook cts
+set buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL {*}$cts_args
+
+# Leaf nets of the tree below a root net
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# Each macro's pins of one clock get a buffer of their own on the net that feeds the nearest leaf
+# buffer, so they sit at the depth of the registers around them
+set count 0
+dict for {key iterms} $macro_clock_pins {
+  lassign $key macro root_name
+  set leaves [leaf_nets [$block findNet $root_name]]
+  if {![llength $leaves]} {
+    error "no register tree below $root_name for $macro"
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [[[net_driver $leaf] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[net_driver $best] getInst]
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $parent
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set macro_box [[[lindex $iterms 0] getInst] getBBox]
+  set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1 : 1}]
+  set location [list [expr {($x + $side * 3000) / 1000.0}] [expr {$y / 1000.0}]]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins -location $location \
+    -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+  puts "$macro [join [lmap iterm $iterms {[$iterm getMTerm] getName}]] below [$parent getName]"
+  incr count
+}
+run_hook cts_macros
+detailed_placement
+save_stage cts_tree
+
+set reports $flow_dir/cts_reports
+file mkdir $reports
+report_cts -out_file $reports/tree.txt

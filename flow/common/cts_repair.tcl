@@ -1,0 +1,33 @@
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+read_stage cts_tree
+
+# POST-TREE REPAIR AT SS AND FF
+# Port budgets count from the mean clock arrival, so the constraints are read on the built tree
+set ::clock_tree_built 1
+read_constraints
+define_timing_scenes
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+set_wire_rc -clock -layer M5
+propagate_clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+save_stage cts
+
+# CLOCK REPORTS
+set timing_modes {func shift}
+define_timing_scenes
+propagate_clocks
+estimate_parasitics -placement
+set reports $flow_dir/cts_reports
+file mkdir $reports
+report_timing_summary $reports
+report_clocks $reports

@@ -1,0 +1,100 @@
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+read_stage cts
+set ::clock_tree_built 1
+read_constraints
+define_timing_scenes
+propagate_clocks
+set reports $flow_dir/route_reports
+file mkdir $reports
+
+# Signals stay below the supply layers: M6 in a partition, M7 at the top, whose M8 and M9 carry
+# only the power mesh
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_upper_layer_rc
+}
+
+# REGISTER FILE PIN EDGES
+# Where an M5 track crosses a register file's pin, the router drops a via onto the pin, and the
+# via's M4 end then meets the macro's own supply rails 48 nm inside. A V4 blockage over the pin
+# strip keeps the vias outside, on the wires that leave the pins.
+set block [ord::get_db_block]
+set via_layer [[ord::get_db_tech] findLayer V4]
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  if {![llength $boxes]} {
+    continue
+  }
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  if {$x_min <= [[$inst getBBox] xMin]} {
+    set x_max [expr {$x_max + 100}]
+  } else {
+    set x_min [expr {$x_min - 100}]
+  }
+  odb::dbObstruction_create $block $via_layer $x_min $y_min $x_max $y_max
+}
+
+# GLOBAL ROUTE
+# An overflow stops the stage here
+run_hook global_route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# DECAP AND FILL
+# Decap cells go in before detailed routing, so the router sees their metal. Each gap takes the
+# threshold flavor of its neighbours.
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so there is nothing to repair; the check stays
+# in the record
+check_antennas -report_file $reports/antenna.txt
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so the count is fixed
+set_thread_count 4
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+run_hook detailed_route
+global_connect
+save_stage route
+
+# ROUTING SUMMARY
+# Global routing stops on overflow, so a route that gets here has none
+set markers [open $reports/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $markers]]
+close $markers
+set summary [open $reports/summary.txt w]
+puts $summary "global route overflow      0"
+puts $summary "router violations          $violations"
+close $summary
