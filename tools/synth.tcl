@@ -13,8 +13,9 @@ foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
 
-# DFFHQx4 and DFFLQx4 have no scan twin, so registers go to DFFHQN cells that scan can swap
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* SDF* ICG*}
+# DFFHQx4 and DFFLQx4 have no scan twin, so registers go to DFFHQN cells that scan can swap. The
+# only full adder, FAx1, drove 300 ps slews into the bank pairs' counters, so adders are built of gates.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* FAx1_* SDF* ICG*}
 
 # DESIGN
 read_rtl -top $top {*}$::env(RTL_FILES)
