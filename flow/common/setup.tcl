@@ -23,11 +23,12 @@ proc save_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
-# Cells without a scan twin, and the kit's weakest cells, which crowd the pins, are left out
+# Cells without a scan twin, the kit's weakest cells, which crowd the pins, and the one-size full
+# adder are left out
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(RC_FILE)
-  set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* SDF* ICG*}
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* FAx1_* SDF* ICG*}
 }
 
 # Hooks of the layout engine in use, by step
