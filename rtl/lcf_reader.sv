@@ -51,6 +51,7 @@ module lcf_reader #(
   logic [SLOTS-1:0]          slot_full;
   logic [INDEX_BITS-1:0]     head;
   logic [INDEX_BITS-1:0]     tail;
+  logic [7:0][SLOTS-1:0]     head_select;  // one-hot head, one copy for each 128-bit group
 
   logic                   second;
   logic                   start;
@@ -177,6 +178,7 @@ module lcf_reader #(
       slot_full <= '0;
       head <= '0;
       tail <= '0;
+      head_select <= {8{SLOTS'(1)}};
     end else begin
       if (land && !land_first) begin
         slot_full[tail] <= 1'b1;
@@ -185,12 +187,26 @@ module lcf_reader #(
       if (beat_take) begin
         slot_full[head] <= 1'b0;
         head <= advance(head);
+        for (int group = 0; group < 8; group++) begin
+          head_select[group] <= {head_select[group][SLOTS-2:0], head_select[group][SLOTS-1]};
+        end
       end
     end
   end
 
   assign beat_ready = slot_full[head];
-  assign beat_data = slot_data[head];
+  // The 1,024-bit beat is selected by one-hot copies of the head, so no decoder and no wide
+  // buffer tree stand between the head and the egress registers.
+  always_comb begin
+    beat_data = '0;
+    for (int group = 0; group < 8; group++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        beat_data[128*group +: 128] = beat_data[128*group +: 128]
+                                    | (slot_data[slot][128*group +: 128] & {128{head_select[group][slot]}});
+      end
+    end
+  end
+
   assign beat_words = slot_words[head];
   assign beat_pair = slot_pair[head];
 
@@ -210,6 +226,9 @@ module lcf_reader #(
       assert ((read_valid & (read_valid - 4'd1)) == '0);
       assert (arrive_any == (read_valid != '0));
       assert (granted == read_grant);
+      for (int group = 0; group < 8; group++) begin
+        assert (head_select[group] == SLOTS'(1) << head);
+      end
       assert (!(arrive_first && arrive && arrive_count == '0));
       assert (!arrive_first || arrive);
       assert (!(land && land_first && slot_full[tail]));
