@@ -57,3 +57,23 @@ row says otherwise, and times are in ps. A run's record is the file named in its
      - not run
      - not run
      - 55,215 cells, 70%
+   * - `r03 <r03_placement_closure.rst>`_
+     - lcf_lane
+     - e80546a
+     - placement, scan
+     - +12.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,881 cells, 12,922 um2, 68%
+   * - `r03 <r03_placement_closure.rst>`_
+     - fethiye_lcf
+     - e80546a
+     - placement, scan
+     - -70.6
+     - -158
+     - not run
+     - not run
+     - not run
+     - 80,716 cells, 68%
