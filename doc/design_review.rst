@@ -97,14 +97,17 @@ that shows the fix, and says where that test does not pass yet.
    * - S4
      - The ``egress_tready`` budget left under 30 ps for a clock gate ahead of the output flops.
      - high
-     - No clock gate on the egress register. Its enable is a multiplexer at each flop's data input.
-     - tready path in placed timing, and after the clock tree
+     - Two output registers, A and B, are loaded in turn and reach the pins through a 2:1 multiplexer.
+       ``egress_tready`` drives only the 36 copies of its select flop, with no clock gate.
+     - top bench ``egress_stall``; tready path in placed timing (+80.1 ps, r03). Not yet timed after
+       the clock tree.
    * - S5
      - At odd spacing the marker's offset alternates by 64, so N = 64 or 40 never tested some offsets.
      - high
      - At odd spacing the tested offsets move by 64 in every other search period, counted in half
        words.
-     - front-end unit bench (N = 64 and 40); lane bench ``lock_search`` (spacing 17)
+     - front-end unit bench (N = 8, 32, 40 and 64, spacing 17 with the case's offsets); lane bench
+       ``lock_search`` (spacing 17, N = 8)
 
 Lesser points, each settled in the specification:
 
