@@ -17,6 +17,8 @@ CLOCK_GATE = """module {name}(CLK, ENA, GCLK, SE);
 endmodule
 """
 
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
 
 def write_models(models, netlists, macro_models):
     """Write the models of every cell that the netlists use, and return the cells left without one."""
@@ -29,7 +31,7 @@ def write_models(models, netlists, macro_models):
     text = re.sub(r"^module ICG\w+\(.*?^endmodule\n", "", text, flags=re.S | re.M)
     text += "".join(CLOCK_GATE.format(name=name) for name in gates)
 
-    # Taps and other cells without pins get empty modules
+    # Taps, fillers and decaps, which have no signal pins, get empty modules
     defined = set(re.findall(r"^module (\w+)", text, re.M))
     for model in macro_models:
         defined |= set(re.findall(r"^module (\w+)", Path(model).read_text(), re.M))
@@ -40,10 +42,10 @@ def write_models(models, netlists, macro_models):
         defined |= set(re.findall(r"^module (\w+)", netlist_text, re.M))
     missing = sorted(used - defined - {"module"})
     for name in missing:
-        if name.startswith("TAPCELL"):
+        if name.startswith(PHYSICAL):
             text += f"module {name}();\nendmodule\n"
     Path(models).write_text(text)
-    return [name for name in missing if not name.startswith("TAPCELL")]
+    return [name for name in missing if not name.startswith(PHYSICAL)]
 
 
 if __name__ == "__main__":

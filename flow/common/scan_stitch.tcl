@@ -120,25 +120,41 @@ if {[dict size $domains] == 0} {
 }
 
 # ORDER BY PLACE
-# Each domain is walked in a serpentine of horizontal bands, the south-most domain first. The band
-# height balances the walk along a band against the steps between flops across it.
-proc serpentine {members} {
+# Each domain is walked along a Hilbert curve over its flops' bounding square, the south-most domain
+# first. Unlike a walk in rows, the curve stays compact where flops are sparse, so every chain, being
+# one stretch of it, covers a compact region.
+proc hilbert_index {order x y} {
+  set index 0
+  for {set half [expr {$order / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
+    set right [expr {($x & $half) > 0}]
+    set up [expr {($y & $half) > 0}]
+    incr index [expr {$half * $half * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$half - 1 - $x}]
+        set y [expr {$half - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+proc hilbert_walk {members} {
+  set order 1024
   set xs [lmap member $members {lindex $member 0}]
   set ys [lmap member $members {lindex $member 1}]
   set x_low [tcl::mathfunc::min {*}$xs]
   set y_low [tcl::mathfunc::min {*}$ys]
-  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - $x_low)}]
-  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $y_low)}]
-  set row_height [expr {0.27 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set band [expr {max($row_height, sqrt(3.0 * $width * $height / [llength $members]))}]
+  set span [expr {double(max(1, [tcl::mathfunc::max {*}$xs] - $x_low, [tcl::mathfunc::max {*}$ys] - $y_low))}]
   set keyed {}
   foreach member $members {
     lassign $member x y
-    set row [expr {int(($y - $y_low) / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $member]
+    set column [expr {min($order - 1, int(($x - $x_low) / $span * $order))}]
+    set row [expr {min($order - 1, int(($y - $y_low) / $span * $order))}]
+    lappend keyed [list [hilbert_index $order $column $row] $member]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
 }
 
 set order {}
@@ -149,7 +165,7 @@ dict for {domain members} $domains {
 set sequence {}
 foreach item [lsort -real -index 1 $order] {
   set domain [lindex $item 0]
-  set walk [serpentine [dict get $domains $domain]]
+  set walk [hilbert_walk [dict get $domains $domain]]
 
   # A lockup latch or the next chain takes the domain's last flop, so that flop must not be a
   # synchronizer's first stage, whose only load has to be its second stage
