@@ -279,13 +279,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr flops
   }
 
-  # The last flop drives the port in place of the tie
+  # A buffer at the pin drives the port in place of the tie. A partition's scan flops can't be
+  # resized, and without it the top would see the last flop drive its wire to the pin.
   set tied [$output_port getNet]
   if {$tied ne "NULL"} {
     $output_port disconnect
     drop_unloaded $tied
   }
-  $output_port connect $previous
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  connect_pin [$buffer findITerm A] $previous
+  connect_pin [$buffer findITerm Y] $port_net
+  $output_port connect $port_net
+  set pin [$output_port getBBox]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   puts $report "output [$output_port getName]"
   puts $report "end $flops $latches $parity"
   puts $report ""
