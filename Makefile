@@ -199,17 +199,23 @@ SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: check check-bench check-flow check-early
 
-check: check-bench check-flow check-early
+# The benches and mutants share no files with the flow, so the two run side by side
+check:
+	$(MAKE) -j 2 check-bench check-flow
+	$(MAKE) check-early
 
 check-bench:
-	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench --out $(CHECK_DIR)/lcf_lane_bench
-	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench --out $(CHECK_DIR)/fethiye_lcf_bench
+	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/lcf_lane_bench
+	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
 
 check-flow:
 	$(MAKE) flow LEVEL=lcf_lane
 	$(MAKE) abstract
 	$(MAKE) flow LEVEL=fethiye_lcf
 
+# Both levels' early checks run at once, and either one failing fails the target
 check-early: check-flow
-	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early
-	$(SIGNOFF) signoff/fethiye_lcf.toml --early $(FLOW_ROOT)/fethiye_lcf/place.def --out $(CHECK_DIR)/fethiye_lcf_early
+	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early & \
+	lane=$$!; \
+	$(SIGNOFF) signoff/fethiye_lcf.toml --early $(FLOW_ROOT)/fethiye_lcf/place.def --out $(CHECK_DIR)/fethiye_lcf_early; \
+	top=$$?; wait $$lane && [ $$top -eq 0 ]
