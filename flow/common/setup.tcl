@@ -24,11 +24,11 @@ proc save_stage {name} {
 }
 
 # Cells without a scan twin, the kit's weakest cells, which crowd the pins, and the one-size full
-# adder are left out
+# adder are left out. Scan flops stay free, so that repair can size the swapped flops.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(RC_FILE)
-  set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* FAx1_* SDF* ICG*}
+  set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* FAx1_* ICG*}
 }
 
 # Hooks of the layout engine in use, by step

@@ -4,6 +4,10 @@ read_verilog $flow_dir/synth.v
 link_design $design
 read_constraints
 
+# SCAN FLOPS
+# Flops are swapped before the outline is sized, so that the starting utilization counts them
+source flow/common/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -117,6 +121,5 @@ place_pin -pin_name rx_lane_clk -layer M5 -location [list $middle 0] -pin_size {
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 
-source flow/common/scan_swap.tcl
 run_hook floorplan
 save_stage floorplan
