@@ -48,39 +48,70 @@ proc set_upper_layer_rc {} {
 }
 
 # INSERTION DELAY AND SKEW
-# Latency of every register's rising clock edge, the mean of early and late arrival, from the
-# clock's port. Macro pins are left out, so the figures are those of the register tree.
+# Latency of the rising clock edge at every register, the mean of early and late arrival, from the
+# clock's port. Register files and trace banks are left out. Hardened partitions get rows of their
+# own, the latency to their clock pins, to which their internal latency adds.
+# A partition's model lists its other clock pins among the registers of each clock: pins that
+# carry no arrival of the clock are passed by.
+proc arrival_row {out name scene kind pins} {
+  set latencies {}
+  set timed 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[string first "($name " $text] < 0} {
+      continue
+    }
+    incr timed
+    if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend latencies [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $latencies] != $timed} {
+    error "clock $name at $scene: [llength $latencies] of $timed $kind arrivals read"
+  }
+  if {!$timed} {
+    return 0
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  puts $out [format "%-14s %-9s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $name $scene $kind $timed \
+    $low $mean $high [expr {$high - $low}]]
+  return 1
+}
+
 proc report_clocks {reports} {
   set out [open $reports/insertion.txt w]
-  puts $out [format "%-12s %-9s %6s %9s %9s %9s %9s" clock scene sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+  puts $out [format "%-14s %-9s %-10s %6s %9s %9s %9s %9s" clock scene sinks count "min (ps)" "mean (ps)" \
+    "max (ps)" "skew (ps)"]
   foreach {scene mode corner} $::timing_scenes {
     if {$mode ni $::timing_modes} {
       continue
     }
     set_mode $mode
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+        foreach pin [get_pins [$inst getName]/*] {
+          if {[get_property $pin is_clock]} {
+            lappend blocks $pin
+          }
+        }
+      }
+    }
     foreach clock [all_clocks] {
-      set name [get_name $clock]
-      set pins {}
+      set registers {}
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {![get_property [$pin instance] is_macro]} {
-          lappend pins $pin
+          lappend registers $pin
         }
       }
-      set latencies {}
-      foreach pin $pins {
-        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-        if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-          lappend latencies [expr {($early + $late) / 2.0}]
-        }
-      }
-      if {![llength $pins] || [llength $latencies] != [llength $pins]} {
+      set rows [arrival_row $out [get_name $clock] $scene registers $registers]
+      incr rows [arrival_row $out [get_name $clock] $scene partitions $blocks]
+      if {!$rows} {
         close $out
-        error "clock $name at $scene: [llength $latencies] of [llength $pins] register arrivals read"
+        error "clock [get_name $clock] at $scene reaches no register and no partition"
       }
-      set low [tcl::mathfunc::min {*}$latencies]
-      set high [tcl::mathfunc::max {*}$latencies]
-      set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-      puts $out [format "%-12s %-9s %6d %9.1f %9.1f %9.1f %9.1f" $name $scene [llength $pins] $low $mean $high [expr {$high - $low}]]
     }
     report_clock_latency -scenes $scene -digits 1 > $reports/latency_$scene.txt
     report_clock_skew -scenes $scene -digits 1 > $reports/skew_$scene.txt

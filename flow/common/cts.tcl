@@ -20,6 +20,7 @@ set_wire_rc -clock -layer M5
 # CLOCK MUXES AT THEIR PINS
 # The placer left the lane clock's mux near the scan clock pin on the north edge, so the lane clock
 # crossed the partition and came back. Each root mux goes next to the pin of its functional clock.
+# Partitions, at the top, stay where the floorplan put them.
 set block [ord::get_db_block]
 set port_nets {}
 foreach clock [all_clocks] {
@@ -33,10 +34,14 @@ foreach clock [all_clocks] {
     set x [expr {[[$block getCoreArea] xMax] - 2000}]
   }
   set roots [lsort -unique [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]]
-  if {[llength $roots] != 1 || [[[lindex $roots 0] getMaster] isBlock]} {
+  if {[llength $roots] != 1} {
     continue
   }
   set mux [lindex $roots 0]
+  if {[[$mux getMaster] isBlock]} {
+    lappend port_nets [[$port getNet] getName]
+    continue
+  }
   $mux setLocation $x $y
   lappend port_nets [[$port getNet] getName]
   puts "[get_name $clock] root [$mux getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
@@ -63,8 +68,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# A root mux at its pin needs no buffers on the port net. SLVT buffers keep the tree inside its
-# insertion budget at the slow corner.
+# A port net that ends on a root mux at its pin, or on a partition's clock pin right above it,
+# gets no buffers: at the top, buffers there delayed each lane clock and made hold repair pad
+# every lane input. SLVT buffers keep the tree inside its insertion budget at the slow corner.
 if {[llength $port_nets]} {
   set_cts_config -skip_nets $port_nets
 }

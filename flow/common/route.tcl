@@ -54,10 +54,12 @@ run_hook global_route
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Flat timing at the top reads hold inside a partition a few ps worse than the partition alone, so
+# hold is repaired to 15 ps here
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
