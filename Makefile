@@ -192,6 +192,54 @@ layout-script:
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# FLAT TIMING
+# Both levels linked flat with each level's parasitics, one session for each corner and mode, and the
+# floorplan check of each level. FLAT_STAGE=place takes the top from its placement with ideal clocks,
+# LEVEL=lcf_lane the partition alone, and FLAT_FAULT=gray slows one Gray pointer bit, which must fail.
+FLAT_DIR ?= $(FLOW_ROOT)/flat
+FLAT_STAGE ?= final
+FLAT_LEVEL = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),fethiye_lcf)
+FLAT_FLOORPLANS = $(FLAT_LEVEL):$(FLAT_STAGE) $(if $(filter fethiye_lcf,$(FLAT_LEVEL)),lcf_lane:final)
+# The router's timer joins the top's and the partition's parasitics of a net that crosses the
+# boundary. OpenROAD kept one part only: the release into u_lane_3 at placement gave 32 ps for its
+# top buffer there, against 44 ps with the top's wire alone and 71 ps joined.
+FLAT_TIMER ?= $(LAYOUT)
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@export FLAT_LEVEL=$(FLAT_LEVEL) FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_DIR) FLOW_ROOT=$(FLOW_ROOT) \
+	  FLAT_FAULT=$(FLAT_FAULT) SDC_FILE=constraints/$(FLAT_LEVEL).sdc; \
+	name=$(FLAT_DIR)/$(FLAT_LEVEL)_$(FLAT_STAGE); \
+	if [ $(FLAT_STAGE) != final ] && ! $(FLAT_TIMER) scripts/flat_netlist.tcl > $${name}_netlist.log 2>&1; then \
+	  tail -n 20 $${name}_netlist.log; echo "flat timing: no netlist of $(FLAT_STAGE), see $${name}_netlist.log"; exit 1; \
+	fi; \
+	status=0; \
+	for corner in ss ff; do \
+	  for mode in func shift; do \
+	    session=$${name}_$${corner}_$$mode; \
+	    rm -f $$session.txt; \
+	    if ! CORNER=$$corner SIGNOFF_MODE=$$mode $(FLAT_TIMER) scripts/flat_timing.tcl > $$session.log 2>&1; then \
+	      status=1; \
+	    fi; \
+	    if grep -q "^FLAT TIMING" $$session.txt 2>/dev/null; then \
+	      echo "$$corner $$mode: $$(grep "^FLAT TIMING" $$session.txt), $$(grep "failed, .* skipped" $$session.txt)"; \
+	    else \
+	      tail -n 20 $$session.log; echo "$$corner $$mode: no verdict, see $$session.log"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	for item in $(FLAT_FLOORPLANS); do \
+	  level=$${item%:*}; stage=$${item#*:}; \
+	  if ! $(PYTHON_EXE) scripts/check_floorplan.py $$level $(FLOW_ROOT)/$$level $(FLOW_ROOT)/$$level/$$stage.def \
+	    > $(FLAT_DIR)/floorplan_$${level}_$$stage.txt 2>&1; then \
+	    status=1; \
+	  fi; \
+	  echo "floorplan $$level $$stage: $$(tail -n 1 $(FLAT_DIR)/floorplan_$${level}_$$stage.txt)"; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Each sign-off call gets a folder of its own, because a run empties its folder first
 CHECK_DIR = build/check
