@@ -21,9 +21,14 @@ module fethiye_lcf_tb;
   localparam logic [7:0] REG_MARKER_SPACING = 8'h02;
   localparam logic [7:0] REG_TRACE_LENGTH = 8'h03;
   localparam logic [7:0] REG_LANE_STATUS = 8'h04;
+  localparam logic [7:0] REG_LOCK_LOSSES = 8'h05;
+  localparam logic [7:0] REG_MARKER_MISSES = 8'h06;
   localparam logic [7:0] REG_EB_SLIPS = 8'h07;
   localparam logic [7:0] REG_DESKEW_TIMEOUTS = 8'h08;
+  localparam logic [7:0] REG_CORRECTED_0 = 8'h09;
+  localparam logic [7:0] REG_CODEWORDS = 8'h0D;
   localparam logic [7:0] REG_UNCORRECTABLE = 8'h0E;
+  localparam logic [7:0] REG_INCOMPLETE = 8'h0F;
   localparam logic [7:0] REG_HISTOGRAM_16 = 8'h20;
   localparam logic [7:0] REG_RECORDS = 8'h21;
   localparam logic [7:0] REG_RECORDS_DROPPED = 8'h22;
@@ -653,6 +658,60 @@ module fethiye_lcf_tb;
         reg_write(k, REG_LANE_CONTROL, 32'h0);
   endtask
 
+  // The gearbox pads a codeword that a lane reset cuts. Codewords that start at bit 0 of a slipped
+  // word are owed an odd number of halves, which is the harder case, so the reset is placed in the
+  // middle of one of them (odd index, the markers being odd) while it is still being sent.
+  task automatic wait_mid_codeword(int lane);
+    do
+      @(posedge rx_lane_clk[lane]);
+    while (source[lane].index % 2 != 0 || source[lane].position < 380 || source[lane].position > 420);
+  endtask
+
+  // ERROR ACCOUNTING
+  // The lanes are held in reset so that their counters stand still. The codewords counter says how
+  // many codewords were decoded whole from sequence 0 on, and the other counters follow from them.
+  task automatic check_accounting(logic [LANES-1:0] lanes);
+    logic [31:0] decoded;
+    logic [31:0] value;
+    int uncorrectable;
+    int corrected [4];
+    int index;
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k])
+        rx_rst_n[k] = 1'b0;
+    core_cycles(400);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        if (!base_valid[k]) begin
+          fail($sformatf("lane %0d: no record, so no codeword count to check", k));
+          continue;
+        end
+        reg_read(k, REG_CODEWORDS, decoded);
+        if (decoded == 0 || !source[k].errors.exists(base[k] + int'(decoded) - 1)) begin
+          fail($sformatf("lane %0d: codewords counter %0d, %0d codewords sent from sequence 0", k,
+                         decoded, source[k].index - base[k]));
+          continue;
+        end
+        uncorrectable = 0;
+        corrected = '{default: 0};
+        for (int i = 0; i < int'(decoded); i++) begin
+          index = base[k] + i;
+          if (source[k].errors[index] > 15)
+            uncorrectable++;
+          else
+            for (int f = 0; f < 4; f++)
+              corrected[f] += int'(source[k].fec_errors[index][f]);
+        end
+        reg_expect(k, REG_UNCORRECTABLE, uncorrectable, $sformatf("lane %0d uncorrectable", k));
+        for (int f = 0; f < 4; f++)
+          reg_expect(k, REG_CORRECTED_0 + 8'(f), corrected[f],
+                     $sformatf("lane %0d corrected symbols on FEC lane %0d", k, f));
+        reg_read(k, REG_INCOMPLETE, value);
+        if (value > 1)
+          fail($sformatf("lane %0d: %0d incomplete codewords after one reset", k, value));
+      end
+  endtask
+
   // TESTS
   task automatic test_workload();
     real released_at;
@@ -694,6 +753,12 @@ module fethiye_lcf_tb;
       reg_write(k, REG_LANE_STATUS, 32'h0);
     end
     $display("%0t high water during the first hold: %p", $realtime, high_water);
+    // lanes 1 and 5 lead their ports by 23.5 ns, about 19 words
+    for (int k = 0; k < LANES; k++)
+      if (high_water[k] == 0)
+        fail($sformatf("lane %0d: elastic buffer high water 0 after the first hold", k));
+    if (worst < 19)
+      fail($sformatf("worst high water %0d during the first hold, a lane leads by 19 words", worst));
 
     // Occupancy must not grow from marker to marker. The first mark after the clear, a marker period
     // later, is the baseline; later marks may exceed it by one word of threshold dither.
@@ -766,10 +831,11 @@ module fethiye_lcf_tb;
     real give_up;
 
     // One x4 port. Each lane's offsets fall in their own quarter, so each locks in a different
-    // search period. The lane in the first quarter is reset later, so that it locks again quickly.
+    // search period. Lane 2 takes the first quarter and is reset later, so that it locks again
+    // quickly.
     lane_active = 8'h0F;
-    first = rng.below(4);
-    victim = (4 - first) % 4;
+    first = 2;
+    victim = 2;
     for (int k = 0; k < 4; k++)
       set_lane_timing(k, LANE_PERIOD_PS / 1.0001, 20000.0 * rng.below(1000) / 1000.0, (first + k) % 4);
     bring_up(32'h2);
@@ -782,6 +848,7 @@ module fethiye_lcf_tb;
     // one lane's reset alone, mid-traffic, at its minimum length
     for (int k = 0; k < LANES; k++)
       records_before[k] = records_seen[k];
+    wait_mid_codeword(victim);
     wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
     rx_rst_n[victim] = 1'b0;
     expect_incomplete[victim] = 1'b1;
@@ -837,7 +904,10 @@ module fethiye_lcf_tb;
     ready_mode = READY_DROPS;
     wait_ps(0.5 * MARKER_PERIOD_PS);
 
-    // a stall long enough to fill the pairs, so that records drop whole
+    // a stall long enough to fill the pairs, so that records drop whole, and one marker of each
+    // lane with four wrong marker symbols
+    for (int k = 0; k < LANES; k++)
+      source[k].spoil_marker = lane_active[k];
     ready_mode = READY_STALL;
     wait_ps(1600000.0);
     ready_mode = READY_RANDOM;
@@ -867,6 +937,19 @@ module fethiye_lcf_tb;
     if (dropped_total == 0)
       fail("the stall dropped no record");
     reg_expect(NODE_TOP, REG_EGRESS_BEATS, beats_taken, "egress beats");
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k]) begin
+        reg_expect(k, REG_MARKER_MISSES, 32'd1, $sformatf("lane %0d marker misses", k));
+        reg_expect(k, REG_LOCK_LOSSES, 32'd0, $sformatf("lane %0d lock losses", k));
+      end
+
+    // Lane 0 well above the decoder's rate, with capture off, until its elastic buffer overflows
+    lane_period_ps[0] = 950.0;
+    wait_ps(600000.0);
+    reg_read(0, REG_EB_SLIPS, value);
+    if (value == 0)
+      fail("lane 0 at 950 ps: no elastic buffer slip");
+    lane_period_ps[0] = LANE_PERIOD_PS;
   endtask
 
   task automatic test_crossbar();
@@ -896,12 +979,15 @@ module fethiye_lcf_tb;
     reg_expect(NODE_TOP, REG_TRACE_MAP_APPLIED, map_word(map_one), "trace_map_applied");
     configure_and_start(0);
     wait_records(0, 12, LOCK_PS + 4.0 * MARKER_PERIOD_PS);
-    give_up = $realtime + 2.0 * MARKER_PERIOD_PS;
+    check_ring_sharing();
+
+    // lane 1 drops on, until its counter passes 128
+    give_up = $realtime + 10.0 * MARKER_PERIOD_PS;
     do
-      reg_read(1, REG_RECORDS, value);
-    while (value < 4 && $realtime < give_up);
-    reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
-    if (value < 4 || dropped == 0)
+      reg_read(NODE_TOP, REG_CROSSBAR_DROPPED_0 + 8'd1, dropped);
+    while (dropped < 136 && $realtime < give_up);
+    reg_read(1, REG_RECORDS, value);
+    if (value < dropped || dropped < 136)
       fail($sformatf("lane 1 sent %0d records, crossbar_dropped_1 is %0d", value, dropped));
     if (records_seen[1] != 0)
       fail("lane 1 records reached the egress while lane 0 owns its pair");
@@ -934,7 +1020,7 @@ module fethiye_lcf_tb;
         if (k == 0 && dropped != 0)
           fail($sformatf("lane 0: crossbar_dropped_0 is %0d", dropped));
       end
-    check_ring_sharing();
+    check_accounting(lane_active);
   endtask
 
   // Packets for other blocks pass unchanged, and a burst of requests overflows the master's queue.
@@ -1032,6 +1118,7 @@ module fethiye_lcf_tb;
     victim = 3;
     for (int k = 0; k < LANES; k++)
       records_before[k] = records_seen[k];
+    wait_mid_codeword(victim);
     wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
     rx_rst_n[victim] = 1'b0;
     expect_incomplete[victim] = 1'b1;

@@ -155,9 +155,11 @@ package fethiye_lcf_tb_pkg;
     int skew_words;
     int max_errors;
     int uncorrectable_period;          // marker periods between 16/17-error codewords, 0 for none
+    bit spoil_marker;                  // the next marker gets four wrong marker symbols
     bit running;
     int index;
     int errors [int];
+    logic [3:0][7:0] fec_errors [int]; // errors by FEC lane
     int symbols [N_SYMBOLS];
     int position;
     logic [255:0] pending;
@@ -178,6 +180,7 @@ package fethiye_lcf_tb_pkg;
       end
       max_errors = 15;
       uncorrectable_period = 0;
+      spoil_marker = 1'b0;
       prefix_bits = 0;
       skew_words = 0;
       running = 1'b0;
@@ -203,6 +206,7 @@ package fethiye_lcf_tb_pkg;
       pending = '0;
       pending_bits = 0;
       errors.delete();
+      fec_errors.delete();
     endfunction
 
     function int error_count_for(int codeword_index);
@@ -224,6 +228,9 @@ package fethiye_lcf_tb_pkg;
       logic [FLIT_BITS-1:0] flit;
       int count;
       int first;
+      int burst_start;
+      int spoiled;
+      logic [3:0][7:0] lanes;
       bit hit [N_SYMBOLS];
       if (is_marker(index)) begin
         codeword = marker_codeword;
@@ -236,19 +243,44 @@ package fethiye_lcf_tb_pkg;
         encode(message, codeword);
       end
 
-      // Marker codewords keep their marker symbols intact, so that the search always sees them.
+      // Marker codewords keep their marker symbols intact, so that the search always sees them,
+      // unless a spoiled marker is asked for. A third of the other codewords take their errors as
+      // one burst, at the start, at the end or anywhere, so that groups hold up to eight of them.
       count = error_count_for(index);
-      errors[index] = count;
       first = is_marker(index) ? 12 : 0;
       hit = '{default: 0};
+      lanes = '0;
+      spoiled = 0;
+      if (is_marker(index) && spoil_marker) begin
+        spoil_marker = 1'b0;
+        spoiled = 4;
+        for (int where = 0; where < 4; where++) begin
+          hit[where] = 1;
+          codeword[where] = codeword[where] ^ rng.range(1, 1023);
+          lanes[where % 4]++;
+        end
+      end
+      burst_start = -1;
+      if (!is_marker(index) && count > 1 && rng.below(3) == 0)
+        case (rng.below(3))
+          0: burst_start = 0;
+          1: burst_start = N_SYMBOLS - count;
+          default: burst_start = rng.range(0, N_SYMBOLS - count);
+        endcase
       for (int e = 0; e < count; e++) begin
         int where;
-        do
-          where = rng.range(first, N_SYMBOLS - 1);
-        while (hit[where]);
+        if (burst_start >= 0)
+          where = burst_start + e;
+        else
+          do
+            where = rng.range(first, N_SYMBOLS - 1);
+          while (hit[where]);
         hit[where] = 1;
         codeword[where] = codeword[where] ^ rng.range(1, 1023);
+        lanes[where % 4]++;
       end
+      errors[index] = count + spoiled;
+      fec_errors[index] = lanes;
 
       for (int g = 0; g < N_SYMBOLS / 4; g++)
         for (int k = 0; k < 4; k++)
