@@ -87,9 +87,10 @@ if {$mode ne "func"} {
   set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
   # SCAN OUTPUTS
-  # The chain ends carry no function in this mode. They are timed against core_clk over a whole
-  # period, and a chain that ends in another domain meets the crossing bounds below.
-  set_output_delay -clock core_clk 0 [get_ports scan_out*]
+  # The chain ends carry no function in this mode. They get a nominal 200 ps budget against core_clk,
+  # and a chain that ends in another domain meets the crossing bounds below.
+  set_output_delay -clock core_clk -max 200 [get_ports scan_out*]
+  set_output_delay -clock core_clk -min 0 [get_ports scan_out*]
 
   # ASYNCHRONOUS INPUTS
   if {[info exists ::timing_view] && $::timing_view} {

@@ -50,6 +50,12 @@ name = ["deskew_marker", "lane_locked"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
 
+# Chain ends carry no function in this mode, and get a nominal budget against core_clk
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
@@ -66,3 +72,15 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, multiplexers, lockup latches and chains are added in the layout after synthesis, and scan_en is 0 in the functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
