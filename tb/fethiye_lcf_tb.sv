@@ -391,6 +391,8 @@ module fethiye_lcf_tb;
   int records_seen [LANES];
   int uncorrectable_seen [LANES];
   int incomplete_seen [LANES];
+  int idle_runs_seen [LANES];
+  bit idle_suppress [LANES];
   int gaps [LANES];
   bit seen [LANES][int];
   bit expect_incomplete [LANES];
@@ -452,8 +454,13 @@ module fethiye_lcf_tb;
 
     if (!allowed_pairs[lane][pair])
       fail($sformatf("record of lane %0d in pair %0d", lane, pair));
-    if (header[110])
-      fail($sformatf("lane %0d: idle run record, but no idle flit was sent", lane));
+    if (header[110]) begin
+      if (source[lane].idle_percent == 0)
+        fail($sformatf("lane %0d: idle run record, but no idle flit was sent", lane));
+      else
+        check_idle_run(lane, header);
+      return;
+    end
     if (header[127:112] != '0)
       fail($sformatf("lane %0d: run length %0d in a flit record", lane, header[127:112]));
     if (words != trace_length[lane])
@@ -524,6 +531,57 @@ module fethiye_lcf_tb;
       fail($sformatf("lane %0d: codeword %0d recorded twice", lane, index));
     seen[lane][index] = 1'b1;
     records_seen[lane]++;
+  endfunction
+
+  // An idle run record names its first flit and how many idle flits it holds. Markers inside the
+  // run are passed over.
+  function automatic void check_idle_run(int lane, logic [255:0] header);
+    int sequence_number;
+    int run;
+    int index;
+    int count;
+    longint unsigned timestamp;
+    sequence_number = int'(header[95:64]);
+    run = int'(header[127:112]);
+    timestamp = header[63:0];
+    if (header[103:99] != '0 || run == 0)
+      fail($sformatf("lane %0d: idle run record of %0d words and %0d flits", lane, header[103:99], run));
+    records_seen[lane]++;
+    if (!base_valid[lane] || restart_pending[lane])
+      return;
+    if (sequence_number <= last_seq[lane]) begin
+      fail($sformatf("lane %0d: idle run at sequence %0d after %0d", lane, sequence_number, last_seq[lane]));
+      return;
+    end
+    for (int s = last_seq[lane] + 1; s < sequence_number; s++)
+      if (!source[lane].is_marker(base[lane] + s))
+        gaps[lane]++;
+    if (timestamp <= last_timestamp[lane])
+      fail($sformatf("lane %0d idle run at sequence %0d: timestamp %0d not after %0d", lane, sequence_number,
+                     timestamp, last_timestamp[lane]));
+    last_timestamp[lane] = timestamp;
+
+    index = base[lane] + sequence_number;
+    count = 0;
+    while (count < run) begin
+      if (!source[lane].errors.exists(index)) begin
+        fail($sformatf("lane %0d: idle run of %0d flits from codeword %0d runs past the codewords sent", lane,
+                       run, base[lane] + sequence_number));
+        return;
+      end
+      if (!source[lane].is_marker(index)) begin
+        if (!source[lane].idle.exists(index)) begin
+          fail($sformatf("lane %0d: idle run of %0d flits from codeword %0d takes in busy codeword %0d", lane,
+                         run, base[lane] + sequence_number, index));
+          return;
+        end
+        seen[lane][index] = 1'b1;
+        count++;
+      end
+      index++;
+    end
+    last_seq[lane] = index - 1 - base[lane];
+    idle_runs_seen[lane]++;
   endfunction
 
   function automatic void scoreboard_reset();
@@ -601,7 +659,7 @@ module fethiye_lcf_tb;
     start_lanes(lane_active);
     for (int k = 0; k < LANES; k++)
       if (lane_active[k])
-        reg_write(k, REG_LANE_CONTROL, 32'h1);
+        reg_write(k, REG_LANE_CONTROL, idle_suppress[k] ? 32'h3 : 32'h1);
   endtask
 
   task automatic start_lanes(logic [LANES-1:0] lanes);
@@ -968,6 +1026,11 @@ module fethiye_lcf_tb;
       map_one[k] = k;
       map_two[k] = k;
     end
+    // idle runs on lanes 2 and 6, which swap pairs later
+    for (int k = 2; k < LANES; k += 4) begin
+      idle_suppress[k] = 1'b1;
+      source[k].idle_percent = 20;
+    end
     // lanes 0 and 1 on pair 0: lane 0 owns it
     map_one[1] = 0;
     map_two[2] = 6;
@@ -1019,6 +1082,8 @@ module fethiye_lcf_tb;
                          dropped));
         if (k == 0 && dropped != 0)
           fail($sformatf("lane 0: crossbar_dropped_0 is %0d", dropped));
+        if (idle_suppress[k] && idle_runs_seen[k] == 0)
+          fail($sformatf("lane %0d: no idle run record", k));
       end
     check_accounting(lane_active);
   endtask
@@ -1226,6 +1291,8 @@ module fethiye_lcf_tb;
       records_seen[k] = 0;
       uncorrectable_seen[k] = 0;
       incomplete_seen[k] = 0;
+      idle_runs_seen[k] = 0;
+      idle_suppress[k] = 1'b0;
       gaps[k] = 0;
       seen[k].delete();
     end
@@ -1245,8 +1312,8 @@ module fethiye_lcf_tb;
     endcase
     for (int k = 0; k < LANES; k++)
       if (records_seen[k] != 0)
-        $display("lane %0d: %0d records, %0d uncorrectable, %0d incomplete, %0d missing", k,
-                 records_seen[k], uncorrectable_seen[k], incomplete_seen[k], gaps[k]);
+        $display("lane %0d: %0d records, %0d idle runs, %0d uncorrectable, %0d incomplete, %0d missing", k,
+                 records_seen[k], idle_runs_seen[k], uncorrectable_seen[k], incomplete_seen[k], gaps[k]);
     $display("%0t %0d beats taken, %0d errors", $realtime, beats_taken, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -10,6 +10,7 @@ package fethiye_lcf_tb_pkg;
   localparam int FLIT_BITS = 5120;
   localparam int MARKER_SPACING = 16;
   localparam real LANE_PERIOD_PS = 1.0e6 / 830.08;
+  localparam logic [31:0] IDLE_CODE = 32'hC3C3_C3C3;
 
   // Marker symbols of FEC lanes 0 to 3, in the order they are sent
   localparam int MARKER_SYMBOL [4][3] = '{
@@ -156,10 +157,13 @@ package fethiye_lcf_tb_pkg;
     int max_errors;
     int uncorrectable_period;          // marker periods between 16/17-error codewords, 0 for none
     bit spoil_marker;                  // the next marker gets four wrong marker symbols
+    int idle_percent;                  // chance that a run of idle flits starts at a flit
+    int idle_left;
     bit running;
     int index;
     int errors [int];
     logic [3:0][7:0] fec_errors [int]; // errors by FEC lane
+    bit idle [int];
     int symbols [N_SYMBOLS];
     int position;
     logic [255:0] pending;
@@ -181,6 +185,8 @@ package fethiye_lcf_tb_pkg;
       max_errors = 15;
       uncorrectable_period = 0;
       spoil_marker = 1'b0;
+      idle_percent = 0;
+      idle_left = 0;
       prefix_bits = 0;
       skew_words = 0;
       running = 1'b0;
@@ -207,6 +213,8 @@ package fethiye_lcf_tb_pkg;
       pending_bits = 0;
       errors.delete();
       fec_errors.delete();
+      idle.delete();
+      idle_left = 0;
     endfunction
 
     function int error_count_for(int codeword_index);
@@ -236,6 +244,13 @@ package fethiye_lcf_tb_pkg;
         codeword = marker_codeword;
       end else begin
         flit = flit_content(seed, lane, index);
+        if (idle_percent > 0 && idle_left == 0 && rng.below(100) < idle_percent)
+          idle_left = rng.range(1, 12);
+        if (idle_left > 0) begin
+          idle_left--;
+          idle[index] = 1'b1;
+          flit[31:0] = IDLE_CODE;
+        end
         for (int j = 0; j < 512; j++)
           message[j] = int'(flit[10*j +: 10]);
         message[512] = rng.below(1024);
