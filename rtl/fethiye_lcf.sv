@@ -56,6 +56,7 @@ module fethiye_lcf (
 
   // Clocks and resets of the top's own logic
   logic                core_clock;
+  logic [31:0]         lane_scan_out;
   logic                ring_clock;
   logic                central_reset_n; // deskew, time base, registers
   logic                crossbar_reset_n;
@@ -214,7 +215,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0]),
+    .scan_out       (lane_scan_out[3:0]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (node_out_valid),
@@ -243,7 +244,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4]),
+    .scan_out       (lane_scan_out[7:4]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[0]),
@@ -272,7 +273,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8]),
+    .scan_out       (lane_scan_out[11:8]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[1]),
@@ -301,7 +302,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12]),
+    .scan_out       (lane_scan_out[15:12]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[2]),
@@ -330,7 +331,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16]),
+    .scan_out       (lane_scan_out[19:16]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[3]),
@@ -359,7 +360,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[23:20]),
-    .scan_out       (scan_out[23:20]),
+    .scan_out       (lane_scan_out[23:20]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[4]),
@@ -388,7 +389,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[27:24]),
-    .scan_out       (scan_out[27:24]),
+    .scan_out       (lane_scan_out[27:24]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[5]),
@@ -417,7 +418,7 @@ module fethiye_lcf (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[31:28]),
-    .scan_out       (scan_out[31:28]),
+    .scan_out       (lane_scan_out[31:28]),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_valid[6]),
@@ -426,7 +427,10 @@ module fethiye_lcf (
     .ring_out_data  (ring_data[7])
   );
 
-  // Scan chains are stitched by the scan step
+  // SCAN OUTPUTS
+  // The partitions' chains leave through gates that hold the pins low outside test mode, so no
+  // functional path crosses the die to them. The top's own chains are stitched by the scan step.
+  assign scan_out[31:0] = lane_scan_out & {32{test_mode}};
   assign scan_out[35:32] = 4'h0;
 
   // DESKEW AND TIME BASE

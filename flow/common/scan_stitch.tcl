@@ -279,16 +279,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr flops
   }
 
-  # A buffer at the pin drives the port in place of the tie. A partition's scan flops can't be
-  # resized, and without it the top would see the last flop drive its wire to the pin.
+  # A gate at the pin drives the port in place of the tie, and holds it low outside test mode, so
+  # that no functional path leaves through the chain's end.
   set tied [$output_port getNet]
   if {$tied ne "NULL"} {
     $output_port disconnect
     drop_unloaded $tied
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
-  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  set buffer [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   connect_pin [$buffer findITerm A] $previous
+  connect_pin [$buffer findITerm B] [[$block findBTerm test_mode] getNet]
   connect_pin [$buffer findITerm Y] $port_net
   $output_port connect $port_net
   set pin [$output_port getBBox]

@@ -188,14 +188,15 @@ for {set lane 0} {$lane < 8} {incr lane} {
       continue
     }
     foreach bterm [$net getBTerms] {
-      set x [microns [[$iterm getBBox] xCenter]]
+      set x [expr {0.012 + round(([microns [[$iterm getBBox] xCenter]] - 0.012) / 0.048) * 0.048}]
       place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -pin_size {0.024 0.5}
     }
   }
 }
 
 # Egress and core_clk in the middle 350 um of the north edge, ring west, scan east
-set middle [expr {$die_width / 2}]
+# The clock pins sit on an M5 track, off which the router can't reach them
+set middle [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 175}] [expr {$middle + 175}]] \
   -pin_names {core_rst_n egress_tdata* egress_tkeep* egress_tlast egress_tdest* egress_tvalid egress_tready}
 set_io_pin_constraint -region left:* -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}

@@ -116,7 +116,8 @@ set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits trace_dat
 set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits timestamp 64]
 set_io_pin_constraint -region left:* -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data*}
 set_io_pin_constraint -region right:* -pin_names {ring_out_valid ring_out_data*}
-set middle [expr {$die_width / 2}]
+# The clock pins sit on an M5 track, off which the router can't reach them
+set middle [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name rx_lane_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
