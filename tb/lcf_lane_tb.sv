@@ -239,6 +239,7 @@ module lcf_lane_tb;
   int gen_realigned = 0;
   int forced_offset = -1;               // bit offset of the first codeword after a realignment
   bit quick_lock = 1;
+  int low_half_block = -1;              // search block of the lower half word that the marker falls in
 
   // LANE DRIVER
   typedef struct {
@@ -658,7 +659,7 @@ module lcf_lane_tb;
 
   function automatic void ring_packet_out(longint unsigned first_cycle);
     bit [15:0] header = ring_out_flits[0];
-    if (header[RING_HDR_RESPONSE] && header[15:12] == {1'b0, lane_index}) begin
+    if (header[RING_HDR_RESPONSE] && header[15:12] == {1'b0, lane_index} && (ring_waiting || ring_passing.size() == 0)) begin
       if (!ring_waiting || ring_answered) begin
         fail($sformatf("response 0x%04x with no request outstanding", header));
       end else if ({header[15:11], header[8:0]} != {ring_request_header[15:11], ring_request_header[8:0]}) begin
@@ -1348,11 +1349,15 @@ module lcf_lane_tb;
     end
     gen_realign_perm = order;
     gen_realign_bits = random_range(1, 127);
+    gen_realign_countdown = quick_lock ? 2 : random_range(0, spacing - 1);
     // Runs that do not test the search lock at once, on a position of search period 0.
     if (quick_lock) gen_realign_bits = bits_to_offset(random_range(0, SEARCH_HALF - 1) + 64 * random_range(0, 1));
     if (forced_offset >= 0) gen_realign_bits = bits_to_offset(forced_offset);
+    // The marker moves by 64 bits for every codeword ahead of it.
+    if (low_half_block >= 0)
+      gen_realign_bits = bits_to_offset((SEARCH_HALF * low_half_block + random_range(0, SEARCH_HALF - 1)
+                                         + 64 * gen_realign_countdown) % 128);
     gen_realign_spacing = spacing;
-    gen_realign_countdown = quick_lock ? 2 : random_range(0, spacing - 1);
     gen_realign = 1;
     while (gen_realign) @(negedge rx_lane_clk);
     repeat (4) @(negedge rx_lane_clk);
@@ -1568,7 +1573,8 @@ module lcf_lane_tb;
     quick_lock = 0;
     bring_up(16, 1, 0, "lock_search first lock");
     wait_codewords(8);
-    for (int episode = 0; episode < 4; episode++) begin
+    // Locks at spacing 16 on a random offset come from the first lock and the block sweep below.
+    for (int episode = 1; episode < 4; episode++) begin
       int spacing = episode < 2 ? 16 : 17;
       quick_lock = episode == 1;
       lane_restart(spacing, $sformatf("lock_search episode %0d", episode));
@@ -1614,6 +1620,15 @@ module lcf_lane_tb;
       check_counter(REG_LOCK_LOSSES, "three misses in a row");
       wait_codewords(2 * spacing);
     end
+
+    // Every block of the lower half word, each found in the search period that tests it. The
+    // upper half is left to the random offsets above.
+    for (int block = 1; block < 64 / SEARCH_HALF; block++) begin
+      low_half_block = block;
+      lane_restart(16, $sformatf("lock_search block %0d", block));
+    end
+    low_half_block = -1;
+    wait_codewords(4);
     finish_traffic("lock_search", 0);
   endtask
 
@@ -1860,11 +1875,15 @@ module lcf_lane_tb;
     reg_write(REG_LANE_ID, 32'(random64()));
     reg_expect(REG_LANE_ID, '1, 32'h4C43_0000 + lane_index, "lane_id after a write");
 
-    // packets for other nodes pass unchanged
-    for (int k = 0; k < 12; k++) begin
+    // packets for other nodes pass unchanged, and so do responses that carry this node's number
+    for (int k = 0; k < 14; k++) begin
       bit [15:0] header = 16'(random64());
       if (header[15:12] == {1'b0, lane_index}) header[15:12] = 4'd8 + 4'(k % 8);
       header[RING_HDR_RESPONSE] = k[0];
+      if (k >= 12) begin
+        header[15:12] = {1'b0, lane_index};
+        header[RING_HDR_RESPONSE] = 1'b1;
+      end
       ring_pass(header, 16'(random64()), 16'(random64()));
     end
     wait_ring_cycles(8);
