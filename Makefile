@@ -105,8 +105,8 @@ place: power
 
 cts: place
 	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/cts.tcl \
-	  flow/common/cts_repair.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
-	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl)
+	  flow/common/cts_repair.tcl flow/common/shift_hold.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl && $(LAYOUT) flow/common/shift_hold.tcl)
 
 route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(wildcard $(HOOK_DIR)/*.tcl), \

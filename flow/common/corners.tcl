@@ -14,23 +14,23 @@ set timing_modes {func}
 set timing_scenes {ss func SS ff func FF ss_shift shift SS ff_shift shift FF}
 set defined_scenes {}
 
-proc read_timing_modes {} {
+# A mode's scenes are defined before its constraints are read, so that the port delays find the
+# mode's clock arrivals. Read first, shift mode's ports found no scan_clk arrival and counted from
+# the pin, 290 ps early.
+proc define_timing_scenes {} {
   foreach mode $::timing_modes {
+    set_mode $mode
+    foreach {scene scene_mode corner} $::timing_scenes {
+      if {$scene_mode eq $mode && $scene ni $::defined_scenes} {
+        define_scene $scene -mode $mode -liberty $::env(${corner}_LIB_FILES)
+        lappend ::defined_scenes $scene
+      }
+    }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc -mode $mode $::env(SDC_FILE)
   }
   unset ::env(SIGNOFF_MODE)
-}
-
-proc define_timing_scenes {} {
-  read_timing_modes
-  foreach {scene mode corner} $::timing_scenes {
-    if {$mode in $::timing_modes && $scene ni $::defined_scenes} {
-      define_scene $scene -mode $mode -liberty $::env(${corner}_LIB_FILES)
-      lappend ::defined_scenes $scene
-    }
-  }
-  set_mode func
+  set_mode [lindex $::timing_modes 0]
 }
 
 proc propagate_clocks {} {
@@ -38,7 +38,7 @@ proc propagate_clocks {} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
-  set_mode func
+  set_mode [lindex $::timing_modes 0]
 }
 
 # M8 and M9 carry only power straps and have no resistance in the platform's values

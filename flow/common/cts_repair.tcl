@@ -20,14 +20,4 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
-save_stage cts
-
-# CLOCK REPORTS
-set timing_modes {func shift}
-define_timing_scenes
-propagate_clocks
-estimate_parasitics -placement
-set reports $flow_dir/cts_reports
-file mkdir $reports
-report_timing_summary $reports
-report_clocks $reports
+save_stage cts_func

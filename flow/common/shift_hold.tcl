@@ -1,0 +1,35 @@
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+read_stage cts_func
+
+# SHIFT MODE HOLD REPAIR
+# Shift mode alone, after the functional repair: its hold misses are on scan inputs, chain links and
+# ports timed against scan_clk, which the functional mode never sees. No cell is sized down, so the
+# functional paths through shared gates keep their speed.
+set ::clock_tree_built 1
+read_constraints
+set timing_modes {shift}
+define_timing_scenes
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+set_wire_rc -clock -layer M5
+propagate_clocks
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -skip_size_down
+detailed_placement
+check_placement -verbose
+save_stage cts
+
+# CLOCK REPORTS
+# Both modes together, so the functional mode is checked after the shift repair
+set timing_modes {func shift}
+define_timing_scenes
+propagate_clocks
+estimate_parasitics -placement
+set reports $flow_dir/cts_reports
+file mkdir $reports
+report_timing_summary $reports
+report_clocks $reports
