@@ -32,6 +32,7 @@ module fethiye_lcf_tb;
   localparam logic [7:0] REG_HISTOGRAM_16 = 8'h20;
   localparam logic [7:0] REG_RECORDS = 8'h21;
   localparam logic [7:0] REG_RECORDS_DROPPED = 8'h22;
+  localparam logic [7:0] REG_UNMAPPED = 8'h30;
 
   // TOP REGISTERS
   localparam logic [7:0] REG_TOP_ID = 8'h00;
@@ -39,6 +40,8 @@ module fethiye_lcf_tb;
   localparam logic [7:0] REG_TRACE_MAP = 8'h02;
   localparam logic [7:0] REG_TRACE_MAP_APPLIED = 8'h03;
   localparam logic [7:0] REG_DESKEW_STATUS = 8'h04;
+  localparam logic [7:0] REG_TIME_LOW = 8'h05;
+  localparam logic [7:0] REG_TIME_HIGH = 8'h06;
   localparam logic [7:0] REG_DESKEW_ERRORS_0 = 8'h08;
   localparam logic [7:0] REG_CROSSBAR_DROPPED_0 = 8'h10;
   localparam logic [7:0] REG_RING_DROPPED = 8'h07;
@@ -118,6 +121,8 @@ module fethiye_lcf_tb;
   real core_period_ps;
   real lane_period_ps [LANES];
   real lane_phase_ps [LANES];
+  real lane_skew_ps [LANES];
+  real pause_ps [LANES];               // the lane clock stops low for this long, once
   bit clocks_ready = 1'b0;
   logic [LANES-1:0] lane_active = '1;
   int errors = 0;
@@ -141,6 +146,8 @@ module fethiye_lcf_tb;
       source[k] = new(k, seed);
       lane_period_ps[k] = LANE_PERIOD_PS;
       lane_phase_ps[k] = 0.0;
+      lane_skew_ps[k] = 0.0;
+      pause_ps[k] = 0.0;
     end
   end
 
@@ -161,7 +168,13 @@ module fethiye_lcf_tb;
       // lanes left out of a run have no clock, as with their SerDes down
       wait (lane_active[k]);
       #(lane_phase_ps[k]);
-      forever #(lane_period_ps[k] / 2.0) rx_lane_clk[k] = ~rx_lane_clk[k];
+      forever begin
+        #(lane_period_ps[k] / 2.0) rx_lane_clk[k] = ~rx_lane_clk[k];
+        if (!rx_lane_clk[k] && pause_ps[k] > 0.0) begin
+          #(pause_ps[k]);
+          pause_ps[k] = 0.0;
+        end
+      end
     end
 
     always @(posedge rx_lane_clk[k])
@@ -344,10 +357,12 @@ module fethiye_lcf_tb;
   int beats_taken = 0;
   int core_cycle_count = 0;
   int reset_cycles = 0;
+  int running_cycles = 0;
 
   always @(posedge core_clk) begin
     core_cycle_count <= core_cycle_count + 1;
     reset_cycles <= core_rst_n ? 0 : reset_cycles + 1;
+    running_cycles <= core_rst_n ? running_cycles + 1 : 0;
 
     if (egress_checking && !core_rst_n && reset_cycles >= 1 && egress_tvalid !== 1'b0)
       fail("egress_tvalid not low during the core reset");
@@ -619,6 +634,7 @@ module fethiye_lcf_tb;
   task automatic set_lane_timing(int lane, real period_ps, real skew_ps, int offset_quarter);
     int offset;
     lane_period_ps[lane] = period_ps;
+    lane_skew_ps[lane] = skew_ps;
     source[lane].skew_words = int'($floor(skew_ps / period_ps));
     lane_phase_ps[lane] = skew_ps - source[lane].skew_words * period_ps;
     offset = 32 * offset_quarter + rng.below(32);
@@ -725,18 +741,69 @@ module fethiye_lcf_tb;
     while (source[lane].index % 2 != 0 || source[lane].position < 380 || source[lane].position > 420);
   endtask
 
+  // A recovered clock that stops for a while delays its lane's words without breaking their framing.
+  task automatic pause_lanes(logic [LANES-1:0] lanes, int words);
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        pause_ps[k] = words * lane_period_ps[k];
+        lane_skew_ps[k] += words * lane_period_ps[k];
+      end
+    wait_ps((words + 2) * LANE_PERIOD_PS);
+  endtask
+
+  function automatic int skew_spread_words(logic [LANES-1:0] lanes, output int lead, output int trail);
+    lead = -1;
+    trail = -1;
+    for (int k = 0; k < LANES; k++)
+      if (lanes[k]) begin
+        if (lead < 0 || lane_skew_ps[k] < lane_skew_ps[lead])
+          lead = k;
+        if (trail < 0 || lane_skew_ps[k] > lane_skew_ps[trail])
+          trail = k;
+      end
+    return int'((lane_skew_ps[trail] - lane_skew_ps[lead]) / LANE_PERIOD_PS);
+  endfunction
+
+  task automatic wait_counter(int node, logic [7:0] address, int at_least, real limit_ps, string what);
+    logic [31:0] value;
+    real give_up;
+    give_up = $realtime + limit_ps;
+    do
+      reg_read(node, address, value);
+    while (value < at_least && $realtime < give_up);
+    if (value < at_least)
+      fail($sformatf("%s: counter at node %0d address %02h is %0d after %0.1f us", what, node, address, value,
+                     limit_ps / 1.0e6));
+  endtask
+
+  task automatic wait_released(logic [7:0] lanes, real limit_ps, string what);
+    logic [31:0] status;
+    real give_up;
+    give_up = $realtime + limit_ps;
+    do
+      reg_read(NODE_TOP, REG_DESKEW_STATUS, status);
+    while ((status[15:8] & lanes) != lanes && $realtime < give_up);
+    if ((status[15:8] & lanes) != lanes)
+      fail($sformatf("%s: deskew status %04h after %0.1f us", what, status[15:0], limit_ps / 1.0e6));
+  endtask
+
   // ERROR ACCOUNTING
   // The lanes are held in reset so that their counters stand still. The codewords counter says how
   // many codewords were decoded whole from sequence 0 on, and the other counters follow from them.
   task automatic check_accounting(logic [LANES-1:0] lanes);
     logic [31:0] decoded;
     logic [31:0] value;
+    bit error_bit;
+    int lowest;
     int uncorrectable;
     int corrected [4];
     int index;
-    for (int k = 0; k < LANES; k++)
-      if (lanes[k])
+    lowest = -1;
+    for (int k = LANES - 1; k >= 0; k--)
+      if (lanes[k]) begin
         rx_rst_n[k] = 1'b0;
+        lowest = k;
+      end
     core_cycles(400);
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
@@ -767,6 +834,18 @@ module fethiye_lcf_tb;
         reg_read(k, REG_INCOMPLETE, value);
         if (value > 1)
           fail($sformatf("lane %0d: %0d incomplete codewords after one reset", k, value));
+
+        if (k != lowest)
+          continue;
+
+        // a write clears a counter, whatever its data
+        reg_write(k, REG_UNCORRECTABLE, 32'(rng.next()));
+        reg_expect(k, REG_UNCORRECTABLE, 32'd0, $sformatf("lane %0d uncorrectable after a write", k));
+        reg_write(k, REG_RECORDS, 32'(rng.next()));
+        reg_expect(k, REG_RECORDS, 32'd0, $sformatf("lane %0d records after a write", k));
+        ring_access(k, 1'b0, REG_UNMAPPED, 32'd0, value, error_bit);
+        if (!error_bit)
+          fail($sformatf("lane %0d: read of address %02h answered without an error", k, REG_UNMAPPED));
       end
   endtask
 
@@ -887,6 +966,11 @@ module fethiye_lcf_tb;
     int first;
     bit saw_disarm;
     real give_up;
+    int spread;
+    int lead;
+    int trail;
+    int stopped;
+    int timeouts;
 
     // One x4 port. Each lane's offsets fall in their own quarter, so each locks in a different
     // search period. Lane 2 takes the first quarter and is reset later, so that it locks again
@@ -943,6 +1027,36 @@ module fethiye_lcf_tb;
     end
     if (restart_pending[victim])
       fail($sformatf("lane %0d: no record with a new sequence after its reset", victim));
+
+    // The leading lane falls six words behind, so it reads its next marker about ten core cycles
+    // late. The port counts a deskew error, is armed again and deskews on the new skew.
+    spread = skew_spread_words(8'h0F, lead, trail);
+    $display("%0t skew spread %0d words, lane %0d leads, lane %0d trails", $realtime, spread, lead, trail);
+    pause_lanes(8'(1 << lead), 6);
+    wait_counter(NODE_TOP, REG_DESKEW_ERRORS_0, 1, 3.0 * MARKER_PERIOD_PS, "lane clock stopped for six words");
+    wait_released(8'h0F, 4.0 * MARKER_PERIOD_PS, "deskew after a deskew error");
+
+    // A spread of 28 words: the leading lanes reach the hold timeout at every arming, until the
+    // other lanes fall back by as much and the port deskews again.
+    spread = skew_spread_words(8'h0F, lead, trail);
+    stopped = 28 - spread;
+    pause_lanes(8'(1 << trail), stopped);
+    timeouts = 0;
+    give_up = $realtime + 4.0 * MARKER_PERIOD_PS;
+    while (timeouts == 0 && $realtime < give_up)
+      for (int k = 0; k < 4; k++) begin
+        reg_read(k, REG_DESKEW_TIMEOUTS, status);
+        timeouts += status;
+      end
+    if (timeouts == 0)
+      fail($sformatf("no deskew timeout with a skew spread of %0d words", spread + stopped));
+    pause_lanes(8'h0F & ~8'(1 << trail), stopped);
+    wait_released(8'h0F, 4.0 * MARKER_PERIOD_PS, "deskew after timeouts");
+    for (int k = 0; k < 4; k++) begin
+      reg_expect(k, REG_EB_SLIPS, 32'd0, "elastic buffer slips after timeouts");
+      if (gaps[k] != 0)
+        fail($sformatf("lane %0d: %0d flits lost while the skew moved", k, gaps[k]));
+    end
   endtask
 
   task automatic test_egress_stall();
@@ -953,7 +1067,8 @@ module fethiye_lcf_tb;
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
     trace_length[2] = 1 + rng.below(19);
     ready_mode = READY_ALWAYS;
-    bring_up(0);
+    // two x2 ports in each half, each with one lane down, so none is ever armed
+    bring_up(32'h5);
     wait_records(0, 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
 
     ready_mode = READY_RANDOM;
@@ -995,6 +1110,9 @@ module fethiye_lcf_tb;
     if (dropped_total == 0)
       fail("the stall dropped no record");
     reg_expect(NODE_TOP, REG_EGRESS_BEATS, beats_taken, "egress beats");
+    reg_write(NODE_TOP, REG_EGRESS_BEATS, 32'(rng.next()));
+    reg_expect(NODE_TOP, REG_EGRESS_BEATS, 32'd0, "egress beats after a write");
+    reg_expect(NODE_TOP, REG_DESKEW_STATUS, 32'd0, "deskew status of x2 ports with a lane down");
     for (int k = 0; k < LANES; k++)
       if (lane_active[k]) begin
         reg_expect(k, REG_MARKER_MISSES, 32'd1, $sformatf("lane %0d marker misses", k));
@@ -1127,6 +1245,22 @@ module fethiye_lcf_tb;
       fail($sformatf("ring: burst of 7 requests gave %0d responses and %0d drops", answered, dropped));
   endtask
 
+  // The time base counts core cycles from the core reset. A read of time_low falls between the
+  // request and the response, and holds the upper half for time_high.
+  task automatic check_time_base();
+    logic [31:0] low;
+    logic [31:0] high;
+    int sent;
+    int answered;
+    sent = running_cycles;
+    reg_read(NODE_TOP, REG_TIME_LOW, low);
+    answered = running_cycles;
+    reg_read(NODE_TOP, REG_TIME_HIGH, high);
+    if (high != 0 || int'(low) < sent || int'(low) > answered)
+      fail($sformatf("time base %08h_%08h read between core cycles %0d and %0d of the run", high, low, sent,
+                     answered));
+  endtask
+
   // RESETS
   // A packet that starts while the ring logic is still held by its reset synchronizer is not taken,
   // so after a ring reset the first access may go unanswered. Any answer must be right.
@@ -1175,6 +1309,7 @@ module fethiye_lcf_tb;
     reset_all();
     reg_expect(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, "top_id");
     reg_expect(7, REG_LANE_ID, 32'h4C43_0007, "lane_id");
+    check_time_base();
     configure_and_start(0);
     wait_records(0, 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
     wait_records(7, 4, LOCK_PS + 1.0 * MARKER_PERIOD_PS);
