@@ -890,7 +890,7 @@ module fethiye_lcf_tb;
       reg_write(k, REG_LANE_STATUS, 32'h0);
     end
     $display("%0t high water during the first hold: %p", $realtime, high_water);
-    // lanes 1 and 5 lead their ports by 23.5 ns, about 19 words
+    // lanes 1 and 5 trail their ports by 23.5 ns, about 19 words
     for (int k = 0; k < LANES; k++)
       if (high_water[k] == 0)
         fail($sformatf("lane %0d: elastic buffer high water 0 after the first hold", k));
