@@ -15,6 +15,33 @@ run_hook place
 global_placement -timing_driven -density $density
 source flow/common/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port meets one buffer of its own, clocks and the test inputs held by case analysis too,
+# so that the level above sees a known load and drive at each pin
+proc unbuffered_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return 0
+  }
+  expr {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}
+}
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![unbuffered_port $bterm]} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_net
+  }
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
