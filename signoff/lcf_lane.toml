@@ -84,3 +84,47 @@ reason = "scan flops, multiplexers, lockup latches and chains are added in the l
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer.near_full", "u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_frontend.locked", "u_lane_cdc.event_toggle", "u_lane_cdc.sample_ack", "u_lane_cdc.sample_request", "u_lane_cdc.spacing_toggle", "u_reg_bridge.acknowledge", "u_reg_bridge.request"]
+reason = "elastic-buffer Gray pointers and level flags, and the toggles and handshakes of the lane and register bridges, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "rx_rst_n", "core_rst_n"]
+to = ["u_ring_reset_sync.stage", "u_lane_reset_core_sync.stage", "u_lane_reset_sync.stage", "u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "pin resets, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_lane_reset_sync.stage[1]", "u_reg_bridge.core_down"]
+modes = ["func"]
+reason = "a domain's synchronized reset, or the bridge's note that the core is down, clears the other side of a crossing asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_wdata", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_write"]
+reason = "ring-side request held stable until the core acknowledges, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer_rdata", "u_reg_bridge.answer_error"]
+reason = "core-side answer held stable, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_cdc.spacing_hold"]
+reason = "marker spacing held in the core domain, taken on the synchronized spacing toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_cdc.sample"]
+reason = "lane-side occupancy sample held until acknowledged, taken on the synchronized sample request"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_index"]
+reason = "tied at the top and never switches"
