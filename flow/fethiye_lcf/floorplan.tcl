@@ -46,8 +46,12 @@ set north_strip 30.0
 set margin 1.08
 set side_strip 10.0
 
-# Bank pairs keep their own pitch where the partitions come out narrower than a pair
-set lane_pitch [expr {$lane_width + $channel}]
+# Bank pairs keep their own pitch where the partitions come out narrower than a pair. Partition
+# origins sit on a 0.432 um grid, common to the 0.054 um sites and the 0.048 um M5 tracks, so that
+# the partitions' pins stay on the top's tracks, off which the router finds no access to the clock
+# pins.
+set origin_grid 0.432
+set lane_pitch [expr {ceil(($lane_width + $channel) / $origin_grid) * $origin_grid}]
 set pair_width [expr {2 * $bank_width + $pair_channel}]
 set pair_pitch [expr {max($lane_pitch, $pair_width + 2 * $halo)}]
 set row_width [expr {max(8 * $lane_pitch - $channel, 8 * $pair_pitch - 2 * $halo)}]
@@ -66,6 +70,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # PARTITIONS
 # Lane 0 at the west end, each partition on the south edge so that its lane pins face its SerDes
 set lane_x [expr {$margin + ($core_width - (8 * $lane_pitch - $channel)) / 2}]
+set lane_x [expr {round($lane_x / $origin_grid) * $origin_grid}]
 for {set lane 0} {$lane < 8} {incr lane} {
   place_on_grid [instance u_lane_$lane] [expr {$lane_x + $lane * $lane_pitch}] $margin R0
 }
