@@ -14,6 +14,16 @@ set timing_modes {func}
 set timing_scenes {ss func SS ff func FF ss_shift shift SS ff_shift shift FF}
 set defined_scenes {}
 
+proc read_timing_modes {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  unset ::env(SIGNOFF_MODE)
+  set_mode [lindex $::timing_modes 0]
+}
+
 # A mode's scenes are defined before its constraints are read, so that the port delays find the
 # mode's clock arrivals. Read first, shift mode's ports found no scan_clk arrival and counted from
 # the pin, 290 ps early.
@@ -26,11 +36,8 @@ proc define_timing_scenes {} {
         lappend ::defined_scenes $scene
       }
     }
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc -mode $mode $::env(SDC_FILE)
   }
-  unset ::env(SIGNOFF_MODE)
-  set_mode [lindex $::timing_modes 0]
+  read_timing_modes
 }
 
 proc propagate_clocks {} {

@@ -15,6 +15,9 @@ if {$design eq "lcf_lane"} {
 set_wire_rc -clock -layer M5
 propagate_clocks
 estimate_parasitics -placement
+# Port delays count from the register nearest the mean clock arrival, which is chosen as the
+# constraints are read. Chosen without wires, the egress pins' register came 60 ps late.
+read_timing_modes
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10

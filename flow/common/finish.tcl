@@ -32,6 +32,7 @@ foreach {scene mode corner} $timing_scenes {
     read_spef -corner $scene $flow_dir/final.spef
   }
 }
+read_timing_modes
 
 # REPORTS
 set reports $flow_dir/final_reports

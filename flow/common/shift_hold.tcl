@@ -18,6 +18,7 @@ if {$design eq "lcf_lane"} {
 set_wire_rc -clock -layer M5
 propagate_clocks
 estimate_parasitics -placement
+read_timing_modes
 repair_timing -hold -hold_margin 10 -skip_size_down
 detailed_placement
 check_placement -verbose
@@ -29,6 +30,7 @@ set timing_modes {func shift}
 define_timing_scenes
 propagate_clocks
 estimate_parasitics -placement
+read_timing_modes
 set reports $flow_dir/cts_reports
 file mkdir $reports
 report_timing_summary $reports
