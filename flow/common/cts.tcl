@@ -158,6 +158,152 @@ dict for {key iterms} $macro_clock_pins {
   incr count
 }
 run_hook cts_macros
+
+# CLOCK ARRIVAL TARGETS
+# The egress registers are clocked with the capture-memory controller, 550 ps after the root at the
+# slow corner, and every register of both levels must stay within 120 ps of them. The tree builder
+# ignores latency set on pins, so delay buffers go in after it, one at a time on each short group:
+# ahead of the egress registers' leaf buffers, ahead of the top's earliest leaf buffers, and ahead of
+# each partition's clock pin, which is held to the top's mean less the partition's own latency.
+proc core_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no core_clk arrival at [get_full_name [lindex $pins 0]]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc driver_input {net} {
+  set driver [[net_driver $net] getInst]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "leaf driver [$driver getName] has no input"
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+if {$design eq "fethiye_lcf"} {
+  set egress_target 550.0
+  set top_floor 475.0
+  set delay_cell BUFx2_ASAP7_75t_R
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Registers of each leaf net, egress and others apart
+  set egress_leaves {}
+  set top_leaves {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set net [[$block findITerm $name] getNet]
+    if {[string match u_egress.* [string map {\\ {}} $name]]} {
+      dict lappend egress_leaves [$net getName] $pin
+    } else {
+      dict lappend top_leaves [$net getName] $pin
+    }
+  }
+
+  # Egress registers that share a leaf net with others get a leaf buffer of their own
+  set groups {}
+  set count 0
+  dict for {net_name pins} $egress_leaves {
+    set net [$block findNet $net_name]
+    if {[dict exists $top_leaves $net_name]} {
+      set leaf_master [[[net_driver $net] getInst] getMaster]
+      set xs [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 1}]
+      set ys [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 2}]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+      set buffer [insert_buffer -buffer_cell [$leaf_master getName] -load_pins $pins -location $location \
+        -buffer_name clkbuf_egress_$count -net_name clknet_egress_$count]
+      set point [get_pins -of_objects $buffer -filter "direction == input"]
+      incr count
+    } else {
+      set point [get_pins [pin_name [driver_input $net]]]
+    }
+    dict set groups egress_$net_name [list $egress_target $point [lrange $pins 0 7]]
+  }
+  puts "clock targets: [dict size $egress_leaves] egress leaf nets, $count split"
+
+  # Top leaves under the floor
+  set top_means {}
+  dict for {net_name pins} $top_leaves {
+    set samples [lrange $pins 0 3]
+    set mean [core_arrival $samples]
+    lappend top_means $mean
+    if {$mean < $top_floor - 10} {
+      set point [get_pins [pin_name [driver_input [$block findNet $net_name]]]]
+      dict set groups top_$net_name [list $top_floor $point $samples]
+    }
+  }
+  set top_mean [expr {max([tcl::mathop::+ {*}$top_means] / [llength $top_means], $top_floor + 15)}]
+
+  # Partition clock pins, from the partition's own mean latency at the slow corner
+  set lane_report [file dirname $flow_dir]/lcf_lane/final_reports/insertion.txt
+  set lane_latency ""
+  set report [open $lane_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^core_clk\s+ss\s+registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_latency]} {
+      break
+    }
+  }
+  close $report
+  if {$lane_latency eq ""} {
+    error "no core_clk latency in $lane_report"
+  }
+  set lane_target [expr {$top_mean - $lane_latency}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+      set pin [get_pins [$inst getName]/core_clk]
+      dict set groups [$inst getName] [list $lane_target $pin [list $pin]]
+    }
+  }
+  puts [format "clock targets: egress %.0f ps, top floor %.0f ps, partition pins %.0f ps (top mean %.0f, partition %.0f)" \
+    $egress_target $top_floor $lane_target $top_mean $lane_latency]
+
+  # One delay buffer a round on each group short of its target by more than half a buffer
+  set delays 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {key group} $groups {
+      lassign $group target point samples
+      set mean [core_arrival $samples]
+      if {$mean >= $target - 12} {
+        continue
+      }
+      set iterm [$block findITerm [get_full_name $point]]
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {min($y + 1500, [[$block getCoreArea] yMax] - 1000)}]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $point] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+      incr delays
+      incr added
+    }
+    puts "clock targets: round $round, $added delay buffers"
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  dict for {key group} $groups {
+    lassign $group target point samples
+    puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" $key $target [core_arrival $samples]]
+  }
+}
 detailed_placement
 save_stage cts_tree
 
