@@ -77,3 +77,13 @@ row says otherwise, and times are in ps. A run's record is the file named in its
      - not run
      - not run
      - 80,716 cells, 68%
+   * - `r05 <r05_first_partition_signoff.rst>`_
+     - lcf_lane
+     - d33c874
+     - sign-off, both modes, SS, TT, FF
+     - +4.2
+     - 0
+     - +44.8 SS, +11.2 FF; shift -45
+     - 0
+     - 0
+     - 13,235 um2, 66%
