@@ -42,9 +42,35 @@ foreach clock [all_clocks] {
     lappend port_nets [[$port getNet] getName]
     continue
   }
-  $mux setLocation $x $y
   lappend port_nets [[$port getNet] getName]
-  puts "[get_name $clock] root [$mux getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+
+  # Placement puts a buffer at the port, and the mux behind it goes to the pin too: left where the
+  # placer put it, the partition's core_clk tree was 75 ps longer
+  set movers [list $mux]
+  while {[regexp {^BUF} [[$mux getMaster] getName]]} {
+    set output ""
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} {
+      break
+    }
+    set loads [lsort -unique [lmap iterm [$output getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+    }]]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} {
+      break
+    }
+    lappend port_nets [$output getName]
+    set mux [lindex $loads 0]
+    lappend movers $mux
+  }
+  foreach inst $movers {
+    $inst setLocation $x $y
+    puts "[get_name $clock] root [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  }
 }
 detailed_placement
 
