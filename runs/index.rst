@@ -87,3 +87,43 @@ row says otherwise, and times are in ps. A run's record is the file named in its
      - 0
      - 0
      - 13,235 um2, 66%
+   * - `r04 <r04_routing.rst>`_
+     - lcf_lane
+     - fc1f108
+     - GDS and views
+     - +2.2, routed
+     - 0
+     - +11.4 FF, shift +0.4 FF
+     - 0
+     - 0
+     -
+   * - `r04 <r04_routing.rst>`_
+     - lcf_lane
+     - ceaf5d6
+     - GDS and views
+     - -1.3, routed
+     - -2.8
+     - +8.6 FF, shift -5.9 FF
+     - 0
+     - 0
+     -
+   * - `r04 <r04_routing.rst>`_
+     - fethiye_lcf
+     - f027518
+     - detailed routing, stopped
+     - -28.4, global routes
+     - -897
+     - +15.0
+     - 1
+     - 11,730
+     -
+   * - `r04 <r04_routing.rst>`_
+     - fethiye_lcf
+     - e4f3096
+     - global routing, failed
+     - -14.5, clock tree
+     - -33
+     - -17.8 FF
+     - 1,629
+     - not run
+     -
