@@ -27,6 +27,14 @@ proc unbuffered_port {bterm} {
   if {[llength $iterms] == 0} {
     return 0
   }
+  # A top port wired straight to partition pins meets the partition's own port buffer
+  set blocks 0
+  foreach iterm $iterms {
+    incr blocks [[$iterm getInst] isBlock]
+  }
+  if {$blocks == [llength $iterms]} {
+    return 0
+  }
   expr {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}
 }
 
