@@ -127,3 +127,13 @@ row says otherwise, and times are in ps. A run's record is the file named in its
      - 1,629
      - not run
      -
+   * - `r06 <r06_partition_signoff_recorded.rst>`_
+     - lcf_lane
+     - f027518
+     - sign-off, both modes, SS, TT, FF, recorded
+     - +3.5
+     - 0
+     - shift -10.7 at FF
+     - 0
+     - 0
+     - 20,832 um2 die, 12,085 um2 cells
