@@ -12,8 +12,8 @@ drop, gate simulation, DRC, mutants and goals. Two failed, and both are listed i
 ``signoff/pending``:
 
 * slack: shift-mode hold -5.1 ps at TT and -10.7 ps at FF, on one endpoint (``lane_index[2]`` into
-  ``u_flit.buffer_data[98]``). The shift-mode hold session in the clock-tree step landed in the same
-  commit, and this path is a static input that the session did not pad enough.
+  ``u_flit.buffer_data[98]``). The build already had the shift-mode hold session of the clock-tree
+  step (commit fc1f108), which left this static input a few ps short.
 * electrical: 12 pins over the 320 ps clock-path slew limit at SS in both modes, worst 376 ps at
   ``_096134_/A1``. Repair after routing does not reach them yet.
 
