@@ -99,8 +99,9 @@ that shows the fix, and says where that test does not pass yet.
      - high
      - Two output registers, A and B, are loaded in turn and reach the pins through a 2:1 multiplexer.
        ``egress_tready`` drives only the 36 copies of its select flop, with no clock gate.
-     - top bench ``egress_stall``; tready path in placed timing (+80.1 ps, r03). Not yet timed after
-       the clock tree.
+     - top bench ``egress_stall``; tready path in placed timing (+80.1 ps, r03). After the tree and
+       global routing it misses by about 51 ps (r04), since the constraints count it from the top's
+       mean clock arrival, not from the egress registers' 550 ps. Open.
    * - S5
      - At odd spacing the marker's offset alternates by 64, so N = 64 or 40 never tested some offsets.
      - high
