@@ -86,11 +86,13 @@ for {set pair 0} {$pair < 8} {incr pair} {
 }
 
 # PAIR REGIONS
-# A pair's registers, the crossbar's second stage for it, its reset synchronizer and the gates of
-# their fan-in cones are fenced into the channel between its banks. Left free, placement pulls the
-# 512 read registers toward the reader and puts 600 um of wire behind the banks' read data. Gates
-# keep no hierarchical name in the flat netlist, so they are found through the cones, which stop
-# at registers and macros.
+# A pair's registers, its reset synchronizer and the gates of their fan-in cones are fenced into
+# the channel between its banks. Left free, placement pulls the 512 read registers toward the
+# reader and puts 600 um of wire behind the banks' read data. The crossbar's second stage for the
+# pair is fenced in the crossbar strip right under the channel: its AND-OR reads all eight lanes'
+# 128-bit words, and 1,024 nets into the 11 um mouth of the channel left 4,000 router violations
+# there. Gates keep no hierarchical name in the flat netlist, so they are found through the cones,
+# which stop at registers and macros.
 proc is_cone_stop {inst} {
   expr {[$inst isBlock] || [regexp {^(DFF|ASYNC|SDF|DHL|DLL|ICG|TAPCELL)} [[$inst getMaster] getName]]}
 }
@@ -126,18 +128,22 @@ proc fan_in_cone {roots} {
   return [dict keys $members]
 }
 
+set second_width 64.0
+set second_height 12.0
 for {set pair 0} {$pair < 8} {incr pair} {
   set roots {}
+  set second_roots {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[$inst isBlock]} {
       continue
     }
-    if {[string match "u_pair_$pair.*" $name] || [string match "g_pair_reset\\\[$pair\\\].*" $name] ||
-        [string match "u_crossbar.g_second\\\[$pair\\\].*" $name]} {
+    if {[string match "u_pair_$pair.*" $name] || [string match "g_pair_reset\\\[$pair\\\].*" $name]} {
       lappend roots $inst
+    } elseif {[string match "u_crossbar.g_second\\\[$pair\\\].*" $name]} {
+      lappend second_roots $inst
     } elseif {[regexp {^u_crossbar\.pair_data\[([0-9]+)\]} $name -> bit] && $bit / 128 == $pair} {
-      lappend roots $inst
+      lappend second_roots $inst
     }
   }
   set box_a [[instance u_pair_$pair.u_bank_a.u_macro] getBBox]
@@ -153,6 +159,24 @@ for {set pair 0} {$pair < 8} {incr pair} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   puts [format "floorplan: region pair_%d holds %d cells, %.1f um2" $pair [llength $members] $area]
+
+  # The second stage, centred under the channel at the top of the crossbar strip
+  set centre [expr {([$box_a xMax] + [$box_b xMin]) / 2}]
+  set region [odb::dbRegion_create $block second_$pair]
+  odb::dbBox_create $region [expr {$centre - round($second_width / 2 * $dbu)}] \
+    [expr {[$box_a yMin] - round(($halo + $second_height) * $dbu)}] \
+    [expr {$centre + round($second_width / 2 * $dbu)}] [expr {[$box_a yMin] - round($halo * $dbu)}]
+  set area 0.0
+  set members [fan_in_cone $second_roots]
+  foreach inst $members {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "floorplan: region second_%d holds %d cells, %.1f um2" $pair [llength $members] $area]
+  if {[llength $second_roots] < 128} {
+    error "floorplan: the second stage of pair $pair has [llength $second_roots] registers"
+  }
 }
 
 # CROSSBAR MIDDLE STAGE
