@@ -191,6 +191,9 @@ run_hook cts_macros
 # ignores latency set on pins, so delay buffers go in after it, one at a time on each short group:
 # ahead of the egress registers' leaf buffers, ahead of the top's earliest leaf buffers, and ahead of
 # each partition's clock pin, which is held to the top's mean less the partition's own latency.
+# Port budgets count from the mean arrival of the top's registers, so the floor keeps that mean
+# within a few ps of the egress registers: with a floor of 475 ps the mean came to about 490 ps,
+# and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
 proc core_arrival {pins} {
   set arrivals {}
   foreach pin $pins {
@@ -221,7 +224,7 @@ proc pin_name {iterm} {
 
 if {$design eq "fethiye_lcf"} {
   set egress_target 550.0
-  set top_floor 475.0
+  set top_floor 535.0
   set delay_cell BUFx2_ASAP7_75t_R
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
