@@ -84,8 +84,13 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 check_antennas -report_file $reports/antenna.txt
 
 # DETAILED ROUTE
-# The router's result depends on its thread count, so the count is fixed
-set_thread_count 4
+# The router's result depends on its thread count, so the count is fixed for each level: four in
+# the partition, eight at the top, whose routing took 15 minutes on four
+if {$design eq "lcf_lane"} {
+  set_thread_count 4
+} else {
+  set_thread_count 8
+}
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 run_hook detailed_route
 global_connect
