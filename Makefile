@@ -5,7 +5,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
 
-.PHONY: all synth sdc-check floorplan power place cts route finish gds check-floorplan abstract images flow placed clean-flow
+.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images flow placed clean-flow
 
 all: flow
 
@@ -112,9 +112,14 @@ route: cts
 	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/route.tcl)
 
+# Repairs on extracted wires of the routed database, and the router again on the nets they touched
+eco: route
+	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  $(LAYOUT) flow/common/eco.tcl)
+
 # Final database, DEF and netlist, parasitics and the reports on them
-finish: route
-	$(call stage,finish,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/finish.tcl, \
+finish: eco
+	$(call stage,finish,$(FLOW_DIR)/eco.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/finish.tcl, \
 	  $(LAYOUT) flow/common/finish.tcl)
 
 # Register files and trace banks have no layout, and their cells stay empty

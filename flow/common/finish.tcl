@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
-read_stage route
+read_stage eco
 set ::clock_tree_built 1
 read_constraints
 set timing_modes {func shift}

@@ -1,0 +1,134 @@
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+read_stage route
+
+# ENGINEERING CHANGE ON THE ROUTED DATABASE
+# The last misses are repaired on extracted wires: slew and capacitance, setup and hold in the
+# functional mode, then hold in the shift mode with no cell sized down. Only the nets whose pins
+# changed or moved lose their wires, and the router routes them again around the rest.
+set ::clock_tree_built 1
+read_constraints
+set timing_modes {func}
+define_timing_scenes
+propagate_clocks
+if {$design eq "lcf_lane"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_upper_layer_rc
+}
+set block [ord::get_db_block]
+set reports $flow_dir/eco_reports
+file mkdir $reports
+
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::flow_dir/eco_before.spef
+  foreach scene $::defined_scenes {
+    read_spef -corner $scene $::flow_dir/eco_before.spef
+  }
+}
+
+# Each net's pins and where their cells stand, to find what the repairs touched
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+read_extracted
+read_timing_modes
+set log [open $reports/eco.txt w]
+puts $log "state                        worst slack over the loaded scenes, ps"
+puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, functional" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+# The nets that the repairs touch are routed again, and a first trial lost 4.6 ps of setup in that
+# reroute, so setup is repaired to a margin of 10 ps
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, functional" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# SHIFT MODE
+# Its scenes join the functional ones, so its hold buffers are checked against functional setup.
+# The extracted wires are read into them after the functional repairs, and the nets those changed
+# go without wires there until the router has been through.
+set timing_modes {func shift}
+define_timing_scenes
+propagate_clocks
+foreach {scene mode corner} $timing_scenes {
+  if {$mode eq "shift"} {
+    read_spef -corner $scene $flow_dir/eco_before.spef
+  }
+}
+read_timing_modes
+repair_timing -hold -hold_margin 5 -skip_size_down
+puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, both modes" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+detailed_placement
+check_placement -verbose
+set after [net_pins]
+set touched 0
+dict for {name terms} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts $log "nets rewired                 $touched"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# FILL AND ROUTE
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$flavor
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {$design eq "lcf_lane"} {
+  set_thread_count 4
+} else {
+  set_thread_count 8
+}
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+run_hook detailed_route
+global_connect
+save_stage eco
+file delete $flow_dir/eco_before.spef
+
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set markers [open $file]
+  set count [regexp -all -line {^violation type:} [read $markers]]
+  close $markers
+  return $count
+}
+puts $log "router violations            [count_markers $reports/drc.rpt]"
+close $log
