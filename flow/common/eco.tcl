@@ -56,6 +56,24 @@ set before [net_pins]
 
 remove_fillers
 global_route -start_incremental
+
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# Hold was repaired to 15 ps on estimated wires. Where such buffers now cost setup (the timestamp
+# inputs, on a window of 155 ps), they are taken out and hold is repaired again to the ECO's margin.
+set padding {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    set name [get_full_name $inst]
+    if {[regexp {^hold[0-9]+$} $name] && $name ni $padding} {
+      lappend padding $name
+    }
+  }
+}
+puts $log "hold buffers taken out       [llength $padding]"
+if {[llength $padding]} {
+  remove_buffers {*}$padding
+}
 # The nets that the repairs touch are routed again, and a first trial lost 4.6 ps of setup in that
 # reroute, so setup is repaired to a margin of 10 ps
 repair_design
