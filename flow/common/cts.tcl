@@ -194,6 +194,8 @@ run_hook cts_macros
 # Port budgets count from the mean arrival of the top's registers, so the floor keeps that mean
 # within a few ps of the egress registers: with a floor of 475 ps the mean came to about 490 ps,
 # and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
+# The targets stand 20 ps above the plan's 550 ps, because the routed tree came out 25 ps faster
+# than its estimate on M5 (egress registers 508 to 547 ps for a target of 550).
 proc core_arrival {pins} {
   set arrivals {}
   foreach pin $pins {
@@ -223,8 +225,8 @@ proc pin_name {iterm} {
 }
 
 if {$design eq "fethiye_lcf"} {
-  set egress_target 550.0
-  set top_floor 535.0
+  set egress_target 570.0
+  set top_floor 555.0
   set delay_cell BUFx2_ASAP7_75t_R
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
