@@ -37,7 +37,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # SLVT counts at twice the area of its twin, so it goes only where a path needs it
 set_layout_estimate -figures {leak_price 1.0}
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/synth_stages
 
 # RESULTS
 report_results > $out/synth_results.txt
