@@ -77,6 +77,15 @@ if {[llength $padding]} {
 # The nets that the repairs touch are routed again, and a first trial lost 4.6 ps of setup in that
 # reroute, so setup is repaired to a margin of 10 ps
 repair_design
+
+# SCAN ENABLE TREES
+# scan_en is held by case analysis in both modes, so no repair sees the slew on its nets, which
+# sign-off measures: 19 scan-mux pins of the partition were at 357 ps against 320. They are
+# repaired with scan_en left free for this one step.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, functional" [expr {[sta::worst_slack_cmd max] * 1e12}] \
