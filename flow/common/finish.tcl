@@ -39,3 +39,27 @@ set reports $flow_dir/final_reports
 file mkdir $reports
 report_timing_summary $reports
 report_clocks $reports
+
+# CONNECTIVITY
+# Signal nets with two pins or more and no wire, and supply pins of placed cells left without a net
+set unrouted 0
+set unsupplied 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
+}
+set connectivity [open $reports/connectivity.txt w]
+puts $connectivity "unrouted nets              $unrouted"
+puts $connectivity "unconnected supply pins    $unsupplied"
+close $connectivity
