@@ -49,3 +49,41 @@ reason = "scan flops, multiplexers, lockup latches and chains are added in the l
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge", "u_reg_bridge.request", "u_ring_master.dropped_toggle"]
+reason = "the register bridge's request and acknowledge and the ring master's drop toggle, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "core_rst_n"]
+to = ["u_ring_reset_sync.stage", "g_pair_reset[*].u_reset_sync.stage", "g_reader_reset[*].u_reset_sync.stage", "u_central_reset_sync.stage", "u_count_reset_sync.stage", "u_crossbar_reset_sync.stage", "u_egress_reset_sync.stage"]
+modes = ["func"]
+reason = "pin resets, asserted asynchronously and released through a reset synchronizer in each domain and region"
+
+# The partition is a black box here, so its pin is no flip-flop and the reset scheme can't be traced
+# into it; the partition's own sign-off checks its reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*", "ring_rst_n", "core_rst_n"]
+to = ["u_lane_*.rx_rst_n", "u_lane_*.ring_rst_n", "u_lane_*.core_rst_n"]
+modes = ["func"]
+reason = "pin resets into each partition, which releases them through its own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_bridge.core_down"]
+modes = ["func"]
+reason = "the bridge's note that the core is down clears the ring side of the crossing asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_wdata", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_write"]
+reason = "ring-side request held stable until the core acknowledges, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer_rdata", "u_reg_bridge.answer_error"]
+reason = "core-side answer held stable, taken on the synchronized acknowledge"
