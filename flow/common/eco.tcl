@@ -54,6 +54,24 @@ puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, functional" [expr {[st
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 set before [net_pins]
 
+# PARTITION PORTS
+# Top ports wired straight to partition pins run about 1 um through the south margin, which has no
+# rows. Hold buffers put on them there landed far away and left 1,040 opens, so these nets stay as
+# routed.
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] == 0 || [llength $iterms] == 0} {
+    continue
+  }
+  set blocks 0
+  foreach iterm $iterms {
+    incr blocks [[$iterm getInst] isBlock]
+  }
+  if {$blocks == [llength $iterms]} {
+    $net setDoNotTouch 1
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -87,7 +105,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+
+# Hold is repaired only where it fails. With any positive margin the repair also pads every endpoint
+# that meets hold narrowly, 8,444 buffers at the top where no hold failed.
+proc repair_failing_hold {args} {
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 5 {*}$args
+  }
+}
+repair_failing_hold
 puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, functional" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -104,7 +130,7 @@ foreach {scene mode corner} $timing_scenes {
   }
 }
 read_timing_modes
-repair_timing -hold -hold_margin 5 -skip_size_down
+repair_failing_hold -skip_size_down
 puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, both modes" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
