@@ -5,7 +5,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
 
-.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images flow placed clean-flow
+.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images flow check-layout clean-flow
 
 all: flow
 
@@ -152,8 +152,10 @@ images: place
 
 flow: images check-floorplan gds
 
-# The top's routing is not yet clean, so CI takes it as far as the checked placement
-placed: images check-floorplan
+# Routed level: no router violation after the last routing, no unrouted net, no supply pin without a
+# net, and no negative slack in the final reports that signoff/pending doesn't list
+check-layout: gds
+	$(PYTHON_EXE) scripts/check_layout.py $(LEVEL) $(FLOW_DIR)
 
 # SCAN AND GATE SIMULATION
 # Gate netlist of a stage (place, or a later one), then every chain of the level shifted through.
@@ -248,6 +250,17 @@ flat-timing:
 	done; \
 	exit $$status
 
+# SIGN-OFF
+# The sign-off command on the level, then flat timing and the own target checks; either failing fails
+# the target. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	signoff run -j $(THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) flat-timing LEVEL=$(LEVEL) || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Each sign-off call gets a folder of its own, because a run empties its folder first
 CHECK_DIR = build/check
@@ -261,13 +274,17 @@ check:
 	$(MAKE) check-early
 
 check-bench:
-	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/lcf_lane_bench
-	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
+	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/lcf_lane_bench
+	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
 
+# Both levels through detailed routing and GDS, each checked, then each level's last netlist proven
+# equal to the RTL
 check-flow:
-	$(MAKE) flow LEVEL=lcf_lane
+	$(MAKE) flow check-layout LEVEL=lcf_lane
 	$(MAKE) abstract
-	$(MAKE) placed LEVEL=fethiye_lcf
+	$(MAKE) flow check-layout LEVEL=fethiye_lcf
+	$(MAKE) equivalence LEVEL=lcf_lane
+	$(MAKE) equivalence LEVEL=fethiye_lcf
 
 # Both levels' early checks run at once, and either one failing fails the target
 check-early: check-flow
