@@ -5,7 +5,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
 
-.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images flow check-layout clean-flow
+.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image flow check-layout clean-flow
 
 all: flow
 
@@ -151,6 +151,11 @@ images: place
 	  $(PYTHON_EXE) flow/common/images.py place)
 
 flow: images check-floorplan gds
+
+# Picture of the routed level from its merged GDS, for the documents
+final-image: gds
+	$(call stage,final_image,$(FLOW_DIR)/final.gds flow/common/final_image.py, \
+	  $(PYTHON_EXE) flow/common/final_image.py)
 
 # Routed level: no router violation after the last routing, no unrouted net, no supply pin without a
 # net, and no negative slack in the final reports that signoff/pending doesn't list
