@@ -16,3 +16,5 @@ TIMER = openroad -threads $(THREADS) -no_splash -exit
 # SIMULATION
 # Four-state gate simulation, without the cells' timing
 SIMULATOR = poppy sim -nospecify --threads 1
+
+include tools/equivalence.mk
