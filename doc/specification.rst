@@ -684,3 +684,28 @@ Power
 * Macro power, all estimates: 4 mW per fakeram7_256x256, 1.5 mW per fakeregfile_128x64 and 1.0 mW
   per fakeregfile_32x46. Figures that rest on them are estimates too.
 * Vt: LVT by default, SLVT only where a path needs it and at most 25% of the cells of each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at its last change, commit d33c874. Every later change needs a reason from a
+report, a review finding or a failing test, and its commit gives that reason. The outlines below are
+frozen with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die_area_um2
+     - basis
+   * - ``lcf_lane``
+     - 102.60 x 203.04
+     - 20,832
+     - 11,308 um2 of synthesized cells with scan flops and 1,149 um2 of register files at 62%
+       starting utilization of a 1:2 core (100.44 x 200.88 um), 1.08 um margins
+   * - ``fethiye_lcf``
+     - 907.20 x 373.41
+     - 338,759
+     - eight partitions with 8.4 um channels, a 50 um crossbar strip, the 84 um bank row with its
+       halos and a 30 um north strip, 10 um side strips and 1.08 um margins

@@ -139,3 +139,33 @@ edited by hand.
      - 0
      - 0
      - 20,832 um2 die, 12,085 um2 cells
+   * - `r07 <r07_top_routed.rst>`_
+     - fethiye_lcf
+     - d437169
+     - final database, no ECO stage
+     - -9.4, routed
+     - -42
+     - +1.0 FF, shift +1.2 FF
+     - 5
+     - 0
+     -
+   * - `r07 <r07_top_routed.rst>`_
+     - fethiye_lcf
+     - e5d7b22, ECO stage of ff858a7
+     - final database after the ECO stage
+     - +4.5, routed
+     - 0
+     - +8.5 FF, shift +8.5 FF
+     - 5
+     - 0
+     -
+   * - `r07 <r07_top_routed.rst>`_
+     - lcf_lane
+     - 76d598f, 4d6c306
+     - GDS and views after the ECO stage
+     - +1.0, routed
+     - 0
+     - +14.9 FF, shift +9.9 FF
+     - 0
+     - 0
+     -
