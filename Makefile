@@ -44,6 +44,7 @@ BLOCK_SS_LIBS = $(LANE_DIR)/lcf_lane_ss.lib
 BLOCK_FF_LIBS = $(LANE_DIR)/lcf_lane_ff.lib
 BLOCK_TT_LIBS = $(LANE_DIR)/lcf_lane_tt.lib
 BLACKBOXES = lcf_lane
+BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS) $(LANE_DIR)/final_reports/insertion.txt
 endif
 
 export DESIGN = $(LEVEL)
@@ -77,7 +78,8 @@ define stage
 	fi
 endef
 
-COMMON = flow/common/setup.tcl
+# Every layout stage of the top reads the partition's views, and its tree the partition's latency
+COMMON = flow/common/setup.tcl $(BLOCK_VIEWS)
 POST_PLACE_COMMON = flow/common/corners.tcl
 LEVEL_DIR = flow/$(LEVEL)
 
