@@ -5,7 +5,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
 
-.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image flow check-layout clean-flow
+.PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image bump-sources flow check-layout clean-flow
 
 all: flow
 
@@ -153,6 +153,10 @@ images: place
 	  $(PYTHON_EXE) flow/common/images.py place)
 
 flow: images check-floorplan gds
+
+# The top's bump feed points for sign-off's IR drop, one for each rail every 40 um on its M9 straps
+bump-sources: power
+	$(PYTHON_EXE) scripts/bump_sources.py $(FLOW_DIR)/power.def signoff/$(LEVEL).bumps.toml
 
 # Picture of the routed level from its merged GDS, for the documents
 final-image: gds

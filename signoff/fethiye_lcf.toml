@@ -1,5 +1,7 @@
-include = "signoff/fethiye_lcf.limits.toml"
+include = ["signoff/fethiye_lcf.limits.toml", "signoff/fethiye_lcf.bumps.toml"]
 design = "design.json"
+# The top is about twice the partition, and the layout checks need longer than their default time
+patience = 3
 
 [files]
 synth = "build/flow/fethiye_lcf/synth.v"
