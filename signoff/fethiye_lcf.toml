@@ -48,6 +48,11 @@ stage = "layout"
 reason = "scan flops, multiplexers, lockup latches and chains are added in the layout after synthesis, and scan_en is 0 in the functional mode"
 
 [[allow]]
+what = "constant_output"
+names = ["egress_tlast"]
+reason = "every egress beat is a whole transfer, so tlast is tied high (the specification, Reader and egress)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain, open while the launching clock is low"
