@@ -4,7 +4,7 @@ r08: the partition signed off
 The partition was built by the make flow at commit 216a93e, through the ECO stage, GDS and its views,
 and judged by ``make signoff LEVEL=lcf_lane THREADS=4 SIGNOFF_ARGS=--record``, which runs
 ``signoff run signoff/lcf_lane.toml --record`` in both modes at SS, TT and FF and then flat timing.
-The partition's inputs are the same at every later commit of this record. The sign-off command took
+At later commits the partition's synthesis ran again after an include line was added to its make settings, and its netlist and every later stage came out unchanged. The sign-off command took
 46 minutes and wrote ``signoff.csv``.
 
 The verdict was SIGNOFF PASS, with 27 checks passed. Lock, frozen, antenna, rebuilt, levels, faults
