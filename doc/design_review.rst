@@ -99,9 +99,10 @@ that shows the fix, and says where that test does not pass yet.
      - high
      - Two output registers, A and B, are loaded in turn and reach the pins through a 2:1 multiplexer.
        ``egress_tready`` drives only the 36 copies of its select flop, with no clock gate.
-     - top bench ``egress_stall``; tready path in placed timing (+80.1 ps, r03). After the tree and
-       global routing it misses by about 51 ps (r04), since the constraints count it from the top's
-       mean clock arrival, not from the egress registers' 550 ps. Open.
+     - top bench ``egress_stall``; tready path in placed timing (+80.1 ps, r03). It missed by about
+       51 ps after the tree and global routing (r04), because the top's mean clock arrival, which the
+       port budget counts from, lay 60 ps before the egress registers. With the top's tree raised to
+       meet them and the ECO stage, the routed top has +15.4 ps on it (r07, r09).
    * - S5
      - At odd spacing the marker's offset alternates by 64, so N = 64 or 40 never tested some offsets.
      - high
