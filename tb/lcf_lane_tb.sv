@@ -2019,6 +2019,48 @@ module lcf_lane_tb;
       gen_error_max = 8;
       wait_codewords(10 + random_range(0, 20));
     end
+
+    // lane reset as a hold times out
+    // The reset empties the buffer within a few words of its peak, before the status handshake has
+    // sampled it, so the high-water mark must come from the lane side's running maximum.
+    eb_extra_cycles = longint'(EB_DEPTH * lane_period_ps / core_period_ps) + 2;
+    for (int round = 0; round < 3; round++) begin
+      marker_event_t item;
+      longint unsigned limit;
+      longint unsigned rise;
+      gen_error_max = 0;
+      reg_write(REG_STATUS, 32'(random64()));
+      next_marker_event(item);
+      deskew_arm = 1;
+      limit = core_cycle + 2 * marker_period_cycles(gen_spacing);
+      while (deskew_marker !== 1'b1 && core_cycle < limit) @(negedge core_clk);
+      rise = core_cycle;
+      while (deskew_marker === 1'b1 && core_cycle < limit) @(negedge core_clk);
+      if (core_cycle >= limit) begin
+        fail("resets: no hold timeout after arming");
+        deskew_arm = 0;
+        break;
+      end
+      add_count(REG_DESKEW_TIMEOUTS, 1, 1, rise, core_cycle + 10);
+
+      // The held marker word may carry the end of the codeword before it, so the cut allows for the hold.
+      @(negedge rx_lane_clk);
+      rx_rst_n = 0;
+      cut_epoch(core_cycle, FRONT_END_CYCLES + int'(eb_extra_cycles));
+      sequence_restart = 1;
+      next_epoch_strict = 1;
+      deskew_arm = 0;
+      #(RESET_PS);
+      lane_reset_release();
+      start = core_cycle;
+      wait_lock(start, "relock after a lane reset at a hold timeout");
+      reg_read(REG_STATUS, value);
+      if (value[13:8] < EB_TIMEOUT_OCCUPANCY || value[13:8] > EB_DEPTH)
+        fail($sformatf("resets: high-water mark %0d after a lane reset at a hold timeout", value[13:8]));
+      gen_error_max = 8;
+      wait_codewords(4);
+    end
+    eb_extra_cycles = 0;
     finish_traffic("after lane resets", 0);
 
     // core reset alone, with records on the trace port
