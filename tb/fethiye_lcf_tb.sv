@@ -411,6 +411,7 @@ module fethiye_lcf_tb;
   int gaps [LANES];
   bit seen [LANES][int];
   bit expect_incomplete [LANES];
+  int lock_marker [LANES];               // codeword that must give the first lock, 0 for any
 
   function automatic void take_beat();
     int count;
@@ -499,6 +500,11 @@ module fethiye_lcf_tb;
       end
       base[lane] = tag_index - sequence_number;
       first_index[lane] = tag_index;
+      // sequence 0 is the marker codeword that gave the lock
+      if (lock_marker[lane] > 0 && base[lane] != lock_marker[lane])
+        fail($sformatf("lane %0d: locked on codeword %0d, the search schedule gives marker codeword %0d", lane,
+                       base[lane], lock_marker[lane]));
+      lock_marker[lane] = 0;
       base_valid[lane] = 1'b1;
       restart_pending[lane] = 1'b0;
       last_timestamp[lane] = 0;
@@ -668,7 +674,7 @@ module fethiye_lcf_tb;
       reg_write(NODE_TOP, REG_PORT_MODE, port_mode);
     for (int k = 0; k < LANES; k++)
       if (lane_active[k]) begin
-        reg_write(k, REG_MARKER_SPACING, MARKER_SPACING);
+        reg_write(k, REG_MARKER_SPACING, source[k].spacing);
         if (trace_length[k] != 20)
           reg_write(k, REG_TRACE_LENGTH, trace_length[k]);
       end
@@ -1289,7 +1295,7 @@ module fethiye_lcf_tb;
       end
     for (int k = 0; k < LANES; k++)
       if (lanes[k]) begin
-        reg_write(k, REG_MARKER_SPACING, MARKER_SPACING);
+        reg_write(k, REG_MARKER_SPACING, source[k].spacing);
         reg_write(k, REG_LANE_CONTROL, 32'h1);
       end
     rx_rst_n = rx_rst_n | lanes;
@@ -1306,6 +1312,12 @@ module fethiye_lcf_tb;
     lane_active = active;
     for (int k = 0; k < LANES; k++)
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+    // Lane 7 at an odd spacing, with its markers at bits 24 to 27 of a half word. Search period 6 tests
+    // them, so the seventh marker gives the lock. Every other search period then starts in the middle
+    // of a word, and a period of the wrong length moves the lock to a later marker.
+    source[7].spacing = 19;
+    source[7].prefix_bits = (24 + rng.below(4) + 64) % 128;
+    lock_marker[7] = 1 + 6 * 19;
     reset_all();
     reg_expect(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, "top_id");
     reg_expect(7, REG_LANE_ID, 32'h4C43_0007, "lane_id");
@@ -1313,6 +1325,8 @@ module fethiye_lcf_tb;
     configure_and_start(0);
     wait_records(0, 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
     wait_records(7, 4, LOCK_PS + 1.0 * MARKER_PERIOD_PS);
+    if (lock_marker[7] != 0)
+      fail("lane 7: no lock on its seventh marker");
 
     // lane reset alone
     victim = 3;
@@ -1419,6 +1433,7 @@ module fethiye_lcf_tb;
       base_valid[k] = 1'b0;
       restart_pending[k] = 1'b0;
       expect_incomplete[k] = 1'b0;
+      lock_marker[k] = 0;
       base[k] = 0;
       first_index[k] = 0;
       last_seq[k] = 0;

@@ -154,6 +154,7 @@ package fethiye_lcf_tb_pkg;
     int perm [4];
     int prefix_bits;
     int skew_words;
+    int spacing;                       // codewords from one marker to the next
     int max_errors;
     int uncorrectable_period;          // marker periods between 16/17-error codewords, 0 for none
     bit spoil_marker;                  // the next marker gets four wrong marker symbols
@@ -182,6 +183,7 @@ package fethiye_lcf_tb_pkg;
         perm[i] = perm[j];
         perm[j] = swap;
       end
+      spacing = MARKER_SPACING;
       max_errors = 15;
       uncorrectable_period = 0;
       spoil_marker = 1'b0;
@@ -197,7 +199,7 @@ package fethiye_lcf_tb_pkg;
     endfunction
 
     function bit is_marker(int codeword_index);
-      return codeword_index >= 1 && (codeword_index - 1) % MARKER_SPACING == 0;
+      return codeword_index >= 1 && (codeword_index - 1) % spacing == 0;
     endfunction
 
     // the first marker's bit offset in its word
@@ -220,7 +222,7 @@ package fethiye_lcf_tb_pkg;
     function int error_count_for(int codeword_index);
       if (is_marker(codeword_index))
         return rng.range(0, 3);
-      if (uncorrectable_period > 0 && codeword_index % (MARKER_SPACING * uncorrectable_period) == 7)
+      if (uncorrectable_period > 0 && codeword_index % (spacing * uncorrectable_period) == 7)
         return rng.range(16, 17);
       case (rng.below(4))
         0: return 0;
