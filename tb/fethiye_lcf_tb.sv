@@ -1210,6 +1210,14 @@ module fethiye_lcf_tb;
           fail($sformatf("lane %0d: no idle run record", k));
       end
     check_accounting(lane_active);
+
+    // Lane 6 restarts well above the decoder's rate, with capture off. The gearbox must hold the
+    // elastic buffer back, so the buffer fills and slips.
+    lane_period_ps[6] = 950.0;
+    source[6].prefix_bits = (rng.below(4) + 64) % 128;
+    reg_write(6, REG_EB_SLIPS, 32'd0);
+    start_lanes(8'h40);
+    wait_counter(6, REG_EB_SLIPS, 1, 2.0 * MARKER_PERIOD_PS, "lane 6 at 950 ps");
   endtask
 
   // Packets for other blocks pass unchanged, and a burst of requests overflows the master's queue.
