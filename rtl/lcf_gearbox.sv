@@ -68,7 +68,8 @@ module lcf_gearbox
   end
 
   always_ff @(posedge clk) begin
-    assert (!(push && count == 2'd2));
+    if (rst_n)
+      assert (!(push && count == 2'd2));
   end
 
   // CODEWORD FRAMING

@@ -179,9 +179,11 @@ module lcf_kes
       kes_tag <= synd_tag;
   end
 
-  // A new codeword may come only every 68 cycles, so it never finds the solver busy.
+  // A new codeword may come only every 68 cycles, so it never finds the solver busy. The check
+  // waits for the reset, since the registers hold any value until its first edge.
   always_ff @(posedge clk) begin
-    assert (!(synd_valid && busy));
+    if (rst_n)
+      assert (!(synd_valid && busy));
   end
 
   // RESULT
