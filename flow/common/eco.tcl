@@ -75,6 +75,44 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# PORT BUFFERS
+# Timing repair after placement may take a port's buffer out, as it did at egress_tready. At the
+# top, a port that meets anything but one buffer of its own gets one again, and every port buffer is
+# kept from here on. Ports wired straight to partition pins stay as routed. The partition's port
+# buffers passed its sign-off, and it is kept as it was built.
+set added 0
+set port_terms [expr {$design eq "lcf_lane" ? {} : [$block getBTerms]}]
+foreach bterm $port_terms {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 &&
+      [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer_eco -net_name port_net_eco
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer_eco -net_name port_net_eco
+  }
+  incr added
+}
+puts $log "port buffers put back        $added"
+foreach bterm $port_terms {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Hold was repaired to 15 ps on estimated wires. Where such buffers now cost setup (the timestamp
 # inputs, on a window of 155 ps), they are taken out and hold is repaired again to the ECO's margin.
@@ -96,21 +134,27 @@ if {[llength $padding]} {
 # reroute, so setup is repaired to a margin of 10 ps
 repair_design
 
-# SCAN ENABLE TREES
-# scan_en is held by case analysis in both modes, so no repair sees the slew on its nets, which
-# sign-off measures: 19 scan-mux pins of the partition were at 357 ps against 320. They are
-# repaired with scan_en left free for this one step.
-unset_case_analysis [get_ports scan_en]
+# TEST CONTROL TREES
+# scan_en and test_mode are held by case analysis in both modes, so no repair sees the slew on their
+# nets, which sign-off measures: 19 scan-mux pins of the partition were at 357 ps and 17 pins of the
+# top's test_mode tree at up to 407 ps, against 320. They are repaired with them left free for this
+# one step. The partition's test_mode tree met the limit, and the signed-off partition is kept as
+# it was built, so test_mode is freed at the top only.
+set test_controls [expr {$design eq "lcf_lane" ? "scan_en" : "scan_en test_mode"}]
+unset_case_analysis [get_ports $test_controls]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $test_controls]
 
 repair_timing -setup -setup_margin 10
 
 # Hold is repaired only where it fails. With any positive margin the repair also pads every endpoint
-# that meets hold narrowly, 8,444 buffers at the top where no hold failed.
+# that meets hold narrowly: 8,444 buffers at the top where no hold failed, some on the partition
+# ports, whose reroute left 1,040 opens. The top repairs to a margin just under zero, which leaves
+# that padding out. The partition keeps the 5 ps with which it was signed off.
+set hold_margin [expr {$design eq "lcf_lane" ? 5 : -0.1}]
 proc repair_failing_hold {args} {
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 5 {*}$args
+    repair_timing -hold -hold_margin $::hold_margin {*}$args
   }
 }
 repair_failing_hold
