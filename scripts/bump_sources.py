@@ -14,8 +14,8 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 nets = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
 
 # M9 STRAPS
-# Each rail's straps run north to south. A bump sits on every other strap of its rail, every 40 um
-# along it, so that each rail has one bump in each 40 um square.
+# Each rail's straps run north to south. Bumps sit on the rail's straps 40 um apart, every 40 um
+# along them, so that each rail has one bump in each 40 um square.
 sources = {}
 for name in ("VDD", "VSS"):
     body = re.search(rf"^\s*- {name} .*?;", nets, re.S | re.M)
@@ -28,9 +28,11 @@ for name in ("VDD", "VSS"):
     if len(straps) < 2:
         sys.exit(f"bump sources: {len(straps)} M9 straps of {name} in {DEF_FILE}")
     points = []
-    for index, (x, bottom, top) in enumerate(straps):
-        if index % 2:
+    last = None
+    for x, bottom, top in straps:
+        if last is not None and x - last < PITCH - 1e-6:
             continue
+        last = x
         y = bottom + PITCH / 2
         while y < top:
             points.append((x, y))
