@@ -169,3 +169,33 @@ edited by hand.
      - 0
      - 0
      -
+   * - `r08 <r08_partition_signoff_pass.rst>`_
+     - lcf_lane
+     - 216a93e
+     - sign-off, both modes, SS, TT, FF, recorded: SIGNOFF PASS
+     - +3.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,110 um2 cells
+   * - `r09 <r09_top_signoff.rst>`_
+     - fethiye_lcf
+     - 10e8749, configuration 45f9a11
+     - sign-off, both modes, SS, TT, FF, stopped in DRC
+     - +4.5, slack check passed
+     - 0
+     - +5.7 FF
+     - 5
+     - 0
+     - 338,759 um2 die
+   * - `r10 <r09_top_signoff.rst>`_
+     - fethiye_lcf
+     - e58f74c
+     - sign-off, electrical, slack, gatesim, ir
+     - +4.5, slack check passed
+     - 0
+     - +5.7 FF
+     - 5
+     - 0
+     -

@@ -68,5 +68,6 @@ Figures of the top (r09, r10)
     passed in both runs.
   * egress_tready to the select copies +13.5 ps, egress outputs +70 ps or more.
   * Top registers 516 to 607 ps, partition clock pins 305 to 324 ps, partition flops 222 to 242 ps
-    behind their pin, so 527 to 607 ps at every flop and 80 ps across levels (flow's insertion
-    report and r08's flat timing; no flat timing of the routed top was run).
+    behind their pin, so every flop of both levels lies between 516 and 607 ps, 91 ps apart (flow's
+    insertion report at r07's second row and r08's flat timing; no flat timing of the routed top was
+    run).
