@@ -689,8 +689,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at its last change, commit d33c874. Every later change needs a reason from a
-report, a review finding or a failing test, and its commit gives that reason. The outlines below are
-frozen with it.
+report, a review finding or a failing test, and its commit gives that reason. Commit e2eeaf9 gated
+two assertions on the reset after the top's gate-level runs failed on them; the netlists did not
+change. The outlines below are frozen with the RTL.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ r09 and r10: the top's sign-off
 r09 judged the routed top with ``make signoff LEVEL=fethiye_lcf THREADS=3 SIGNOFF_ARGS=--record``:
 the layout built by the make flow at commit 10e8749 (r07's second row, on the signed-off partition of
 r08), with the sign-off configuration of commit 45f9a11. Every check but DRC had finished after
-2 hours 16 minutes. DRC had done 192 of its windows when the session ended, so the run wrote no
+2 hours 16 minutes. DRC had done 192 of its windows when the run was stopped, so the run wrote no
 verdict and no line of ``signoff.csv``. r10 judged the layout of commit e58f74c, whose ECO stage
 mends two of r09's misses, with ``signoff run --only electrical,slack,gatesim,ir,clocks``; its
 clocks check had not finished either. The lines are in ``reports/r09_fethiye_lcf_signoff.txt`` and
