@@ -185,7 +185,7 @@ edited by hand.
      - sign-off, both modes, SS, TT, FF, stopped in DRC
      - +4.5, slack check passed
      - 0
-     - +5.7 FF
+     - +8.5 FF
      - 5
      - 0
      - 338,759 um2 die
