@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures are at the SS corner with ideal clocks unless a
 row says otherwise, and times are in ps. A run's record is the file named in its first column.
-``signoff.csv`` is written by ``signoff run signoff/lcf_lane.toml --record`` (run r06) and is not
+``signoff.csv`` is written by ``signoff run signoff/lcf_lane.toml --record`` (run r08) and is not
 edited by hand.
 
 .. list-table::
