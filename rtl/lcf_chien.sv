@@ -85,13 +85,29 @@ module lcf_chien
     end
   end
 
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       group <= '0;
     end else if (start) begin
       // The next codeword may start in the cycle of the last group, never earlier
-      start_while_running: assert (!running || group == 7'(LAST_GROUP));
+      start_while_running: assert (!assert_armed || !running || group == 7'(LAST_GROUP));
       running <= 1'b1;
       group <= '0;
     end else if (running) begin

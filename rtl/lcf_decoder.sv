@@ -205,6 +205,22 @@ module lcf_decoder
   logic [1:0]        arrival_write;
   logic [1:0]        arrival_read;
 
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_group <= '0;
@@ -216,7 +232,7 @@ module lcf_decoder
     end else begin
       cycle <= cycle + 8'd1;
       if (in_valid) begin
-        framing: assert (in_first == (frame_group == '0) && in_last == (frame_group == 7'(GROUPS_PER_CODEWORD - 1)));
+        framing: assert (!assert_armed || (in_first == (frame_group == '0) && in_last == (frame_group == 7'(GROUPS_PER_CODEWORD - 1))));
         frame_group <= in_last ? 7'd0 : frame_group + 7'd1;
       end
       if (in_valid && in_first) begin
@@ -227,10 +243,10 @@ module lcf_decoder
         arrival_write <= arrival_write + 2'd1;
       end
       if (correction_valid) begin
-        buffer_in_step: assert (buffer_sequence == (correction_first ? codeword_tag[31:0] : dec_tag[31:0]));
+        buffer_in_step: assert (!assert_armed || buffer_sequence == (correction_first ? codeword_tag[31:0] : dec_tag[31:0]));
       end
       if (dec_valid && dec_first) begin
-        latency_bound: assert (span[arrival_read] > 8'(LINE_RATE_SPAN) || cycle - arrival[arrival_read] <= 8'(LATENCY_BOUND));
+        latency_bound: assert (!assert_armed || span[arrival_read] > 8'(LINE_RATE_SPAN) || cycle - arrival[arrival_read] <= 8'(LATENCY_BOUND));
         arrival_read <= arrival_read + 2'd1;
       end
     end

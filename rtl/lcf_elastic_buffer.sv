@@ -234,7 +234,23 @@ module lcf_elastic_buffer
   );
 
   // CHECKS
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge rclk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
   // a read never arrives at a full head and skid
-  assert property (@(posedge rclk) disable iff (!read_rst_n) !(in_flight & head_full & skid_full & ~consume));
+  assert property (@(posedge rclk) disable iff (!assert_armed) !(in_flight & head_full & skid_full & ~consume));
 
 endmodule

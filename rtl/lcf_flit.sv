@@ -280,6 +280,22 @@ module lcf_flit
   // CHECKS
   logic in_codeword;
 
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_codeword <= 1'b0;
@@ -289,19 +305,19 @@ module lcf_flit
       end else if (in_last) begin
         in_codeword <= 1'b0;
       end
-      assert (!(in_first && in_codeword))
+      assert (!assert_armed || !(in_first && in_codeword))
         else $error("decoder stream: first group inside a codeword");
-      assert (!(in_last && !in_codeword))
+      assert (!assert_armed || !(in_last && !in_codeword))
         else $error("decoder stream: last group outside a codeword");
-      assert (!(dec_valid && dec_last && dec_uncorrectable && dec_corrected != '0))
+      assert (!assert_armed || !(dec_valid && dec_last && dec_uncorrectable && dec_corrected != '0))
         else $error("decoder stream: corrected count on an uncorrectable codeword");
-      assert (!(record_active && in_last && words_sent != record_words))
+      assert (!assert_armed || !(record_active && in_last && words_sent != record_words))
         else $error("header before the last payload word");
-      assert (!(payload_push && header_push))
+      assert (!assert_armed || !(payload_push && header_push))
         else $error("payload and header pushed in one cycle");
-      assert (!((payload_push || header_push) && buffer_valid && !buffer_pop))
+      assert (!assert_armed || !((payload_push || header_push) && buffer_valid && !buffer_pop))
         else $error("flit word buffer overflow");
-      assert (!(credits == '1 && trace_credit))
+      assert (!assert_armed || !(credits == '1 && trace_credit))
         else $error("credit count overflow");
     end
   end

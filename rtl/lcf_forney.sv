@@ -350,6 +350,22 @@ module lcf_forney
     end
   end
 
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_valid <= 1'b0;
@@ -361,7 +377,7 @@ module lcf_forney
       correction_last <= picked_last;
       // Every value must have left its divider before its symbol is corrected
       for (int p = 0; p < GROUP_SYMBOLS; p++) begin
-        assert (!picked_slots[p] || 5'(picked_base) + 5'(picked_rank[p]) < results[picked_queue]);
+        assert (!assert_armed || !picked_slots[p] || 5'(picked_base) + 5'(picked_rank[p]) < results[picked_queue]);
       end
     end
   end

@@ -179,10 +179,25 @@ module lcf_kes
       kes_tag <= synd_tag;
   end
 
-  // A new codeword may come only every 68 cycles, so it never finds the solver busy. The check
-  // waits for the reset, since the registers hold any value until its first edge.
+  // The assertions start on the first clock edge after a reset has been seen. Until then the
+  // registers hold any value: in the top's gate-level runs the partition's reset comes from the
+  // top's synchronizers, which start from random values too, so the reset pin alone gates nothing.
+  // For simulation only; neither register drives logic, and synthesis removes both.
+  bit assert_reset_seen = 1'b0;
+  bit assert_armed = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
+      assert_armed <= 1'b0;
+    end else begin
+      assert_armed <= assert_reset_seen;
+    end
+  end
+
+  // A new codeword may come only every 68 cycles, so it never finds the solver busy
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (assert_armed)
       assert (!(synd_valid && busy));
   end
 
