@@ -10,6 +10,20 @@ set_propagated_clock [all_clocks]
 read_spef $flow_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $flow_dir/${design}_$corner.lib
+
+# The view is written in the functional mode, which holds scan_clk off, so its pin comes out as a
+# plain input. The top's tree builder then took it for data, and the scan clock reached the eight
+# partitions through a chain of repair buffers, 800 ps apart. It is marked as the clock pin it is.
+set view [open $flow_dir/${design}_$corner.lib]
+set text [read $view]
+close $view
+set marked [regsub {(pin\("scan_clk"\) \{\s*direction : input;)} $text "\\1\n      clock : true;" text]
+if {$marked != 1} {
+  error "abstract: no scan_clk pin in the $corner view"
+}
+set view [open $flow_dir/${design}_$corner.lib w]
+puts -nonewline $view $text
+close $view
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 

@@ -100,6 +100,14 @@ foreach inst [$block getInsts] {
 if {[llength $port_nets]} {
   set_cts_config -skip_nets $port_nets
 }
+set partition_scan_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm scan_clk]
+    lappend partition_scan_pins $iterm
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
 set cts_args {}
 run_hook cts
 set buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -196,16 +204,16 @@ run_hook cts_macros
 # and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
 # The targets stand 20 ps above the plan's 550 ps, because the routed tree came out 25 ps faster
 # than its estimate on M5 (egress registers 508 to 547 ps for a target of 550).
-proc core_arrival {pins} {
+proc core_arrival {pins {clock core_clk} {scene ss}} {
   set arrivals {}
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
-    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       lappend arrivals [expr {($early + $late) / 2.0}]
     }
   }
   if {![llength $arrivals]} {
-    error "no core_clk arrival at [get_full_name [lindex $pins 0]]"
+    error "no $clock arrival at [get_full_name [lindex $pins 0]]"
   }
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
@@ -334,6 +342,135 @@ if {$design eq "fethiye_lcf"} {
     lassign $group target point samples
     puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" $key $target [core_arrival $samples]]
   }
+
+  # SCAN CLOCK AT THE PARTITIONS
+  # In shift mode the top's registers take the scan clock through the root muxes and the core_clk
+  # tree, and the partitions' registers through the scan tree and their own. The side that comes
+  # early is delayed: the root muxes' scan inputs together, then each partition pin to the top
+  # registers' mean less the partition's own scan latency. The gaps run to hundreds of ps, so
+  # several buffers go in a round.
+  set_mode shift
+  set scan_registers [all_registers -rise_clock [get_clocks scan_clk] -edge_triggered -clock_pins]
+  set scan_samples {}
+  set index 0
+  foreach pin $scan_registers {
+    if {$index % 50 == 0 && ![get_property [$pin instance] is_macro]} {
+      lappend scan_samples $pin
+    }
+    incr index
+  }
+  set lane_scan_latency ""
+  set report [open $lane_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^scan_clk\s+ss_shift\s+registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_scan_latency]} {
+      break
+    }
+  }
+  close $report
+  if {$lane_scan_latency eq ""} {
+    error "no scan_clk latency in $lane_report"
+  }
+
+  # Scan tree inputs other than partition pins
+  set scan_entries {}
+  set pending [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend scan_entries $iterm
+      }
+    }
+  }
+  puts "clock targets: scan_clk enters the top's trees at [join [lmap iterm $scan_entries {pin_name $iterm}]]"
+
+  set scan_delays 0
+  for {set round 0} {$round < 12} {incr round} {
+    set scan_mean [core_arrival $scan_samples scan_clk ss_shift]
+    set lane_pins [lmap iterm $partition_scan_pins {get_pins [pin_name $iterm]}]
+    set lane_mean [expr {[core_arrival $lane_pins scan_clk ss_shift] + $lane_scan_latency}]
+    set short [expr {$lane_mean - $scan_mean}]
+    puts [format "clock targets: scan round %d, top registers %.0f ps, partition registers %.0f ps" $round $scan_mean $lane_mean]
+    if {$short < 12} {
+      break
+    }
+    foreach iterm $scan_entries {
+      set pin [get_pins [pin_name $iterm]]
+      lassign [$iterm getAvgXY] found x y
+      for {set step 0} {$step < max(1, min(8, int($short / 25)))} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkdelay_scan_$scan_delays -net_name clkdelay_scan_net_$scan_delays
+        incr scan_delays
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set scan_mean [core_arrival $scan_samples scan_clk ss_shift]
+  set scan_target [expr {$scan_mean - $lane_scan_latency}]
+  puts [format "clock targets: scan_clk partition pins %.0f ps (top registers %.0f, partition %.0f)" \
+    $scan_target $scan_mean $lane_scan_latency]
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach iterm $partition_scan_pins {
+      set pin [get_pins [pin_name $iterm]]
+      set short [expr {$scan_target - [core_arrival [list $pin] scan_clk ss_shift]}]
+      if {$short < 12} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {min($y + 1500, [[$block getCoreArea] yMax] - 1000)}]
+      for {set step 0} {$step < max(1, min(8, int($short / 25)))} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkdelay_scan_$scan_delays -net_name clkdelay_scan_net_$scan_delays
+        incr scan_delays
+        incr added
+      }
+    }
+    puts "clock targets: scan round $round, $added delay buffers"
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+
+  # The scan clock is held off in the functional mode, where every later repair runs, so its nets
+  # from the root to each partition pin are kept as built
+  set kept 0
+  foreach iterm $partition_scan_pins {
+    set pin [get_pins [pin_name $iterm]]
+    puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" [pin_name $iterm] $scan_target \
+      [core_arrival [list $pin] scan_clk ss_shift]]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr kept
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      $driver setDoNotTouch 1
+      set net [[driver_input $net] getNet]
+    }
+  }
+  puts "clock targets: $scan_delays scan delay buffers, $kept scan clock nets kept"
+  set_mode func
 }
 detailed_placement
 save_stage cts_tree

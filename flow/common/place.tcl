@@ -10,10 +10,24 @@ if {$design eq "lcf_lane"} {
   set density 0.65
 }
 
+# SCAN CLOCK
+# The net that takes the scan clock to the partitions is left to the tree builder. Buffered as data
+# in timing-driven placement, it became a chain through the eight partitions, which it reached 800 ps
+# apart. It is freed only for its port buffer.
+proc hold_scan_clock {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+      [[$inst findITerm scan_clk] getNet] setDoNotTouch $hold
+    }
+  }
+}
+hold_scan_clock 1
+
 # GLOBAL PLACEMENT
 run_hook place
 global_placement -timing_driven -density $density
 source flow/common/scan_stitch.tcl
+hold_scan_clock 0
 
 # PORT BUFFERS
 # Every port meets one buffer of its own, clocks and the test inputs held by case analysis too,
@@ -49,6 +63,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_net
   }
 }
+
+hold_scan_clock 1
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
