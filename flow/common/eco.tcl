@@ -139,8 +139,9 @@ repair_design
 # nets, which sign-off measures: 19 scan-mux pins of the partition were at 357 ps and 17 pins of the
 # top's test_mode tree at up to 407 ps, against 320. They are repaired with them left free for this
 # one step. The partition's test_mode tree met the limit, and the signed-off partition is kept as
-# it was built, so test_mode is freed at the top only.
-set test_controls [expr {$design eq "lcf_lane" ? "scan_en" : "scan_en test_mode"}]
+# it was built, so test_mode is freed at the top only. The top's scan inputs, held low in the
+# functional mode, cross the die to the partitions' chains, and 3 pins on them were at up to 350 ps.
+set test_controls [expr {$design eq "lcf_lane" ? "scan_en" : "scan_en test_mode scan_in*"}]
 unset_case_analysis [get_ports $test_controls]
 repair_design
 set_case_analysis 0 [get_ports $test_controls]
