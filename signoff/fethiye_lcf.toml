@@ -25,6 +25,8 @@ name = "lcf_lane"
 lef = "build/flow/lcf_lane/lcf_lane.lef"
 gds = "build/flow/lcf_lane/final.gds"
 lib = { slow = "build/flow/lcf_lane/lcf_lane_ss.lib", typical = "build/flow/lcf_lane/lcf_lane_tt.lib", fast = "build/flow/lcf_lane/lcf_lane_ff.lib" }
+# The partition's own whole run, by make signoff LEVEL=lcf_lane
+report = "build/check/lcf_lane_signoff/report.json"
 
 [[mode]]
 name = "func"
