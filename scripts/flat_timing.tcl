@@ -55,12 +55,17 @@ if {$level eq "fethiye_lcf"} {
   set lanes {0 1 2 3 4 5 6 7}
 }
 link_design -hier $level
-read_sdc $::env(SDC_FILE)
-source $::env(RC_FILE)
 read_spef $spef
 foreach lane $lanes {
   read_spef -path u_lane_$lane $lane_spef
 }
+
+# Port budgets count from the mean clock arrival of the built tree, on the extracted wires. Read
+# with ideal clocks, the shift mode's scan inputs counted from the pin, and missed hold by up to
+# 708 ps against partition registers that the scan clock reaches 750 ps after it.
+set ::clock_tree_built $tree
+read_sdc $::env(SDC_FILE)
+source $::env(RC_FILE)
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
