@@ -689,9 +689,11 @@ RTL freeze
 ----------
 
 The RTL is frozen at its last change, commit d33c874. Every later change needs a reason from a
-report, a review finding or a failing test, and its commit gives that reason. Commit e2eeaf9 gated
-two assertions on the reset after the top's gate-level runs failed on them; the netlists did not
-change. The outlines below are frozen with the RTL.
+report, a review finding or a failing test, and its commit gives that reason. Two later changes
+touched assertions only, and neither netlist changed. Commit e2eeaf9 gated two assertions on the
+reset after the top's gate-level runs failed on them. Those runs still failed, because the partition's
+reset starts from a random value there too, so commit d54e82a arms every assertion of the partition
+only on the clock edge after a reset has been seen. The outlines below are frozen with the RTL.
 
 .. list-table::
    :header-rows: 1

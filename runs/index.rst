@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures are at the SS corner with ideal clocks unless a
 row says otherwise, and times are in ps. A run's record is the file named in its first column.
-``signoff.csv`` is written by ``signoff run signoff/lcf_lane.toml --record`` (run r08) and is not
+``signoff.csv`` is written by the sign-off command's ``--record`` (runs r12 and r13) and is not
 edited by hand.
 
 .. list-table::
@@ -199,3 +199,33 @@ edited by hand.
      - 5
      - 0
      -
+   * - `r11 <r11_top_whole_signoff.rst>`_
+     - fethiye_lcf
+     - d54e82a, layout of e58f74c
+     - whole sign-off, both modes, SS, TT, FF: SIGNOFF FAIL (levels), 24 passed
+     - +8.5, slack check passed
+     - 0
+     - +7.4
+     - 5
+     - 0
+     - 338,758 um2 die
+   * - `r13 <r11_top_whole_signoff.rst>`_
+     - lcf_lane
+     - ffd4657, layout of 216a93e
+     - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF PASS
+     - +3.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,110 um2 cells
+   * - `r12 <r11_top_whole_signoff.rst>`_
+     - fethiye_lcf
+     - abfda35, layout of 2385491 and fc3c3ff
+     - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF FAIL (clocks), 25 passed
+     - +1.1, slack check passed
+     - 0
+     - +5.3
+     - 1
+     - 0
+     - 338,758 um2 die
