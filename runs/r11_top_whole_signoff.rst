@@ -113,7 +113,9 @@ kernel's out-of-memory killer at 27 GB during the power check, and was run again
 88 minutes and ended in SIGNOFF FAIL: 25 checks passed, levels among them, clocks failed, and ir,
 electrical and constrained were open on listed rows. Clocks failed on two items that the pending file
 did not match at the time: clock-pin slew at TT, new in this layout, and the port-skew row at FF,
-which now passes. The pending file has been brought up to date. The lines are in
+which now passes. The pending file has been brought up to date. The flat-timing step of that make call was stopped
+to free memory for the next run; flat timing of the same layout comes from ``make flat-timing`` at
+commit abfda35. The lines are in
 ``reports/r12_fethiye_lcf_signoff.txt``, and flat timing of the slow corner in
 ``reports/r12_fethiye_lcf_flat_ss_func.txt`` and ``reports/r12_fethiye_lcf_flat_ss_shift.txt``.
 
