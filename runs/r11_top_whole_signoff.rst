@@ -1,5 +1,5 @@
 r11 to r13: the top's whole sign-off, the scan clock and the partition again
-==========================================================================
+============================================================================
 
 r11 is the first whole sign-off of the top that ran to its verdict. It judged the layout of r10
 (commit e58f74c, rebuilt unchanged at d54e82a) with ``make signoff LEVEL=fethiye_lcf THREADS=10
