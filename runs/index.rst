@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures are at the SS corner with ideal clocks unless a
 row says otherwise, and times are in ps. A run's record is the file named in its first column.
-``signoff.csv`` is written by the sign-off command's ``--record`` (runs r12 and r13) and is not
+``signoff.csv`` is written by the sign-off command's ``--record`` (runs r13 and r14) and is not
 edited by hand.
 
 .. list-table::
@@ -223,6 +223,16 @@ edited by hand.
      - fethiye_lcf
      - abfda35, layout of 2385491 and fc3c3ff
      - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF FAIL (clocks), 25 passed
+     - +1.1, slack check passed
+     - 0
+     - +5.3
+     - 1
+     - 0
+     - 338,758 um2 die
+   * - `r14 <r11_top_whole_signoff.rst>`_
+     - fethiye_lcf
+     - 276227c, layout of r12
+     - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF OPEN, 25 passed, none failed
      - +1.1, slack check passed
      - 0
      - +5.3

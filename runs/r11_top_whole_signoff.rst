@@ -1,4 +1,4 @@
-r11 to r13: the top's whole sign-off, the scan clock and the partition again
+r11 to r14: the top's whole sign-off, the scan clock and the partition again
 ============================================================================
 
 r11 is the first whole sign-off of the top that ran to its verdict. It judged the layout of r10
@@ -169,3 +169,13 @@ What is left
     flow's own final reports, which have no TT scene and hold scan_en constant in both modes.
   * The scan input hold at u_lane_7 needs the top's shift-mode hold repair to see the partition's
     chains, which the functional-mode view hides.
+
+r14
+---
+
+r14 ran the whole sign-off again on r12's layout, with ``signoff run -j 12 signoff/fethiye_lcf.toml
+--record`` from commit 276227c, whose pending file lists every miss of this layout. It took 83
+minutes and ended in SIGNOFF OPEN: 25 checks passed, none failed, and ir, clocks, electrical and
+constrained were open on their listed rows, with the same figures as r12 (``signoff.csv`` unchanged).
+The lines are in ``reports/r14_fethiye_lcf_signoff.txt``.
+
