@@ -22,12 +22,12 @@ The design has two levels, built in ASAP7.
    * - lane partition
      - ``lcf_lane``
      - 8 (``u_lane_0`` to ``u_lane_7``)
-     - 37,000
+     - 75,000
      - 3 fakeregfile_32x46, 3 fakeregfile_128x64
    * - top
      - ``fethiye_lcf``
      - 1
-     - 38,000 of its own
+     - 82,000 of its own
      - 16 fakeram7_256x256
 
 Ports and registers are in the interface document. This document gives the function, the formats
@@ -565,9 +565,11 @@ Partition size and the search width
   The marker search width ``SEARCH_OFFSETS`` is 8. The first synthesis gave 76,625 partition cells at
   the planned width of 32 and 74,488 at 8. The search's comparisons are symbol matches at fixed window
   positions, which all offsets share, so the width moves the size by under 3%. The decoder alone is
-  53,000 cells, 28,000 of them in the key equation solver's 122 GF(2^10) multipliers. The planned size
-  of the partition is therefore about 74,500 cells, and 8 is the width nearest the plan's 37,000. Lock
-  takes up to 16 marker periods, 3.4 ms at a spacing of 4,096.
+  53,000 cells, 28,000 of them in the key equation solver's 122 GF(2^10) multipliers (run r01). The
+  first plan of 37,000 partition cells and 38,000 of the top's own left the decoder out of account, so
+  the planned sizes are corrected to 75,000 cells for the partition at ``SEARCH_OFFSETS`` = 8 and
+  82,000 for the top's own cells, which synthesis gave as 81,533 (run r12). Lock takes up to 16 marker
+  periods, 3.4 ms at a spacing of 4,096.
 
 Line rate and decoder throughput
   A lane word is 1,204.7 ps at 830.08 MHz. A codeword is 42.5 words, 51.2 ns, which is 75.5 core

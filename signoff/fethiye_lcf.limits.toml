@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 76000
+cells = 82000
 
 [limits]
 ir_drop_pct = 1.8
@@ -75,3 +75,7 @@ max = 0
 
 [[goal]]
 figure = "bench_eb_max_occupancy"
+
+[[goal]]
+figure = "die_area_um2"
+max = 342000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 74000
+cells = 75000
 
 [limits]
 ir_drop_pct = 1.2
@@ -40,3 +40,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_cw_cycles"
 max = 68.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20832
