@@ -78,10 +78,11 @@ define stage
 	fi
 endef
 
-# Every layout stage of the top reads the partition's views, and its tree the partition's latency
-COMMON = flow/common/setup.tcl $(BLOCK_VIEWS)
-POST_PLACE_COMMON = flow/common/corners.tcl
 LEVEL_DIR = flow/$(LEVEL)
+
+# Every layout stage of the top reads the partition's views, and its tree the partition's latency
+COMMON = flow/common/setup.tcl $(LEVEL_DIR)/setup.tcl $(BLOCK_VIEWS)
+POST_PLACE_COMMON = flow/common/corners.tcl
 
 synth: $(if $(BLOCK_LEFS),abstract-lane)
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_SS_LIBS), \
@@ -106,7 +107,7 @@ place: power
 	  $(LAYOUT) flow/common/place.tcl)
 
 cts: place
-	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/cts.tcl \
+	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/cts.tcl $(LEVEL_DIR)/clock.tcl \
 	  flow/common/cts_repair.tcl flow/common/shift_hold.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl && $(LAYOUT) flow/common/shift_hold.tcl)
 
@@ -116,7 +117,7 @@ route: cts
 
 # Repairs on extracted wires of the routed database, and the router again on the nets they touched
 eco: route
-	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/eco.tcl)
 
 # Final database, DEF and netlist, parasitics and the reports on them

@@ -7,11 +7,7 @@ read_stage cts_tree
 set ::clock_tree_built 1
 read_constraints
 define_timing_scenes
-if {$design eq "lcf_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
+set_level_layers
 set_wire_rc -clock -layer M5
 propagate_clocks
 estimate_parasitics -placement

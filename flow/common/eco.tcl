@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/$design/eco.tcl
 read_stage route
 
 # ENGINEERING CHANGE ON THE ROUTED DATABASE
@@ -11,10 +12,8 @@ read_constraints
 set timing_modes {func}
 define_timing_scenes
 propagate_clocks
-if {$design eq "lcf_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+set_level_layers
+if {$upper_layer_rc} {
   set_upper_layer_rc
 }
 set block [ord::get_db_block]
@@ -76,12 +75,11 @@ remove_fillers
 global_route -start_incremental
 
 # PORT BUFFERS
-# Timing repair after placement may take a port's buffer out, as it did at egress_tready. At the
-# top, a port that meets anything but one buffer of its own gets one again, and every port buffer is
-# kept from here on. Ports wired straight to partition pins stay as routed. The partition's port
-# buffers passed its sign-off, and it is kept as it was built.
+# Timing repair after placement may take a port's buffer out, as it did at egress_tready. Where the
+# level's settings ask for it, each is put back and every port buffer is kept from here on. Ports
+# wired straight to partition pins stay as routed.
 set added 0
-set port_terms [expr {$design eq "lcf_lane" ? {} : [$block getBTerms]}]
+set port_terms [expr {$eco_port_buffers ? [$block getBTerms] : {}}]
 foreach bterm $port_terms {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
@@ -135,27 +133,19 @@ if {[llength $padding]} {
 repair_design
 
 # TEST CONTROL TREES
-# scan_en and test_mode are held by case analysis in both modes, so no repair sees the slew on their
-# nets, which sign-off measures: 19 scan-mux pins of the partition were at 357 ps and 17 pins of the
-# top's test_mode tree at up to 407 ps, against 320. They are repaired with them left free for this
-# one step. The partition's test_mode tree met the limit, and the signed-off partition is kept as
-# it was built, so test_mode is freed at the top only. The top's scan inputs, held low in the
-# functional mode, cross the die to the partitions' chains, and 3 pins on them were at up to 350 ps.
-set test_controls [expr {$design eq "lcf_lane" ? "scan_en" : "scan_en test_mode scan_in*"}]
-unset_case_analysis [get_ports $test_controls]
+# The test controls are held by case analysis in both modes, so no repair sees the slew on their
+# nets, which sign-off measures: 19 scan-mux pins of the partition were at 357 ps against 320. The
+# level's controls are left free for this one step.
+unset_case_analysis [get_ports $eco_test_controls]
 repair_design
-set_case_analysis 0 [get_ports $test_controls]
+set_case_analysis 0 [get_ports $eco_test_controls]
 
 repair_timing -setup -setup_margin 10
 
-# Hold is repaired only where it fails. With any positive margin the repair also pads every endpoint
-# that meets hold narrowly: 8,444 buffers at the top where no hold failed, some on the partition
-# ports, whose reroute left 1,040 opens. The top repairs to a margin just under zero, which leaves
-# that padding out. The partition keeps the 5 ps with which it was signed off.
-set hold_margin [expr {$design eq "lcf_lane" ? 5 : -0.1}]
+# Hold is repaired only where it fails, to the level's margin
 proc repair_failing_hold {args} {
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $::hold_margin {*}$args
+    repair_timing -hold -hold_margin $::eco_hold_margin {*}$args
   }
 }
 repair_failing_hold
@@ -208,11 +198,7 @@ foreach flavor {R L SL} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {$design eq "lcf_lane"} {
-  set_thread_count 4
-} else {
-  set_thread_count 8
-}
+set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 run_hook detailed_route
 global_connect

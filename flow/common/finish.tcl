@@ -6,7 +6,7 @@ read_constraints
 set timing_modes {func shift}
 define_timing_scenes
 propagate_clocks
-if {$design eq "fethiye_lcf"} {
+if {$upper_layer_rc} {
   set_upper_layer_rc
 }
 

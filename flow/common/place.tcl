@@ -2,13 +2,7 @@ source flow/common/setup.tcl
 read_stage power
 read_constraints
 
-if {$design eq "lcf_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-  set density 0.70
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set density 0.65
-}
+set_level_layers
 
 # SCAN CLOCK
 # The net that takes the scan clock to the partitions is left to the tree builder. Buffered as data
@@ -25,7 +19,7 @@ hold_scan_clock 1
 
 # GLOBAL PLACEMENT
 run_hook place
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $place_density
 source flow/common/scan_stitch.tcl
 hold_scan_clock 0
 
@@ -108,7 +102,7 @@ dict for {group figures} $groups {
 }
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
-if {$design eq "fethiye_lcf"} {
-  report_checks -path_delay max -through [get_ports egress_tready] -group_path_count 3 \
-    -fields {slew cap fanout} -digits 1 > $reports/egress_tready.txt
+foreach port $place_path_reports {
+  report_checks -path_delay max -through [get_ports $port] -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $reports/$port.txt
 }

@@ -8,12 +8,8 @@ propagate_clocks
 set reports $flow_dir/route_reports
 file mkdir $reports
 
-# Signals stay below the supply layers: M6 in a partition, M7 at the top, whose M8 and M9 carry
-# only the power mesh
-if {$design eq "lcf_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+set_level_layers
+if {$upper_layer_rc} {
   set_upper_layer_rc
 }
 
@@ -84,13 +80,7 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 check_antennas -report_file $reports/antenna.txt
 
 # DETAILED ROUTE
-# The router's result depends on its thread count, so the count is fixed for each level: four in
-# the partition, eight at the top, whose routing took 15 minutes on four
-if {$design eq "lcf_lane"} {
-  set_thread_count 4
-} else {
-  set_thread_count 8
-}
+set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 run_hook detailed_route
 global_connect

@@ -31,6 +31,11 @@ proc read_constraints {} {
   set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7_* *xp*_ASAP7_* FAx1_* ICG*}
 }
 
+# Routing layers of the level, from its own settings
+proc set_level_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
 # Hooks of the layout engine in use, by step
 proc run_hook {step} {
   set hook $::env(HOOK_DIR)/$step.tcl
@@ -38,3 +43,5 @@ proc run_hook {step} {
     source $hook
   }
 }
+
+source flow/$design/setup.tcl

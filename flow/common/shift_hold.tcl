@@ -10,11 +10,7 @@ set ::clock_tree_built 1
 read_constraints
 set timing_modes {shift}
 define_timing_scenes
-if {$design eq "lcf_lane"} {
-  set_routing_layers -signal M2-M6 -clock M4-M6
-} else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
+set_level_layers
 set_wire_rc -clock -layer M5
 propagate_clocks
 estimate_parasitics -placement

@@ -1,0 +1,285 @@
+# CLOCK TREE
+# SLVT buffers keep the tree inside its insertion budget at the slow corner
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+
+# CLOCK ARRIVAL TARGETS
+# The egress registers are clocked with the capture-memory controller, 550 ps after the root at the
+# slow corner, and every register of both levels must stay within 120 ps of them. The tree builder
+# ignores latency set on pins, so delay buffers go in after it, one at a time on each short group:
+# ahead of the egress registers' leaf buffers, ahead of the top's earliest leaf buffers, and ahead of
+# each partition's clock pin, which is held to the top's mean less the partition's own latency.
+# Port budgets count from the mean arrival of the top's registers, so the floor keeps that mean
+# within a few ps of the egress registers: with a floor of 475 ps the mean came to about 490 ps,
+# and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
+# The targets stand 20 ps above the plan's 550 ps, because the routed tree came out 25 ps faster
+# than its estimate on M5 (egress registers 508 to 547 ps for a target of 550).
+proc core_arrival {pins {clock core_clk} {scene ss}} {
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no $clock arrival at [get_full_name [lindex $pins 0]]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc driver_input {net} {
+  set driver [[net_driver $net] getInst]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "leaf driver [$driver getName] has no input"
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_targets {} {
+  global block flow_dir partition_scan_pins
+  set egress_target 570.0
+  set top_floor 555.0
+  set delay_cell BUFx2_ASAP7_75t_R
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Registers of each leaf net, egress and others apart
+  set egress_leaves {}
+  set top_leaves {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set net [[$block findITerm $name] getNet]
+    if {[string match u_egress.* [string map {\\ {}} $name]]} {
+      dict lappend egress_leaves [$net getName] $pin
+    } else {
+      dict lappend top_leaves [$net getName] $pin
+    }
+  }
+
+  # Egress registers that share a leaf net with others get a leaf buffer of their own
+  set groups {}
+  set count 0
+  dict for {net_name pins} $egress_leaves {
+    set net [$block findNet $net_name]
+    if {[dict exists $top_leaves $net_name]} {
+      set leaf_master [[[net_driver $net] getInst] getMaster]
+      set xs [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 1}]
+      set ys [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 2}]
+      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+      set buffer [insert_buffer -buffer_cell [$leaf_master getName] -load_pins $pins -location $location \
+        -buffer_name clkbuf_egress_$count -net_name clknet_egress_$count]
+      set point [get_pins -of_objects $buffer -filter "direction == input"]
+      incr count
+    } else {
+      set point [get_pins [pin_name [driver_input $net]]]
+    }
+    dict set groups egress_$net_name [list $egress_target $point [lrange $pins 0 7]]
+  }
+  puts "clock targets: [dict size $egress_leaves] egress leaf nets, $count split"
+
+  # Top leaves under the floor
+  set top_means {}
+  dict for {net_name pins} $top_leaves {
+    set samples [lrange $pins 0 3]
+    set mean [core_arrival $samples]
+    lappend top_means $mean
+    if {$mean < $top_floor - 10} {
+      set point [get_pins [pin_name [driver_input [$block findNet $net_name]]]]
+      dict set groups top_$net_name [list $top_floor $point $samples]
+    }
+  }
+  set top_mean [expr {max([tcl::mathop::+ {*}$top_means] / [llength $top_means], $top_floor + 15)}]
+
+  # Partition clock pins, from the partition's own mean latency at the slow corner
+  set lane_report [file dirname $flow_dir]/lcf_lane/final_reports/insertion.txt
+  set lane_latency ""
+  set report [open $lane_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^core_clk\s+ss\s+registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_latency]} {
+      break
+    }
+  }
+  close $report
+  if {$lane_latency eq ""} {
+    error "no core_clk latency in $lane_report"
+  }
+  set lane_target [expr {$top_mean - $lane_latency}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+      set pin [get_pins [$inst getName]/core_clk]
+      dict set groups [$inst getName] [list $lane_target $pin [list $pin]]
+    }
+  }
+  puts [format "clock targets: egress %.0f ps, top floor %.0f ps, partition pins %.0f ps (top mean %.0f, partition %.0f)" \
+    $egress_target $top_floor $lane_target $top_mean $lane_latency]
+
+  # One delay buffer a round on each group short of its target by more than half a buffer
+  set delays 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {key group} $groups {
+      lassign $group target point samples
+      set mean [core_arrival $samples]
+      if {$mean >= $target - 12} {
+        continue
+      }
+      set iterm [$block findITerm [get_full_name $point]]
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {min($y + 1500, [[$block getCoreArea] yMax] - 1000)}]
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $point] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+      incr delays
+      incr added
+    }
+    puts "clock targets: round $round, $added delay buffers"
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  dict for {key group} $groups {
+    lassign $group target point samples
+    puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" $key $target [core_arrival $samples]]
+  }
+
+  # SCAN CLOCK AT THE PARTITIONS
+  # In shift mode the top's registers take the scan clock through the root muxes and the core_clk
+  # tree, and the partitions' registers through the scan tree and their own. The side that comes
+  # early is delayed: the root muxes' scan inputs together, then each partition pin to the top
+  # registers' mean less the partition's own scan latency. The gaps run to hundreds of ps, so
+  # several buffers go in a round.
+  set_mode shift
+  set scan_registers [all_registers -rise_clock [get_clocks scan_clk] -edge_triggered -clock_pins]
+  set scan_samples {}
+  set index 0
+  foreach pin $scan_registers {
+    if {$index % 50 == 0 && ![get_property [$pin instance] is_macro]} {
+      lappend scan_samples $pin
+    }
+    incr index
+  }
+  set lane_scan_latency ""
+  set report [open $lane_report]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^scan_clk\s+ss_shift\s+registers\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> lane_scan_latency]} {
+      break
+    }
+  }
+  close $report
+  if {$lane_scan_latency eq ""} {
+    error "no scan_clk latency in $lane_report"
+  }
+
+  # Scan tree inputs other than partition pins
+  set scan_entries {}
+  set pending [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend scan_entries $iterm
+      }
+    }
+  }
+  puts "clock targets: scan_clk enters the top's trees at [join [lmap iterm $scan_entries {pin_name $iterm}]]"
+
+  set scan_delays 0
+  for {set round 0} {$round < 12} {incr round} {
+    set scan_mean [core_arrival $scan_samples scan_clk ss_shift]
+    set lane_pins [lmap iterm $partition_scan_pins {get_pins [pin_name $iterm]}]
+    set lane_mean [expr {[core_arrival $lane_pins scan_clk ss_shift] + $lane_scan_latency}]
+    set short [expr {$lane_mean - $scan_mean}]
+    puts [format "clock targets: scan round %d, top registers %.0f ps, partition registers %.0f ps" $round $scan_mean $lane_mean]
+    if {$short < 12} {
+      break
+    }
+    foreach iterm $scan_entries {
+      set pin [get_pins [pin_name $iterm]]
+      lassign [$iterm getAvgXY] found x y
+      for {set step 0} {$step < max(1, min(8, int($short / 25)))} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkdelay_scan_$scan_delays -net_name clkdelay_scan_net_$scan_delays
+        incr scan_delays
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set scan_mean [core_arrival $scan_samples scan_clk ss_shift]
+  set scan_target [expr {$scan_mean - $lane_scan_latency}]
+  puts [format "clock targets: scan_clk partition pins %.0f ps (top registers %.0f, partition %.0f)" \
+    $scan_target $scan_mean $lane_scan_latency]
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach iterm $partition_scan_pins {
+      set pin [get_pins [pin_name $iterm]]
+      set short [expr {$scan_target - [core_arrival [list $pin] scan_clk ss_shift]}]
+      if {$short < 12} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {min($y + 1500, [[$block getCoreArea] yMax] - 1000)}]
+      for {set step 0} {$step < max(1, min(8, int($short / 25)))} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkdelay_scan_$scan_delays -net_name clkdelay_scan_net_$scan_delays
+        incr scan_delays
+        incr added
+      }
+    }
+    puts "clock targets: scan round $round, $added delay buffers"
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+
+  # The scan clock is held off in the functional mode, where every later repair runs, so its nets
+  # from the root to each partition pin are kept as built
+  set kept 0
+  foreach iterm $partition_scan_pins {
+    set pin [get_pins [pin_name $iterm]]
+    puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" [pin_name $iterm] $scan_target \
+      [core_arrival [list $pin] scan_clk ss_shift]]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr kept
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      $driver setDoNotTouch 1
+      set net [[driver_input $net] getNet]
+    }
+  }
+  puts "clock targets: $scan_delays scan delay buffers, $kept scan clock nets kept"
+  set_mode func
+}

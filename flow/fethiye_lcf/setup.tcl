@@ -1,0 +1,15 @@
+# LAYERS
+# Signals stay below M7. M8 and M9 carry only the power mesh, and have no resistance in the
+# platform's values, so they get the extraction rules' values wherever wires are extracted.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set upper_layer_rc 1
+
+# PLACEMENT
+set place_density 0.65
+set place_path_reports {egress_tready}
+
+# ROUTING
+# The router's result depends on its thread count, so the count is fixed for each level: eight at
+# the top, whose routing took 15 minutes on four
+set route_threads 8

@@ -1,0 +1,11 @@
+# PORT BUFFERS
+# The partition's port buffers passed its sign-off, and they are kept as they were built
+set eco_port_buffers 0
+
+# TEST CONTROL TREES
+# The partition's test_mode tree met the slew limit, so only scan_en is freed for its repair
+set eco_test_controls {scan_en}
+
+# HOLD MARGIN
+# The partition keeps the 5 ps with which it was signed off
+set eco_hold_margin 5
