@@ -110,12 +110,11 @@ def check_keepouts(halo):
 # SETTINGS
 # The routing layers that the flow sets must match the level's limits
 routing = limits.get("routing", {})
-place_script = Path("flow/common/place.tcl").read_text()
+level_setup = Path(f"flow/{LEVEL}/setup.tcl").read_text()
 top_layer = routing.get("top_layer")
-if LEVEL == "lcf_lane":
-    signal = re.search(r'design eq "lcf_lane".*?-signal M\d-(M\d)', place_script, re.S).group(1)
-else:
-    signal = re.search(r'else \{.*?-signal M\d-(M\d)', place_script, re.S).group(1)
+found = re.search(r'^set signal_layers M\d-(M\d)\s*$', level_setup, re.M)
+check(found is not None, "signal layers set in the level's setup")
+signal = found.group(1) if found else None
 check(signal == top_layer, f"signal routing up to {signal}, limit {top_layer}")
 signal_layers = {layer for name, (layer, x, y) in pins.items() if name not in ("VDD", "VSS")}
 check(max(int(layer[1:]) for layer in signal_layers) <= int(top_layer[1:]), f"signal pins on {sorted(signal_layers)}")
