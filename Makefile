@@ -135,8 +135,8 @@ gds: finish
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR) $(CHECK_ARGS)
 
-# The partition's abstract and one timing view per corner, each corner in a session of its own, from
-# the routed partition
+# The partition's abstract and one timing view per corner from the routed partition, each corner and
+# mode in a session of its own, the shift mode's scan arcs joined to the functional view
 abstract:
 	$(MAKE) gds LEVEL=lcf_lane
 	$(MAKE) abstract-views LEVEL=lcf_lane
@@ -145,9 +145,13 @@ abstract-lane:
 	$(MAKE) abstract
 
 abstract-views:
-	$(call stage,abstract,$(FLOW_DIR)/final.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl, \
-	  CORNER=ss $(LAYOUT) flow/common/abstract.tcl && CORNER=tt $(LAYOUT) flow/common/abstract.tcl && \
-	  CORNER=ff $(LAYOUT) flow/common/abstract.tcl)
+	$(call stage,abstract,$(FLOW_DIR)/final.odb $(SDC_FILE) $(COMMON) flow/common/abstract.tcl scripts/merge_views.py, \
+	  for corner in ss tt ff; do \
+	    CORNER=$$corner VIEW_MODE=shift $(LAYOUT) flow/common/abstract.tcl && \
+	    CORNER=$$corner VIEW_MODE=func $(LAYOUT) flow/common/abstract.tcl && \
+	    $(PYTHON_EXE) scripts/merge_views.py --func $(FLOW_DIR)/$(LEVEL)_$${corner}_func.lib \
+	      --shift $(FLOW_DIR)/$(LEVEL)_$${corner}_shift.lib --out $(FLOW_DIR)/$(LEVEL)_$$corner.lib || exit 1; \
+	  done)
 
 images: place
 	$(call stage,images,$(FLOW_DIR)/place.def flow/common/images.py, \
@@ -262,20 +266,35 @@ flat-timing:
 	done; \
 	exit $$status
 
+CHECK_DIR = build/check
+
 # SIGN-OFF
-# The sign-off command on the level, then flat timing and the own target checks; either failing fails
-# the target. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# Each level built to GDS, the sign-off command on it, then flat timing and the own target checks.
+# With no LEVEL the partition goes first, since the top's levels check reads the partition's run.
+# The target fails unless every level ends in SIGNOFF PASS and its flat timing passes.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),lcf_lane fethiye_lcf)
+
 .PHONY: signoff
 
 signoff:
-	@status=0; \
-	signoff run -j $(THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) flat-timing LEVEL=$(LEVEL) || status=1; \
+	@mkdir -p $(CHECK_DIR); \
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) flow LEVEL=$$level || exit 1; \
+	  if [ $$level = lcf_lane ]; then $(MAKE) abstract || exit 1; fi; \
+	  signoff run -j $(THREADS) signoff/$$level.toml --out $(CHECK_DIR)/$${level}_signoff $(SIGNOFF_ARGS) \
+	    > $(CHECK_DIR)/$${level}_signoff.txt 2>&1; \
+	  cat $(CHECK_DIR)/$${level}_signoff.txt; \
+	  if ! grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$${level}_signoff.txt; then \
+	    echo "$$level: not signed off"; status=1; \
+	  fi; \
+	  $(MAKE) flat-timing LEVEL=$$level || status=1; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each sign-off call gets a folder of its own, because a run empties its folder first
-CHECK_DIR = build/check
 SIGNOFF = signoff run -j $(THREADS)
 
 .PHONY: check check-bench check-flow check-early

@@ -64,7 +64,10 @@ def main():
     if missing:
         sys.exit("gds_merge: no layout for " + ", ".join(sorted(missing)))
 
-    layout.write(args.out)
+    # Without the write time a rebuild gives the same bytes, and a run that names the GDS still holds
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds_merge: wrote {args.out}, top cell {top_name}, {layout.cells()} cells")
 
 

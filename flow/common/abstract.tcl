@@ -2,29 +2,19 @@ source flow/common/setup.tcl
 read_stage final
 
 # The view carries the block's own timing only: ports have no driving cell, since the top's
-# cells drive them. With a driver the clock port's cell delay would enter every arc.
+# cells drive them. With a driver the clock port's cell delay would enter every arc. Each mode's view
+# is written in a session of its own, and the shift view's scan arcs then join the functional one.
+set view_mode $::env(VIEW_MODE)
 set timing_view 1
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $view_mode
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $flow_dir/final.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $flow_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $flow_dir/${design}_${corner}_$view_mode.lib
 
-# The view is written in the functional mode, which holds scan_clk off, so its pin comes out as a
-# plain input. The top's tree builder then took it for data, and the scan clock reached the eight
-# partitions through a chain of repair buffers, 800 ps apart. It is marked as the clock pin it is.
-set view [open $flow_dir/${design}_$corner.lib]
-set text [read $view]
-close $view
-set marked [regsub {(pin\("scan_clk"\) \{\s*direction : input;)} $text "\\1\n      clock : true;" text]
-if {$marked != 1} {
-  error "abstract: no scan_clk pin in the $corner view"
-}
-set view [open $flow_dir/${design}_$corner.lib w]
-puts -nonewline $view $text
-close $view
-if {$corner eq "ss"} {
+if {$corner eq "ss" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 
   # The clock pins reach 0.25 um past the north and south edges, and the blockage of each layer
