@@ -1,0 +1,840 @@
+Fethiye-LCF integration notes
+=============================
+
+Fethiye-LCF is the eight-lane capture front end of a scale-up link protocol analyzer chip. Eight lane partitions
+(``lcf_lane``, instances ``u_lane_0`` to ``u_lane_7``) each take one 106.25 Gb/s PAM4 lane from its
+SerDes, and the top (``fethiye_lcf``) writes their trace records into 16 fakeram7_256x256 banks and
+drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller at 1.475 GHz. The
+function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
+interface. These notes give what the chip needs to build the block in.
+
+The partition is signed off (SIGNOFF PASS, run r13). The top is not. Its last whole sign-off, r14 on
+r12's layout, ended in SIGNOFF OPEN, with the static IR drop, the port registers' clock skew, the
+clock-pin slew at TT, 14 pins of the scan_en tree, 1,036 ports without a top buffer and 32
+unconstrained scan outputs in the shift mode listed as misses (Runs, r11 to r14). The top's layout
+is being reworked: port buffers in a strip along its south edge, a new clock structure for the
+egress registers and a denser power grid. Every figure below names the run that made it, and the
+figures of r12's layout are kept in tables so that the next run replaces them row by row.
+
+The trace banks and register files have a typical view only, which sign-off derates by 10% at every
+corner, and their power is the specification's figure per macro. Figures that rest on them are
+marked as estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - routing
+     - run
+   * - ``lcf_lane``
+     - 102.60 x 203.04 um, 20,832 um2
+     - 100.44 x 200.88 um, 1.08 um margins
+     - M1 to M6, supply pins on M6
+     - r13 (layout of r08)
+   * - ``fethiye_lcf``
+     - 907.20 x 373.41 um, 338,758 um2
+     - 905.04 x 371.25 um, 1.08 um margins
+     - M1 to M7, M8 and M9 power only
+     - r12, r14
+
+The eight partitions stand in a row on the top's south edge, unmirrored, lane 0 at the west end, at a
+pitch of 111.024 um with channels of 8.42 um that carry wires only. Each partition's lane pins are on
+its own south edge, 1.08 um above the die edge, and the top's lane ports lie directly under them, so
+lane K's SerDes faces partition K. Above the row are the 50 um crossbar strip, the 84 um bank row
+with bank pair K above partition K, and the 30 um north strip that holds the egress registers under
+the egress pins (Fethiye-LCF specification, Floorplan). The die-area goal allows the top to grow to
+342,000 um2 for a strip of port buffers along its south edge. In r12 the lane ports are wired
+straight to the partitions' pins with no buffer at the top, and the partition's own input buffer sits
+right behind each pin.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 and pins on the west and east edges on M4. The
+``core_clk`` and ``rx_lane_clk`` pins stand on M5 tracks, ``core_clk`` at the middle of the top's
+north edge and each lane clock at the middle of its partition's south edge.
+
+.. list-table:: Top pins (r12's layout)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position
+   * - north
+     - M5
+     - ``core_clk``
+     - 1
+     - x = 453.6 um, the centre
+   * - north
+     - M5
+     - ``core_rst_n``, ``egress_tdata[1023:0]``, ``egress_tkeep[127:0]``, ``egress_tlast``,
+       ``egress_tdest[2:0]``, ``egress_tvalid``, ``egress_tready``
+     - 1,159
+     - x = 318.4 to 575.3 um; ``egress_tready`` at 485.3 um
+   * - south
+     - M5
+     - ``rx_lane_clk_K``, ``rx_rst_n_K``, ``rx_data_K[127:0]``, K = 0 to 7
+     - 1,040
+     - under partition K's pins, x = 64.7 to 871.2 um
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
+       ``ring_out_data[15:0]``
+     - 36
+     - y = 41.8 to 223.6 um
+   * - east
+     - M4
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 75
+     - y = 0.7 to 372.5 um
+   * - die
+     - M9
+     - ``VDD``, ``VSS``
+     - 45 and 46 straps
+     - the M9 straps are the supply pins
+
+.. list-table:: Partition pins (r13)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position
+   * - south
+     - M5
+     - ``rx_lane_clk``, ``rx_rst_n``, ``rx_data[127:0]``
+     - 130
+     - clock at x = 51.3 um, data at 62.4 to 80.7 um
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``trace_data[127:0]``, ``trace_valid``, ``trace_last``,
+       ``trace_credit``, ``deskew_arm``, ``deskew_marker``, ``deskew_release``, ``lane_locked``,
+       ``timestamp[63:0]``, ``lane_index[2:0]``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 215
+     - clock at x = 51.3 um, trace data at 54.6 to 72.9 um, timestamp at 73.0 to 82.1 um
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
+     - 19
+     - y = 23.8 to 39.8 um
+   * - east
+     - M4
+     - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - 17
+     - y = 24.5 to 30.1 um
+   * - die
+     - M6
+     - ``VDD``, ``VSS``
+     - M6 straps
+     - 114 pin shapes a rail as sign-off reads them
+
+``lane_index`` is tied to K at each partition instance in the top's RTL, and the partitions' scan
+pins reach the top's east edge through the top (``scan_in[4K+3:4K]`` and ``scan_out[4K+3:4K]`` are
+partition K's chains).
+
+Power
+-----
+
+The partition has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and grids over the register
+files onto their M4 supply pins. Its M6 straps are its supply pins. At the top, M7 straps (0.544 um
+at a 10.8 um pitch) cross the whole die and join the partitions' M6 pins and the top's own M5 and M6
+grid. The M8 and M9 straps are 1.6 um wide, each rail every 20 um, and carry power only. The top's
+supply pins are its M9 straps.
+
+Sign-off feeds the top's grid at one point a rail every 40 um on the M9 straps, 207 points a rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 8.68 + 40 i, i = 0 to 22
+     - 21.071 + 40 j, j = 0 to 8
+   * - ``VSS``
+     - 6.08 + 40 i, i = 0 to 22
+     - 21.071 + 40 j, j = 0 to 8
+
+The drop figures below hold only where the chip's bumps feed these straps at this pitch or closer.
+A run of r11's layout with each bump fed over a 16 um pad in place of one point gave 2.83% on VDD, so
+the model of the feed is not what sets the top's drop (Runs, r11 to r14).
+
+The static drop of the two levels adds, so the specification's 3% a rail is shared out as 1.2% inside
+a partition and 1.8% at the top. All figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - ``lcf_lane``
+     - 1.2%
+     - 1.06% (7.4 mV), met
+     - 0.92% (6.5 mV), met
+     - r13
+   * - ``fethiye_lcf``
+     - 1.8%
+     - 5.08% (35.5 mV), missed
+     - 5.02% (35.2 mV), missed
+     - r12, r14
+   * - both, added
+     - 3%
+     - 6.14%, missed
+     - 5.94%, missed
+     -
+
+The top's worst drop lies in the rows just above the bank row (y about 341 um), among clock, hold and
+macro clock buffers. Power at TT is 79.4 mW a partition (r13) and 0.90 W for the whole block with the
+partitions (r12), both estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - top pin
+     - partition pin
+     - period
+   * - ``core_clk``
+     - north edge, centre, M5
+     - north edge, x = 51.3 um, M5
+     - 677.966 ps
+   * - ``rx_lane_clk_K``
+     - south edge, under partition K's pin, M5
+     - south edge, x = 51.3 um, M5
+     - 1,204.58 ps (830.08 MHz + 100 ppm)
+   * - ``ring_clk``
+     - west edge, y = 73.7 um, M4
+     - west edge, y = 39.8 um, M4
+     - 4,000 ps
+   * - ``scan_clk``
+     - east edge, y = 209.5 um, M4
+     - north edge, x = 48.8 um, M5
+     - 5,000 ps, shift mode only
+
+``core_clk`` is shared with the capture-memory controller, whose registers take it 550 ps after the
+root pin at the slow corner. The top's tree aims the egress registers at that time, and every
+register of both levels must lie within 120 ps of every other. We count insertion from the top's pin
+for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - limit
+     - SS
+     - FF
+     - run
+   * - ``core_clk``, top
+     - 650 ps
+     - 495.0 to 592.7 ps, mean 527.0 ps
+     - 333.4 to 389.4 ps
+     - r12, flat timing
+   * - ``core_clk``, partitions, from the top pin
+     - 650 ps
+     - 527.7 to 559.4 ps, 20.4 ps inside each
+     - 336.6 to 361.6 ps, 17.1 ps inside each
+     - r12, flat timing
+   * - ``core_clk``, every register of both levels
+     - 120 ps apart
+     - 97.7 ps apart, met
+     - 55.9 ps apart
+     - r12, flat timing
+   * - ``core_clk``, partition alone, from its pin
+     - 250 ps, 60 ps skew
+     - 222.0 to 242.5 ps, 20.4 ps skew
+     -
+     - r13
+   * - ``core_clk``, egress registers and ``egress_tready`` select copies
+     - 550 +/- 25 ps at SS
+     - 528.2 to 592.7 ps, mean 550.8 ps, missed
+     - 349.2 to 385.8 ps, mean 364.9 ps
+     - r12, flat timing
+   * - ``rx_lane_clk``, from the partition pin
+     - 380 ps, 60 ps skew
+     - 159.4 to 173.1 ps, 13.6 ps skew
+     - 98.1 to 109.2 ps, 11.1 ps skew
+     - r12, flat timing
+   * - ``ring_clk``, mean arrival
+     -
+     - 651.7 ps at the top, 150.6 ps in the partition from its pin
+     - 450.0 ps, 95.4 ps
+     - r14, r13
+   * - ``scan_clk``, shift mode
+     -
+     - top 712.9 to 810.6 ps, partitions 728.1 to 779.6 ps
+     - top 443.1 to 511.1 ps, partitions 460.2 to 496.0 ps
+     - r12, flat timing
+
+Against the controller's 550 ps, the registers of both levels lie from 55.0 ps before to 42.7 ps after
+it at SS. The egress registers spread over 64.5 ps around a mean of 550.8 ps, which misses the
++/-25 ps band (Runs, r11 to r14). The FF figures come from the FF sessions of r12's flat timing,
+which are not among the run's report excerpts.
+
+Egress port
+-----------
+
+The egress outputs leave flops under their pins, and ``egress_tready`` reaches only the 36 copies of
+the output select flop, through an AND with ``egress_tvalid`` and an XOR at each copy (Fethiye-LCF
+specification, Boundary timing). The constraints give the controller this window at the top's pins,
+counted from its own clock edge:
+
+* ``egress_tdata``, ``egress_tkeep``, ``egress_tlast``, ``egress_tdest`` and ``egress_tvalid``
+  change no earlier than the edge and are stable from 338 ps after it (677.966 - 340) until the next
+  edge.
+* ``egress_tready`` must be driven within 305 ps of the edge and held until the next edge.
+
+Sign-off counts both budgets from the register whose clock arrival is nearest the mean of the top's
+``core_clk`` registers, not from 550 ps. That mean is 530.9 ps at SS, 419.4 ps at TT and 360.7 ps at
+FF (r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - setup slack
+     - hold slack
+     - run
+   * - egress outputs
+     - 340 ps max, 0 ps min output delay
+     - +35.5 ps at SS (``egress_tdata``)
+     - +109.5 ps at SS, +53.8 ps at FF
+     - r14
+   * - ``egress_tready`` to the select copies
+     - 305 ps max, 0 ps min input delay
+     - +19.6 ps at SS
+     - +6.3 ps at FF
+     - r14
+   * - ``egress_tready``, the flow's own timer
+     - 305 ps
+     - +18.2 ps
+     -
+     - r12's layout
+   * - port registers about their mean
+     - 33.9 ps
+     - 64.2 ps at SS and 42.5 ps at TT, missed; met at FF
+     -
+     - r12, r14
+
+Counted from the controller's 550 ps in place of the 530.9 ps mean, the outputs gain about 19 ps of
+setup and lose as much hold, and ``egress_tready`` keeps only about +0.5 ps at SS. That figure is
+derived from r14's slack and mean, and no run has timed it.
+
+Lane, deskew, trace and ring ports
+----------------------------------
+
+``rx_data`` is timed at 480 ps max and 0 ps min from ``rx_lane_clk`` at the partition's pin, since
+the SerDes launches it from its own recovered clock. The partition's input registers met it with
++363.8 ps of setup and +126.3 ps of hold at SS (r13). The top adds only its wire from the south pin to
+the partition's pin right above it.
+
+The deskew, timestamp, trace and credit pins between the top and the partitions stay inside the
+block, with a register at each end. Flat timing of r12's layout passed every one of them at SS, the
+worst at +16.8 ps of setup (``trace_data`` into the crossbar from ``u_lane_1``) and +89.6 ps of hold
+(``timestamp`` into ``u_lane_6``).
+
+The chip ring enters and leaves on the west edge at 2.0 ns input and output delay against
+``ring_clk`` as it reaches the ring master. A packet is three 16-bit flits on consecutive cycles
+followed by at least one idle cycle (Fethiye-LCF specification, Ring packets). Nodes 0 to 8 are
+this block, and packets for nodes 9 to 15 pass from ``ring_in`` to ``ring_out``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - top pin
+     - clears
+     - bound in the constraints
+   * - ``core_rst_n``
+     - north edge, M5
+     - every core-domain register of the top and the partitions, the bank pairs and the credits
+     - 2 ns from the top pin, 500 ps from the partition pin to each first synchronizer stage
+   * - ``ring_rst_n``
+     - west edge, M4
+     - the ring master and nodes; registers keep their values
+     - as ``core_rst_n``
+   * - ``rx_rst_n_K``
+     - south edge, under partition K, M5
+     - lane K's front end and elastic buffer; its bonded port is disarmed
+     - as ``core_rst_n``
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in every domain
+and level that uses it. Every reset must be held low for at least 40 ns (ten ``ring_clk`` cycles)
+with all clocks running, so that every synchronizer and handshake it clears sees it. No order between
+the resets is needed. Each may be asserted alone at any time, with the effects given in the
+Fethiye-LCF specification, Resets, and no port accepts a transfer while the logic behind it is in
+reset (``egress_tvalid`` is low during a core reset). In the shift mode ``test_mode`` holds the
+synchronizers' outputs inactive.
+
+The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns, all three together,
+and an access in the first cycle after each, on the RTL and on the synthesized and routed netlists
+(gate-level runs of r14). After a core reset alone the front ends keep their lock with the reset
+``marker_spacing``, so the bench holds the lanes' ``rx_rst_n`` low while the configuration is written
+again, and the chip's software should do the same.
+
+Register ring bring-up
+----------------------
+
+Registers are reached over the ring, node 8 for the top and node K for partition K (Fethiye-LCF
+interface, Top registers and Lane partition registers). The master keeps one request on the internal
+ring and answers a request with an error after 256 ring cycles without a response. The sequence that
+the top bench uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - action
+     - result
+   * - 1
+     - Hold ``core_rst_n``, ``ring_rst_n`` and every ``rx_rst_n_K`` low for at least 40 ns, all
+       clocks running.
+     -
+   * - 2
+     - Release ``core_rst_n`` and ``ring_rst_n``.
+     - A node takes the ring two ``ring_clk`` cycles after ``ring_rst_n`` rises. A packet that starts
+       earlier is dropped whole, so the first access may go unanswered.
+   * - 3
+     - Read ``top_id`` (node 8, 0x00) and each ``lane_id`` (node K, 0x00).
+     - 0x4C430008, and 0x4C430000 + K
+   * - 4
+     - Write ``port_mode`` (node 8, 0x01), for example 0xA for two x4 ports.
+     -
+   * - 5
+     - Write ``trace_map`` (node 8, 0x02) if lane K is not to use pair K, and read
+       ``trace_map_applied`` (0x03).
+     - The map applies at the lane's next record boundary.
+   * - 6
+     - For each lane, write ``marker_spacing`` (0x02, 4,096 in service) and ``trace_length`` (0x03,
+       1 to 20 payload words).
+     - Written while the lane is in reset, sent to the lane domain when it leaves reset.
+   * - 7
+     - Release ``rx_rst_n_K`` of each lane in use.
+     - Lock within 16 marker periods, 3.4 ms at a spacing of 4,096, shown in bit 0 of
+       ``lane_status`` (0x04).
+   * - 8
+     - Write ``lane_control`` (0x01): bit 0 ``capture_en``, bit 1 ``idle_suppress``.
+     - Records start.
+   * - 9
+     - Poll ``deskew_status`` (node 8, 0x04).
+     - Bits 15:8 set for every bonded lane once its port is released.
+
+Scan
+----
+
+Each partition has four chains and the top four, on 36 top pins in all. Chains are ordered by place
+along a space-filling curve over each clock domain's flops, the south-most domain first, and cut to
+equal length, with no chain ending on a synchronizer's first stage. A DLLx1 lockup latch, open while
+its launching clock is low, follows the last flop of a domain wherever a chain goes on into another.
+The scan flops (SDFH) have only an inverted output, so a chain may invert its data, and the chain file
+gives each chain's parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain and pins
+     - flops
+     - order
+     - lockup latches
+     - output against input
+   * - ``lcf_lane``
+     - 0, ``scan_in[4K]`` to ``scan_out[4K]``
+     - 2,527
+     - 1,702 ``rx_lane_clk``, then 156 ``ring_clk``, then 669 ``core_clk``
+     - 2
+     - inverted
+   * - ``lcf_lane``
+     - 1, bit 4K+1
+     - 2,527
+     - ``core_clk``
+     - 0
+     - inverted
+   * - ``lcf_lane``
+     - 2, bit 4K+2
+     - 2,526
+     - ``core_clk``
+     - 0
+     - true
+   * - ``lcf_lane``
+     - 3, bit 4K+3
+     - 2,527
+     - ``core_clk``
+     - 0
+     - inverted
+   * - ``fethiye_lcf``
+     - 0, ``scan_in[32]`` to ``scan_out[32]``
+     - 6,008
+     - 601 ``ring_clk``, then 5,407 ``core_clk``
+     - 1
+     - true
+   * - ``fethiye_lcf``
+     - 1, bit 33
+     - 6,009
+     - ``core_clk``
+     - 0
+     - inverted
+   * - ``fethiye_lcf``
+     - 2, bit 34
+     - 6,008
+     - ``core_clk``
+     - 0
+     - true
+   * - ``fethiye_lcf``
+     - 3, bit 35
+     - 6,008
+     - ``core_clk``
+     - 0
+     - true
+
+The chains are those of the layouts of r13 (10,107 flops a partition) and r12 (24,033 flops at the
+top). All 36 chains shift together, so a load takes 6,009 ``scan_clk`` cycles, 30.0 us at 200 MHz.
+
+In the shift mode ``test_mode`` and ``scan_en`` are 1, a clock multiplexer at the root of each
+domain selects ``scan_clk``, and every data port is timed at 2.0 ns input and output delay against
+``scan_clk`` at the mean arrival of the level's registers. The scan outputs are gated low by
+``test_mode`` at each chain's pin, so in the functional mode they carry no function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift-mode figure
+     - value
+     - run
+   * - setup slack, the top's worst
+     - +1,264.6 ps at SS
+     - r14
+   * - hold slack, sign-off
+     - +5.3 ps (top), +9.8 ps (partition)
+     - r14, r13
+   * - hold across the boundary, timestamp and trace paths
+     - +79.8 ps at SS
+     - r12, flat timing
+   * - hold from ``scan_in[31]`` into ``u_lane_7``'s chain
+     - -11.5 ps at SS, -13.9 ps at FF, missed
+     - r12, flat timing
+   * - the partitions' 32 ``scan_out`` ports at the top
+     - unconstrained, missed
+     - r14
+
+A scan shift simulation of the netlists through every chain is ``make scan-sim``. No run record holds
+its result on the present layouts yet.
+
+Elastic buffer in the sustained run
+-----------------------------------
+
+The sustained run is the top bench's ``workload`` run: two bonded x4 ports, lanes 0 to 3 at +100 ppm
+and lanes 4 to 7 at -100 ppm, every lane at line rate with skew inside each port, uncorrectable
+codewords on lanes 0 and 5, a marker spacing of 16, and at least 10 marker periods after the
+deskew release. It prints the worst elastic-buffer high-water mark read over the ring
+(``eb_max_occupancy``) and the flits lost between the lanes and the egress (``lost_flits``), checks
+that no lane's high-water mark grows from marker to marker by more than one word, and reads
+``eb_slips`` and the deskew error counters. The figures come from the RTL and do not rest on the
+macros' views.
+
+The run that made the present figures put lane 0 and lane 4 at 0 ns, lanes 1 and 5 at 23.5 ns and
+the others at random skews up to 23.5 ns. The specification asks for 25 ns, and the run is being
+changed to it. The last column below stays empty until that run is recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - workload run at 23.5 ns (r14)
+     - workload run at 25 ns (not yet recorded)
+   * - ``eb_max_occupancy``, of 32
+     - 26
+     -
+   * - worst occupancy during the first hold, lanes 0 to 7
+     - 24, 7, 25, 14, 26, 6, 10, 8
+     -
+   * - high-water mark over about a marker period after the first hold, lanes 0 to 7
+     - 23, 6, 24, 13, 25, 5, 9, 7
+     -
+   * - ``eb_slips``, every lane
+     - 0
+     -
+   * - deskew errors, both ports
+     - 0
+     -
+   * - ``lost_flits``
+     - 0
+     -
+
+The leading lanes keep their skew in the buffer, so lanes 0, 2 and 4 come highest. The
+specification's budget for 25 ns is 29 words during the first hold and 26 after it, under the hold
+timeout at 28 (Fethiye-LCF specification, Sizes and margins). r12 gave the same
+``eb_max_occupancy`` and ``lost_flits``, and the per-lane marks are from r14's log of the run.
+
+Constraints and exceptions
+--------------------------
+
+Each level has one constraints file for both modes, ``func`` and ``shift``, chosen by
+``SIGNOFF_MODE``, arranged by clock and interface. The partition's file also serves its timing views.
+In the tables, P rows are the partition's exceptions and T rows the top's, one row for each statement
+as sign-off counts it. Endpoints are those that sign-off's audit of the functional mode found under
+each statement at SS (r13 for the partition, r14 for the top). The tables follow the constraints that
+those two runs read.
+
+No exception is a multicycle path, and no false path lies inside one clock. Every false path removes
+the hold check only and starts at an asynchronous or static input port or at a clock asynchronous to
+the capturing one, so no proof or testbench assertion is required of any. The crossings under them
+are listed in each level's sign-off configuration and checked there.
+
+.. list-table:: Partition (``lcf_lane``)
+   :header-rows: 1
+   :widths: 4 6 20 18 26 26
+
+   * - row
+     - mode
+     - constraint
+     - from, to
+     - reason
+     - covered by
+   * - P1
+     - func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - The clock multiplexers pass the functional clocks and the reset synchronizers work.
+     - The benches and gate-level runs drive it low (r13).
+   * - P2
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - Scan multiplexers select the functional data.
+     - The RTL and equivalence checks compare with it at 0, as sign-off's ``[[inserted]]`` entry
+       states (r13).
+   * - P3
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_clk``, ``scan_in[3:0]``
+     - The scan clock and chain inputs stay low.
+     - The benches hold them low (r13).
+   * - P4
+     - shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - Every clock multiplexer selects ``scan_clk``, and the reset synchronizers are held inactive.
+     - Scan shift simulation (``make scan-sim``), no run record yet.
+   * - P5
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - The chains shift.
+     - As P4.
+   * - P6
+     - shift
+     - ``set_case_analysis 0``
+     - ``core_clk``, ``rx_lane_clk``, ``ring_clk``
+     - The functional clocks stay low behind the multiplexers.
+     - As P4.
+   * - P7
+     - func
+     - ``set_max_delay -ignore_clock_latency 500``
+     - ``core_rst_n``, ``rx_rst_n``, ``ring_rst_n`` to the first stages of their synchronizers (8
+       endpoints)
+     - Resets are released through a synchronizer in each domain, so only their wire to the first
+       stage is bounded.
+     - Crossing list, two ``reset`` entries. Crossings check and slack check pass (r13). Lane bench
+       ``resets`` run.
+   * - P8
+     - func
+     - ``set_false_path -hold``
+     - as P7 (8 endpoints)
+     - No hold relation exists for an asynchronous reset.
+     - As P7.
+   * - P9
+     - func
+     - ``set_max_delay -ignore_clock_latency 500``
+     - ``lane_index[2:0]`` to its registers (22 endpoints)
+     - Tied at the top and never switches, so it is bounded like a reset.
+     - Crossing list, ``static`` entry, which sign-off accepts with its reason but cannot verify. The
+       top's RTL ties each instance to a constant, and the top bench reads ``lane_id`` of lane 7
+       (``resets`` run).
+   * - P10
+     - func
+     - ``set_false_path -hold``
+     - as P9 (22 endpoints)
+     - No hold relation exists for a static input.
+     - As P9.
+   * - P11
+     - func
+     - ``set_max_delay -ignore_clock_latency 677``, one statement over four directions
+     - ``rx_lane_clk`` to ``core_clk`` (22), ``core_clk`` to ``rx_lane_clk`` (25), ``ring_clk`` to
+       ``core_clk`` (1,049), ``core_clk`` to ``ring_clk`` (35)
+     - The clocks are asynchronous, and every crossing ends in a synchronizer or in a register loaded
+       by a synchronized strobe, so the data path is bounded to one core period.
+     - Crossing list: ten ``synchroniser`` sources, four ``qualified`` entries (request and answer of
+       the register bridge, marker spacing, occupancy sample), two ``reset`` entries. Crossings check
+       passes, 10 of 10 (r13).
+   * - P12
+     - func
+     - ``set_false_path -hold``, one statement over the same four directions
+     - as P11 (1,131 endpoints)
+     - No hold relation exists between asynchronous clocks.
+     - As P11.
+   * - P13
+     - func
+     - ``set_max_delay -ignore_clock_latency 600``, one statement over both pointers
+     - ``write_gray`` to ``u_write_pointer_sync`` stages (6), ``read_gray`` to
+       ``u_read_pointer_sync`` stages (6)
+     - The pointers cross in Gray code straight into the first synchronizer stage, and no pipelining
+       can help them, so each bit is held to the specification's 600 ps.
+     - Slack check (r13). Flat timing measures each bus against 600 ps and 150 ps between bits:
+       167.7 ps and 11.4 ps at most (r13, r12). ``FLAT_FAULT=gray`` slows one bit, which must fail.
+
+.. list-table:: Top (``fethiye_lcf``)
+   :header-rows: 1
+   :widths: 4 6 20 18 26 26
+
+   * - row
+     - mode
+     - constraint
+     - from, to
+     - reason
+     - covered by
+   * - T1
+     - func
+     - ``set_case_analysis 0``
+     - ``test_mode``
+     - As P1, for the top's own multiplexers and through the partitions' pins.
+     - The benches and gate-level runs drive it low (r14).
+   * - T2
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_en``
+     - As P2.
+     - As P2 (r14).
+   * - T3
+     - func
+     - ``set_case_analysis 0``
+     - ``scan_clk``, ``scan_in[35:0]``
+     - As P3.
+     - As P3 (r14).
+   * - T4
+     - shift
+     - ``set_case_analysis 1``
+     - ``test_mode``
+     - As P4.
+     - As P4.
+   * - T5
+     - shift
+     - ``set_case_analysis 1``
+     - ``scan_en``
+     - As P5.
+     - As P4.
+   * - T6
+     - shift
+     - ``set_case_analysis 0``
+     - ``core_clk``, ``rx_lane_clk_0`` to ``_7``, ``ring_clk``
+     - As P6.
+     - As P4.
+   * - T7
+     - func
+     - ``set_max_delay -ignore_clock_latency 2000``
+     - ``core_rst_n``, ``ring_rst_n``, ``rx_rst_n_0`` to ``_7`` to the top's synchronizers and the
+       partitions' reset pins (54 endpoints)
+     - The core and ring resets cross the whole die to every partition, and a reset is held for at
+       least 40 ns, so 2 ns leaves room for their buffering.
+     - Crossing list: a ``reset`` entry for the top's 15 synchronizers, and an ``other`` entry into
+       the partitions, which sign-off accepts with its reason and the partition's own run checks
+       (r13). Crossings check and slack check pass (r14). Top bench ``resets`` run.
+   * - T8
+     - func
+     - ``set_false_path -hold``
+     - as T7 (54 endpoints)
+     - No hold relation exists for an asynchronous reset.
+     - As T7.
+   * - T9
+     - func
+     - ``set_max_delay -ignore_clock_latency 677``, one statement over both directions
+     - ``ring_clk`` to ``core_clk`` (671), ``core_clk`` to ``ring_clk`` (35)
+     - The ring master reaches the top's registers through a request and acknowledge handshake, and
+       every crossing ends in a synchronizer or in a register loaded by a synchronized strobe.
+     - Crossing list: three ``synchroniser`` sources (the bridge's request and acknowledge, the
+       master's drop toggle), two ``qualified`` entries, one ``reset`` entry. Crossings check passes,
+       8 of 8 (r14).
+   * - T10
+     - func
+     - ``set_false_path -hold``, one statement over both directions
+     - as T9 (706 endpoints)
+     - No hold relation exists between asynchronous clocks.
+     - As T9.
+
+The partition is a black box at the top, read through its timing views, so its own crossings and
+exceptions are counted and checked only in the partition's run.
+
+Port budgets that are not exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - constraint
+     - reason
+     - covered by
+   * - both levels, shift
+     - every data input and output at 2.0 ns max and 0 ps min against ``scan_clk`` at the mean
+       arrival of the level's registers
+     - The tester's own flops see the scan clock as it reaches the chains. Counted from the pin, the
+       0 ps minimum missed hold by 270 ps.
+     - Slack check in the shift mode (r13, r14). Flat timing: ``scan_in[31]`` into ``u_lane_7``
+       misses hold by 11.5 ps (r12). The partitions' 32 ``scan_out`` ports are unconstrained at the
+       top (r14).
+   * - both levels, func
+     - ``scan_out`` at 200 ps max and 0 ps min against ``core_clk``
+     - The chain ends carry no function in this mode and are gated low by ``test_mode``, so they get
+       a nominal budget. A chain that ends in another domain meets the crossing bounds.
+     - Slack check (r13, r14). Listed as a port budget in both sign-off configurations.
+   * - ``lcf_lane``, timing views only
+     - resets and ``lane_index`` as inputs of their own domain at 0 ps
+     - A view needs a check at each of these pins for the top's bounds (T7) to end on. Sign-off does
+       not read this branch.
+     - The top's crossings and slack checks on the views (r14).
+
+Count against sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts one exception for each constraint statement, case analysis included, and a statement
+in a loop once. Its counts are 13 for the partition (r13) and 10 for the top (r14), with every
+exception carrying its reason and matching paths, and no blanket exception. The tables match them
+row for row: P1 to P6 and T1 to T6 are the six case-analysis statements of each level, P7 to P13 the
+partition's seven path exceptions and T7 to T10 the top's four.
+
+The endpoint counts agree too. Sign-off's ``excepted_endpoints`` is the sum over the statements:
+2 x 8 + 2 x 22 + 2 x 1,131 + 12 = 2,334 for the partition and 2 x 54 + 2 x 706 = 1,520 for the top.
+Its ``max_delays_ns``, 1.777 and 2.677, is the sum of each level's distinct bounds (0.5, 0.6 and
+0.677 ns, and 2.0 and 0.677 ns).
+
+What the exceptions leave open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's crossing check judges structure only. No assertion in the RTL or the benches checks that
+  a Gray pointer changes one bit per clock, or that the register bridge's held request and answer and
+  the lane bridge's spacing and occupancy sample stay stable until the synchronized strobe takes
+  them. The benches exercise them only end to end, and the pointer synchronizers without reset
+  survive as mutants that change no output.
+* The ``static`` entry for ``lane_index`` (P9, P10) and the ``other`` entry into the partitions'
+  resets (T7, T8) are accepted by sign-off with their reasons and not verified by it.
+* The shift mode has the two misses in the budget table above, and no recorded scan shift simulation
+  of the present layouts.
