@@ -4,6 +4,8 @@ FLOW_DIR = $(FLOW_ROOT)/$(LEVEL)
 LANE_DIR = $(FLOW_ROOT)/lcf_lane
 
 include tools/tools.mk
+include formal/formal.mk
+include tb/unit/unit.mk
 
 .PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image bump-sources flow check-layout clean-flow
 

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# LOST RESETS
+SYNC_RESET = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+"""
+
+SYNC_NO_RESET = """  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], d};
+  end
+"""
+
+COUNTED_RESET = """      read_first <= 1'b0;
+      counted_last <= 1'b0;
+    end else begin
+      read_valid <= hold_valid[HOLD_STAGES-1];
+      read_first <= hold_first[HOLD_STAGES-1];
+      counted_last <= hold_last[HOLD_STAGES-1];
+    end
+  end
+"""
+
+COUNTED_NO_RESET = """      read_first <= 1'b0;
+    end else begin
+      read_valid <= hold_valid[HOLD_STAGES-1];
+      read_first <= hold_first[HOLD_STAGES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_last <= hold_last[HOLD_STAGES-1];
+  end
+"""
+
+
+def pointer_sync(instance):
+    """The elastic buffer with one pointer synchronizer that has lost its reset."""
+    return [
+        ("rtl/lcf_sync.sv", {"lcf_sync": "lcf_sync_mutant"}, [(SYNC_RESET, SYNC_NO_RESET)]),
+        ("rtl/lcf_elastic_buffer.sv", {"lcf_elastic_buffer": "lcf_elastic_buffer_mutant"},
+         [(f"  lcf_sync #(\n    .WIDTH (6)\n  ) {instance} (",
+           f"  lcf_sync_mutant #(\n    .WIDTH (6)\n  ) {instance} (")]),
+    ]
+
+
+def pointer_sync_stages(instance):
+    """The elastic buffer with a third stage in one pointer synchronizer."""
+    return [
+        ("rtl/lcf_elastic_buffer.sv", {"lcf_elastic_buffer": "lcf_elastic_buffer_mutant"},
+         [(f"  lcf_sync #(\n    .WIDTH (6)\n  ) {instance} (",
+           f"  lcf_sync #(\n    .WIDTH (6),\n    .STAGES (3)\n  ) {instance} (")]),
+    ]
+
+
+# The lane registers and crossings together, with the mutant crossings
+SPACING_PATH = ("formal/spacing_path.sv", {"spacing_path": "spacing_path_mutant"},
+                [("  lcf_lane_cdc u_lane_cdc (", "  lcf_lane_cdc_mutant u_lane_cdc (")])
+
+# NAME: [(source, {module: new name}, [(text, replacement)])]
+MUTANTS = {
+    # SURVIVORS
+    # The sign-off's mutants, as its mutants.csv gives them: a register that has lost its reset, or a
+    # bit of a condition or register stuck
+    "write_pointer_sync": pointer_sync("u_write_pointer_sync"),
+    "read_pointer_sync": pointer_sync("u_read_pointer_sync"),
+    "counted_last": [
+        ("rtl/lcf_forney.sv", {"lcf_forney": "lcf_forney_mutant"},
+         [(COUNTED_RESET, COUNTED_NO_RESET)]),
+    ],
+    # state_next[1] stuck at 1 in 'state_next == RELEASED' of the threshold load
+    "deskew_threshold": [
+        ("rtl/lcf_deskew.sv", {"lcf_deskew": "lcf_deskew_mutant"},
+         [("if (state == HOLD && state_next == RELEASED) begin",
+           "if (state == HOLD && {1'b1, state_next[0]} == RELEASED) begin")]),
+    ],
+    # spacing_update stuck at 1 as the condition of the spacing_hold load
+    "spacing_hold": [
+        ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
+         [("      if (spacing_update) begin\n        spacing_hold <= spacing_core;",
+           "      if (1'b1) begin\n        spacing_hold <= spacing_core;")]),
+        SPACING_PATH,
+    ],
+    # 'send_flit == 2'd0' stuck at 1 in the first term of sending
+    "ring_send": [
+        ("rtl/lcf_ring_node.sv", {"lcf_ring_node": "lcf_ring_node_mutant"},
+         [("(response_pending && !ring_in_valid && !ring_out_valid && send_flit == 2'd0)",
+           "(response_pending && !ring_in_valid && !ring_out_valid && 1'b1)")]),
+    ],
+
+    # The decoder unit bench runs this one in place of the Forney stage, so the module keeps its name
+    "picked_valid": [
+        ("rtl/lcf_forney.sv", {},
+         [("      correction_valid <= picked_valid;", "      correction_valid <= 1'b1;"),
+          ("    if (picked_valid) begin\n      correction <= correction_next;",
+           "    if (1'b1) begin\n      correction <= correction_next;")]),
+    ],
+
+    # FAULTS
+    # Changes at the same places that do reach an output, which each check must report. The last is
+    # the write pointer's survivor itself with the two clocks left free, which shows that its proof
+    # needs the faster core clock.
+    "write_pointer_sync_fault": pointer_sync_stages("u_write_pointer_sync"),
+    "write_pointer_sync_free_clocks_fault": pointer_sync("u_write_pointer_sync"),
+    "read_pointer_sync_fault": pointer_sync_stages("u_read_pointer_sync"),
+    "counted_last_fault": [
+        ("rtl/lcf_forney.sv", {"lcf_forney": "lcf_forney_mutant"},
+         [("      counted_last <= hold_last[HOLD_STAGES-1];", "      counted_last <= 1'b0;")]),
+    ],
+    "deskew_threshold_fault": [
+        ("rtl/lcf_deskew.sv", {"lcf_deskew": "lcf_deskew_mutant"},
+         [("if (state == HOLD && state_next == RELEASED) begin",
+           "if (state_next == RELEASED) begin")]),
+    ],
+    "spacing_hold_fault": [
+        ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
+         [("      if (spacing_update) begin\n        spacing_hold <= spacing_core;",
+           "      if (1'b0) begin\n        spacing_hold <= spacing_core;")]),
+        SPACING_PATH,
+    ],
+    "ring_send_fault": [
+        ("rtl/lcf_ring_node.sv", {"lcf_ring_node": "lcf_ring_node_mutant"},
+         [("(response_pending && !ring_in_valid && !ring_out_valid && send_flit == 2'd0)",
+           "(response_pending && !ring_in_valid && !ring_out_valid && 1'b0)")]),
+    ],
+}
+
+
+def mutate(name, outdir):
+    outdir.mkdir(parents=True, exist_ok=True)
+    for source, renames, edits in MUTANTS[name]:
+        text = (ROOT / source).read_text()
+
+        # Each edit must match exactly once, so an RTL change that moves its text stops the check
+        # instead of comparing the wrong thing
+        for old, new in edits:
+            count = text.count(old)
+            if count != 1:
+                sys.exit(f"mutate.py: {name}: {source}: edit text found {count} times, "
+                         f"expected once:\n{old}")
+            text = text.replace(old, new)
+        for module, new_name in renames.items():
+            text, count = re.subn(rf"^module {module}\b", f"module {new_name}", text,
+                                  flags=re.MULTILINE)
+            if count != 1:
+                sys.exit(f"mutate.py: {name}: {source}: module {module} declared {count} times")
+        target = outdir / (pathlib.Path(source).stem + "_mutant.sv")
+        target.write_text(text)
+        print(target)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[1] not in MUTANTS:
+        sys.exit(f"usage: mutate.py {{{','.join(MUTANTS)}}} OUTDIR\n"
+                 "writes the mutant copies of NAME's sources")
+    mutate(sys.argv[1], pathlib.Path(sys.argv[2]))
