@@ -211,13 +211,18 @@ module lcf_reader #(
   assign beat_pair = slot_pair[head];
 
   // ASSERTIONS
-  logic checking;                       // out of reset, for the assertions only
+  // The assertions start on the first clock edge after a reset has been seen, since the registers
+  // hold any value until then. For simulation only; neither register drives logic, and synthesis
+  // removes both.
+  bit assert_reset_seen = 1'b0;
+  bit checking = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
       checking <= 1'b0;
     end else begin
-      checking <= 1'b1;
+      checking <= assert_reset_seen;
     end
   end
 

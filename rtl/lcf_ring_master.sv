@@ -90,14 +90,30 @@ module lcf_ring_master
 
   // CHIP RING INPUT
   // Requests for nodes 0 to 8 are taken off the ring, everything else passes.
+  // The reset synchronizer releases the master two cycles after ring_rst_n, possibly inside a packet
+  // of another block. Unless the ring was idle in the cycle before, the input is ignored up to its next
+  // idle cycle, so no fragment is taken or passed on. last_idle has no reset because it must sample the
+  // ring during the reset too.
+  logic last_idle;
+  logic aligned;
+  logic synced;
+
+  always_ff @(posedge clk) begin
+    last_idle <= !ring_in_valid;
+  end
+
+  assign synced = aligned || last_idle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      aligned <= 1'b0;
       in_valid <= 1'b0;
       in_data <= '0;
       in_flit <= '0;
       taking <= 1'b0;
     end else begin
-      in_valid <= ring_in_valid;
+      aligned <= synced;
+      in_valid <= ring_in_valid && synced;
       in_data <= ring_in_data;
       if (!in_valid || in_flit == 2'd2) begin
         in_flit <= '0;
@@ -340,13 +356,18 @@ module lcf_ring_master
   end
 
   // ASSERTIONS
-  logic checking;                       // out of reset, for the assertions only
+  // The assertions start on the first clock edge after a reset has been seen, since the registers
+  // hold any value until then. For simulation only; neither register drives logic, and synthesis
+  // removes both.
+  bit assert_reset_seen = 1'b0;
+  bit checking = 1'b0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      assert_reset_seen <= 1'b1;
       checking <= 1'b0;
     end else begin
-      checking <= 1'b1;
+      checking <= assert_reset_seen;
     end
   end
 
