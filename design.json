@@ -167,7 +167,8 @@
    "+test=deskew_late +seed=2",
    "+test=egress_stall +seed=3",
    "+test=crossbar +seed=4",
-   "+test=resets +seed=5"
+   "+test=resets +seed=5",
+   "+test=reset_cycles +seed=6"
   ]
  },
  "spec": "doc/specification.rst",

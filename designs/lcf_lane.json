@@ -92,7 +92,8 @@
    "+test=deskew +seed=5",
    "+test=ring +seed=6",
    "+test=resets +seed=7",
-   "+test=cases +seed=8"
+   "+test=cases +seed=8",
+   "+test=reset_cycles +seed=9"
   ]
  },
  "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module fethiye_lcf_tb;
   localparam real RING_PERIOD_PS = 4000.0;
   localparam real SCAN_PERIOD_PS = 5000.0;
   localparam real RESET_MIN_PS = 40000.0;
+  localparam real WORKLOAD_SKEW_PS = 25000.0;
   localparam real MARKER_PERIOD_PS = 85.0 * MARKER_SPACING / 2.0 * LANE_PERIOD_PS;
   // Longest search before lock: ceil(128 / 8) + 1 marker periods at the partition's search width
   localparam real LOCK_PS = 17.0 * MARKER_PERIOD_PS;
@@ -229,8 +230,14 @@ module fethiye_lcf_tb;
   bit ring_answered = 1'b0;
   bit ring_idle_seen = 1'b1;
 
+  bit ring_checking = 1'b1;             // off while a random start drives the ring
+  bit ring_pass_allowed = 1'b0;          // this packet for another block may pass once
+  packet_t ring_pass_packet;
+  realtime ring_first_flit_at = 0.0;
+  realtime ring_last_flit_at = 0.0;
+
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !ring_checking) begin
       ring_flit_count <= 0;
     end else if (ring_out_valid) begin
       if (ring_flit_count == 0 && !ring_idle_seen)
@@ -257,10 +264,12 @@ module fethiye_lcf_tb;
       @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = packet.flit0;
+    ring_first_flit_at = $realtime;
     @(negedge ring_clk);
     ring_in_data = packet.flit1;
     @(negedge ring_clk);
     ring_in_data = packet.flit2;
+    ring_last_flit_at = $realtime;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -309,6 +318,8 @@ module fethiye_lcf_tb;
                            node, address, read_data, write_data));
           if (error_bit && read_data != 0)
             fail($sformatf("ring error response from node %0d carries data %08h", node, read_data));
+        end else if (ring_pass_allowed && response == ring_pass_packet) begin
+          ring_pass_allowed = 1'b0;
         end else begin
           fail($sformatf("ring_out: unexpected packet %04h %04h %04h", response.flit0,
                          response.flit1, response.flit2));
@@ -412,6 +423,9 @@ module fethiye_lcf_tb;
   bit seen [LANES][int];
   bit expect_incomplete [LANES];
   int lock_marker [LANES];               // codeword that must give the first lock, 0 for any
+  int lead_lane [2];
+  int trail_lane [2];
+  int port_mode_value = 0;
 
   function automatic void take_beat();
     int count;
@@ -637,13 +651,15 @@ module fethiye_lcf_tb;
   // SET-UP
   // Per lane: prefix bits and skew words. Quick lock puts the first marker at offsets 0 to 31,
   // which the search tests in its first period.
-  task automatic set_lane_timing(int lane, real period_ps, real skew_ps, int offset_quarter);
+  // A given offset (0 to 31) replaces the random one in its quarter.
+  task automatic set_lane_timing(int lane, real period_ps, real skew_ps, int offset_quarter,
+                                 int offset_in_quarter = -1);
     int offset;
     lane_period_ps[lane] = period_ps;
     lane_skew_ps[lane] = skew_ps;
     source[lane].skew_words = int'($floor(skew_ps / period_ps));
     lane_phase_ps[lane] = skew_ps - source[lane].skew_words * period_ps;
-    offset = 32 * offset_quarter + rng.below(32);
+    offset = 32 * offset_quarter + (offset_in_quarter >= 0 ? offset_in_quarter : rng.below(32));
     source[lane].prefix_bits = (offset + 64) % 128;
     if (source[lane].marker_offset() != offset)
       fail("bench: marker offset arithmetic");
@@ -855,6 +871,17 @@ module fethiye_lcf_tb;
       end
   endtask
 
+  // Slips, hold timeouts and deskew errors, counted from the last bring-up
+  task automatic check_deskew_events(string what);
+    for (int k = 0; k < LANES; k++)
+      if (lane_active[k]) begin
+        reg_expect(k, REG_EB_SLIPS, 32'd0, $sformatf("%s: lane %0d elastic buffer slips", what, k));
+        reg_expect(k, REG_DESKEW_TIMEOUTS, 32'd0, $sformatf("%s: lane %0d deskew timeouts", what, k));
+      end
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, $sformatf("%s: deskew errors, port 0", what));
+    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, $sformatf("%s: deskew errors, port 4", what));
+  endtask
+
   // TESTS
   task automatic test_workload();
     real released_at;
@@ -870,18 +897,48 @@ module fethiye_lcf_tb;
     logic [31:0] again;
     int seen_then;
 
-    for (int k = 0; k < LANES; k++) begin
-      // the two ports at +100 and -100 ppm, one lane of each port without skew and one at 23.5 ns
-      set_lane_timing(k, k < 4 ? LANE_PERIOD_PS / 1.0001 : LANE_PERIOD_PS / 0.9999,
-                      (k % 4 == 0) ? 0.0 : (k % 4 == 1) ? 23500.0 : 23500.0 * rng.below(1000) / 1000.0,
-                      0);
-      source[k].uncorrectable_period = (k == 0 || k == 5) ? 2 : 0;
+    // The two ports at +100 and -100 ppm. In each port a random lane leads and another trails it by
+    // exactly 25.0 ns, and the other two fall between them. The leading and trailing lanes share one
+    // marker offset, so that their markers, and the slipped words that carry them, are 25.0 ns apart.
+    // The whole port starts at a random phase against core_clk.
+    for (int port = 0; port < 2; port++) begin
+      int order [4];
+      int shared_offset;
+      real start_ps;
+      order = '{0, 1, 2, 3};
+      for (int i = 3; i > 0; i--) begin
+        int j = rng.below(i + 1);
+        int swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      shared_offset = rng.below(32);
+      start_ps = LANE_PERIOD_PS * rng.below(1000) / 1000.0;
+      for (int i = 0; i < 4; i++) begin
+        int k = 4 * port + order[i];
+        real period_ps = port == 0 ? LANE_PERIOD_PS / 1.0001 : LANE_PERIOD_PS / 0.9999;
+        case (i)
+          0: set_lane_timing(k, period_ps, start_ps, 0, shared_offset);
+          1: set_lane_timing(k, period_ps, start_ps + WORKLOAD_SKEW_PS, 0, shared_offset);
+          default: set_lane_timing(k, period_ps, start_ps + WORKLOAD_SKEW_PS * rng.range(1, 999) / 1000.0, 0);
+        endcase
+      end
+      lead_lane[port] = 4 * port + order[0];
+      trail_lane[port] = 4 * port + order[1];
+      $display("port %0d: lane %0d leads, lane %0d trails by %0.1f ns, period %0.3f ps", port,
+               lead_lane[port], trail_lane[port],
+               (lane_skew_ps[trail_lane[port]] - lane_skew_ps[lead_lane[port]]) / 1000.0,
+               lane_period_ps[lead_lane[port]]);
     end
+    for (int k = 0; k < LANES; k++)
+      source[k].uncorrectable_period = (k == 0 || k == 5) ? 2 : 0;
     bring_up(32'hA);
 
     wait_deskew(8'hFF, LOCK_PS + 8.0 * MARKER_PERIOD_PS, released_at);
-    if (released_at < 0.0)
+    if (released_at < 0.0) begin
+      check_deskew_events("workload, no release");
       return;
+    end
     $display("%0t deskew released on all lanes", $realtime);
 
     // high-water marks of the first hold, then cleared
@@ -896,12 +953,14 @@ module fethiye_lcf_tb;
       reg_write(k, REG_LANE_STATUS, 32'h0);
     end
     $display("%0t high water during the first hold: %p", $realtime, high_water);
-    // lanes 1 and 5 trail their ports by 23.5 ns, about 19 words
+    // the leading lane holds its 25.0 ns lead, 20.75 words, on top of the hold's own words
     for (int k = 0; k < LANES; k++)
       if (high_water[k] == 0)
         fail($sformatf("lane %0d: elastic buffer high water 0 after the first hold", k));
-    if (worst < 19)
-      fail($sformatf("worst high water %0d during the first hold, a lane leads by 19 words", worst));
+    for (int port = 0; port < 2; port++)
+      if (high_water[lead_lane[port]] < 21)
+        fail($sformatf("port %0d: leading lane %0d reached %0d words in the first hold, it leads by 20.75",
+                       port, lead_lane[port], high_water[lead_lane[port]]));
 
     // Occupancy must not grow from marker to marker. The first mark after the clear, a marker period
     // later, is the baseline; later marks may exceed it by one word of threshold dither.
@@ -935,8 +994,7 @@ module fethiye_lcf_tb;
     // counters, read while the last records drain
     for (int k = 0; k < LANES; k++)
       last_index[k] = source[k].index - 2;
-    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0, 32'd0, "deskew errors, port 0");
-    reg_expect(NODE_TOP, REG_DESKEW_ERRORS_0 + 8'd4, 32'd0, "deskew errors, port 4");
+    check_deskew_events("workload");
     lost = 0;
     for (int k = 0; k < LANES; k++) begin
       int lane_lost = lost_flits(k, last_index[k]);
@@ -1431,6 +1489,198 @@ module fethiye_lcf_tb;
       fail($sformatf("lane 0: %0d elastic buffer slips", value));
   endtask
 
+  // RESETS IN EACH CYCLE OF A CROSSING
+  // Resets are placed one cycle of their own clock apart over a whole register access, from its last
+  // request flit to its response, so that one falls in each cycle of the ring and core handshakes.
+  // Every read returns its own register's value from before or after the reset, an error, or, for a
+  // ring reset, nothing.
+
+  // Time of a plain read, from its last request flit to the response, in cycles of the given period
+  task automatic measure_access(input int node, input logic [7:0] address, input real period_ps,
+                                output int cycles);
+    logic [31:0] data;
+    realtime sent;
+    reg_read(node, address, data);
+    sent = ring_last_flit_at;
+    cycles = int'(($realtime - sent) / period_ps) + 2;
+  endtask
+
+  task automatic check_cut_read(string what, int node, logic [7:0] address, logic [31:0] data, bit error_bit,
+                                logic [31:0] old_value, logic [31:0] new_value);
+    if (!ring_answered)
+      return;
+    if (!error_bit && data != old_value && data != new_value)
+      fail($sformatf("%s: node %0d address %02h read %08h, expected %08h or %08h", what, node, address, data,
+                     old_value, new_value));
+  endtask
+
+  // One core reset is asserted in a core cycle of one access and released in the same cycle of the next,
+  // which the ring sends while the reset is held. A release once the access has reached the top's bridge
+  // only gives the error of a core in reset, so the release steps cover the first half of the access.
+  task automatic core_reset_in_access(int node, logic [7:0] address, logic [31:0] old_value, int offset,
+                                      int timeout_cycles, bit release_too);
+    logic [31:0] data;
+    bit error_bit;
+    realtime sent;
+    realtime asserted_at;
+    string what;
+    for (int access = 0; access < 2; access++) begin
+      if (access == 1 && !release_too) begin
+        wait_ps(RESET_MIN_PS);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        break;
+      end
+      sent = ring_last_flit_at;
+      fork
+        ring_access(node, 1'b0, address, 32'd0, data, error_bit, timeout_cycles);
+        begin
+          wait (ring_last_flit_at != sent);
+          repeat (offset) @(negedge core_clk);
+          if (access == 0)
+            asserted_at = $realtime;
+          else if ($realtime - asserted_at < RESET_MIN_PS)
+            fail($sformatf("bench: core reset of %0.1f ns", ($realtime - asserted_at) / 1000.0));
+          core_rst_n = access == 0 ? 1'b0 : 1'b1;
+        end
+      join
+      what = $sformatf("core reset %s core cycle %0d of an access", access == 0 ? "at" : "ending at", offset);
+      check_cut_read(what, node, address, data, error_bit, access == 0 ? old_value : reset_value(node, address),
+                     reset_value(node, address));
+    end
+    scoreboard_reset();
+  endtask
+
+  function automatic logic [31:0] reset_value(int node, logic [7:0] address);
+    if (node == NODE_TOP)
+      return address == REG_TOP_ID ? 32'h4C43_0008 : 32'd0;
+    return address == REG_MARKER_SPACING ? 32'd4096 : 32'h4C43_0000 + node;
+  endfunction
+
+  // A ring reset is asserted in a ring cycle of an access, from its last request flit on. Or it ends in
+  // a ring cycle of a packet for another block and the access behind it, from the packet's first flit
+  // on: that packet comes out whole or not at all. Its data flits look like headers for other blocks, so
+  // that a fragment taken for a packet would show.
+  task automatic ring_reset_in_access(int node, logic [7:0] address, logic [31:0] value, int offset,
+                                      bit at_release, int timeout_cycles);
+    logic [31:0] data;
+    bit error_bit;
+    realtime sent = at_release ? ring_first_flit_at : ring_last_flit_at;
+    string what;
+    if (at_release) begin
+      ring_pass_packet = make_request(9 + rng.below(7), 1'b1, 8'(rng.next()), 32'(rng.next()));
+      ring_pass_packet.flit1[15:10] = {4'(9 + rng.below(7)), 2'b10};
+      ring_pass_packet.flit2[15:10] = {4'(9 + rng.below(7)), 2'b00};
+      ring_pass_allowed = 1'b1;
+      ring_rst_n = 1'b0;
+      wait_ps(RESET_MIN_PS);
+    end
+    fork
+      begin
+        if (at_release)
+          ring_send(ring_pass_packet);
+        ring_access(node, 1'b0, address, 32'd0, data, error_bit, timeout_cycles, 1'b0, 1'b1);
+      end
+      begin
+        wait ((at_release ? ring_first_flit_at : ring_last_flit_at) != sent);
+        repeat (offset) @(negedge ring_clk);
+        if (!at_release) begin
+          ring_rst_n = 1'b0;
+          wait_ps(RESET_MIN_PS);
+          @(negedge ring_clk);
+        end
+        ring_rst_n = 1'b1;
+      end
+    join
+    what = $sformatf("ring reset %s ring cycle %0d of an access", at_release ? "ending at" : "at", offset);
+    ring_cycles(4);
+    while (ring_received.size() > 0) begin
+      packet_t extra = ring_received.pop_front();
+      if (ring_pass_allowed && extra == ring_pass_packet)
+        ring_pass_allowed = 1'b0;
+      else
+        fail($sformatf("%s: packet %04h %04h %04h came out", what, extra.flit0, extra.flit1, extra.flit2));
+    end
+    ring_pass_allowed = 1'b0;
+    check_cut_read(what, node, address, data, error_bit, value, value);
+    reg_expect(NODE_TOP, REG_PORT_MODE, port_mode_value, $sformatf("port_mode after a %s", what));
+  endtask
+
+  // With every reset released, random packets for any node arrive on the ring and egress_tready
+  // toggles at random. Then the resets fall one by one, at random times.
+  task automatic random_start();
+    ring_checking = 1'b0;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    rx_rst_n = lane_active;
+    clocks_ready = 1'b1;
+    fork
+      repeat (rng.range(8, 24)) begin
+        ring_send(make_request(rng.below(16), rng.below(2), 8'(rng.below(64)), 32'(rng.next())));
+        ring_cycles(rng.below(3));
+      end
+      repeat (rng.range(400, 1200)) begin
+        @(negedge core_clk);
+        egress_tready = rng.below(2);
+      end
+    join
+    for (int step = 0; step < 3; step++) begin
+      wait_ps(rng.below(9000));
+      case (rng.below(3))
+        0: rx_rst_n = '0;
+        1: core_rst_n = 1'b0;
+        default: ring_rst_n = 1'b0;
+      endcase
+    end
+    ring_received.delete();
+    ring_checking = 1'b1;
+  endtask
+
+  task automatic test_reset_cycles();
+    logic [LANES-1:0] active;
+    int span;
+    int top_span;
+    active = 8'b0010_0010;
+    lane_active = active;
+    for (int k = 0; k < LANES; k++)
+      set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
+    random_start();
+    reset_all();
+    configure_and_start(0);
+    wait_records(1, 3, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
+    port_mode_value = 1 + rng.below(2);
+    reg_write(NODE_TOP, REG_PORT_MODE, port_mode_value);
+
+    // The partition's own bench steps the core reset through its bridge, so here the top's bridge alone
+    measure_access(NODE_TOP, REG_PORT_MODE, core_period_ps, span);
+    $display("%0t core reset in each of %0d core cycles of an access to the top", $realtime, span);
+    for (int offset = 0; offset < span; offset++)
+      core_reset_in_access(NODE_TOP, offset % 2 == 0 ? REG_PORT_MODE : REG_TOP_ID,
+                           offset == 0 ? port_mode_value : reset_value(NODE_TOP, offset % 2 == 0 ? REG_PORT_MODE : REG_TOP_ID),
+                           offset, span / 4, offset < span / 2);
+    port_mode_value = 0;
+
+    // Ring reset through the master and the top's bridge, asserted in each ring cycle of an access. Then
+    // ending in each ring cycle of a packet for another block and an access behind it, to the top or
+    // through the internal ring to a partition's node. A reset that ends after the request has come in
+    // loses it whole, so those steps stop a few cycles after its last flit.
+    measure_access(0, REG_LANE_ID, RING_PERIOD_PS, span);
+    measure_access(NODE_TOP, REG_TOP_ID, RING_PERIOD_PS, top_span);
+    $display("%0t ring reset in each of %0d ring cycles of an access", $realtime, top_span);
+    for (int offset = 0; offset < top_span; offset++)
+      ring_reset_in_access(NODE_TOP, REG_TOP_ID, 32'h4C43_0008, offset, 1'b0, top_span + 4);
+    for (int offset = 0; offset < 14; offset++)
+      ring_reset_in_access(offset % 2 == 0 ? NODE_TOP : 0, offset % 2 == 0 ? REG_TOP_ID : REG_LANE_ID,
+                           offset % 2 == 0 ? 32'h4C43_0008 : 32'h4C43_0000, offset, 1'b1, span + 4);
+
+    // the lanes capture again
+    restore_after_core_reset(active);
+    for (int k = 0; k < LANES; k++)
+      if (active[k])
+        wait_records(k, records_seen[k] + 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
+    check_deskew_events("reset cycles");
+  endtask
+
   // MAIN
   initial begin
     real started;
@@ -1466,6 +1716,7 @@ module fethiye_lcf_tb;
       "egress_stall": test_egress_stall();
       "crossbar": test_crossbar();
       "resets": test_resets();
+      "reset_cycles": test_reset_cycles();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     for (int k = 0; k < LANES; k++)

@@ -2229,6 +2229,168 @@ module lcf_lane_tb;
     finish_traffic("after all resets", 0);
   endtask
 
+  // RESETS IN EACH CYCLE OF A CROSSING
+  // The bench cannot see the synchronizers, so each sweep starts at an event that it drives and steps the
+  // reset's assertion one core cycle at a time over the whole transfer that follows it.
+
+  // The lane reset is asserted at a core clock edge, in any phase of the lane clock.
+  task automatic lane_reset_now(input int margin);
+    rx_rst_n = 0;
+    cut_epoch(core_cycle, margin);
+    sequence_restart = 1;
+    next_epoch_strict = 1;
+  endtask
+
+  task automatic core_reset_now();
+    core_rst_n = 0;
+    deskew_arm = 0;
+    cut_epoch(core_cycle, FRONT_END_CYCLES + DECODE_CYCLES + CODEWORD_CYCLES + 80);
+    #(RESET_PS);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_reset_released();
+  endtask
+
+  // Each read returns its own register's value from before or after the reset, or an error.
+  task automatic read_cut_by_core_reset(input int offset);
+    bit [7:0] address = offset % 2 == 0 ? REG_LANE_ID : REG_SPACING;
+    bit [31:0] value_before = offset % 2 == 0 ? 32'h4C43_0000 + lane_index : cfg_spacing;
+    bit [31:0] answer;
+    bit [31:0] value;
+    bit error;
+    bit answered;
+    longint unsigned last_flit = ring_last_flit_cycle;
+    fork
+      ring_access(0, address, 0, answer, error, answered, 60);
+      begin
+        wait (ring_last_flit_cycle != last_flit);
+        wait_cycles(offset);
+        core_reset_now();
+      end
+    join
+    if (!answered) fail($sformatf("reset cycles: no response to a read cut by the core reset at core cycle %0d", offset));
+    else if (!error && answer != value_before && answer != (offset % 2 == 0 ? value_before : SPACING_RESET))
+      fail($sformatf("reset cycles: read of 0x%02x cut at core cycle %0d returned 0x%08x", address, offset, answer));
+    if (lane_locked !== 1'b1) begin
+      wait_cycles(40);
+      if (lane_locked !== 1'b1) fail($sformatf("reset cycles: lane_locked low 40 cycles after a core reset at core cycle %0d", offset));
+    end
+    reg_expect(REG_SPACING, '1, SPACING_RESET, "marker_spacing after the core reset");
+    reg_read(REG_STATUS, value);
+    if (value[13:8] > EB_DEPTH) fail($sformatf("reset cycles: high-water mark %0d after a core reset", value[13:8]));
+    cfg_spacing = SPACING_RESET;
+  endtask
+
+  // Holds at the next marker and releases the hold. The read pointer then moves for the first time since
+  // the hold began, and the reset is asserted in one cycle of its way to the write side.
+  task automatic reset_after_release(input bit core, input int offset);
+    longint unsigned limit = core_cycle + 3 * marker_period_cycles(gen_spacing);
+    deskew_arm = 1;
+    while (deskew_marker !== 1'b1 && core_cycle < limit) @(negedge core_clk);
+    if (deskew_marker !== 1'b1) begin
+      fail($sformatf("reset cycles: no hold before a reset at core cycle %0d of the release", offset));
+      deskew_arm = 0;
+      return;
+    end
+    wait_cycles(random_range(2, 6));
+    deskew_release = 1;
+    @(negedge core_clk);
+    deskew_release = 0;
+    wait_cycles(offset);
+    if (core) begin
+      core_reset_now();
+      reconfigure($sformatf("relock after a core reset at core cycle %0d of the release", offset));
+    end else begin
+      lane_reset_now(FRONT_END_CYCLES + int'(eb_extra_cycles));
+      deskew_arm = 0;
+      realign_stream(gen_spacing);
+      #(RESET_PS);
+      lane_reset_release();
+      wait_lock(core_cycle, $sformatf("relock after a lane reset at core cycle %0d of the release", offset));
+    end
+    deskew_arm = 0;
+    wait_codewords(2);
+  endtask
+
+  // A new spacing crosses to the lane domain while the lane reset cuts in. The lane must search and check
+  // its markers at the new spacing, sent again after the reset.
+  task automatic reset_in_spacing_update(input int offset);
+    int spacing = gen_spacing == 16 ? 17 : 16;
+    longint unsigned last_flit = ring_last_flit_cycle;
+    longint unsigned start;
+    fork
+      set_spacing(spacing);
+      begin
+        wait (ring_last_flit_cycle != last_flit);
+        wait_cycles(offset);
+        lane_reset_now(FRONT_END_CYCLES);
+      end
+    join
+    realign_stream(spacing);
+    #(RESET_PS);
+    lane_reset_release();
+    start = core_cycle;
+    wait_lock(start, $sformatf("relock after a lane reset at core cycle %0d of a spacing update", offset));
+    wait_codewords(3 * spacing + 4);
+    if (!locked_seen || unlock_cycle > start)
+      fail($sformatf("reset cycles: lock lost after a lane reset at core cycle %0d of a spacing update", offset));
+  endtask
+
+  // The ring reset ends in each ring cycle around a packet for another node, whose data flits look like
+  // headers for other nodes too. The packet comes out whole and on time or not at all, so a fragment
+  // passed on would show. The node's synchronizer releases it two ring cycles after ring_rst_n, so the
+  // steps start three cycles before the first flit.
+  task automatic ring_release_in_packet(input int offset);
+    ring_packet_t packet;
+    wait (!ring_busy);
+    ring_busy = 1;
+    packet.flit[0] = {1'b1, 3'(random64()), 1'b1, 1'b0, 2'b00, 8'(random64())};
+    packet.flit[1] = {1'b1, 3'(random64()), 1'b0, 1'b0, 2'b00, 8'(random64())};
+    packet.flit[2] = {1'b1, 3'(random64()), 1'b1, 1'b0, 2'b00, 8'(random64())};
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    #(RESET_PS);
+    fork
+      begin
+        repeat (3) @(negedge ring_clk);
+        packet.cycle = ring_cycle + 1;
+        ring_passing.push_back(packet);
+        ring_send(packet.flit[0], packet.flit[1], packet.flit[2], 1);
+      end
+      begin
+        repeat (offset) @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+    join
+    wait_ring_cycles(12);
+    if (ring_passing.size() > 0) void'(ring_passing.pop_front());
+    ring_busy = 0;
+  endtask
+
+  task automatic run_reset_cycles();
+    eb_extra_cycles = longint'(EB_DEPTH * lane_period_ps / core_period_ps) + 2;
+    gen_error_max = 4;
+    bring_up(16, 3, 0, "reset cycles first lock");
+    wait_codewords(6);
+
+    // ring handshake: request in, acknowledge out, about six ring cycles
+    scoreboard_on = 0;
+    for (int offset = 0; offset < 44; offset++) read_cut_by_core_reset(offset);
+    reconfigure("relock after the core resets in an access");
+
+    for (int offset = 0; offset < 9; offset++) ring_release_in_packet(offset);
+
+    // pointer synchronizers: the first read after a hold
+    for (int offset = 0; offset < 12; offset++) reset_after_release(0, offset);
+    for (int offset = 0; offset < 12; offset++) reset_after_release(1, offset);
+    set_trace_length(3);
+
+    // configuration handshake
+    for (int offset = 0; offset < 32; offset++) reset_in_spacing_update(offset);
+    eb_extra_cycles = 0;
+    finish_traffic("after resets in crossings", 0);
+  endtask
+
   // CASES
 
   task automatic run_cases();
@@ -2301,7 +2463,7 @@ module lcf_lane_tb;
     $display("lcf_lane_tb: test %s seed %0d core %0.3f ps lane %0.3f ps lane_index %0d", test_name, seed, core_period_ps,
              lane_period_ps, lane_index);
 
-    if (test_name == "resets") random_start();
+    if (test_name == "resets" || test_name == "reset_cycles") random_start();
     power_up();
     case (test_name)
       "lock_search": run_lock_search();
@@ -2311,6 +2473,7 @@ module lcf_lane_tb;
       "deskew": run_deskew();
       "ring": run_ring();
       "resets": run_resets();
+      "reset_cycles": run_reset_cycles();
       "cases": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
