@@ -6,6 +6,7 @@ LANE_DIR = $(FLOW_ROOT)/lcf_lane
 include tools/tools.mk
 include formal/formal.mk
 include tb/unit/unit.mk
+include mk/handoff.mk
 
 .PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image bump-sources flow check-layout clean-flow
 
@@ -309,6 +310,7 @@ check:
 check-bench:
 	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/lcf_lane_bench
 	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
+	$(MAKE) formal unit
 
 # Both levels through detailed routing and GDS, each checked, then each level's last netlist proven
 # equal to the RTL
