@@ -185,7 +185,9 @@ else:
     lanes = sorted((i for i in instances if i[1] == "lcf_lane"), key=lambda i: i[2])
     check(len(lanes) == 8, f"{len(lanes)} partitions")
     lane_boxes = [box(i) for i in lanes]
-    check(all(b[1] - die[1] < 2.0 for b in lane_boxes), "partitions abut the south edge")
+    # The partitions stand in one row on the strip of port buffers along the south edge
+    check(len({b[1] for b in lane_boxes}) == 1 and all(b[1] - die[1] < 5.0 for b in lane_boxes),
+          "partitions in one row within 5 um of the south edge")
     gaps = [b[0] - a[2] for a, b in zip(lane_boxes, lane_boxes[1:])]
     check(gaps and max(gaps) <= 12.0 and min(gaps) > 0, f"channels between partitions {min(gaps):.1f} to {max(gaps):.1f} um, at most 12")
     for index, instance in enumerate(lanes):

@@ -57,6 +57,9 @@ foreach clock [all_clocks] {
     set loads [lsort -unique [lmap iterm [$output getITerms] {
       expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
     }]]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isBlock]} {
+      lappend port_nets [$output getName]
+    }
     if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock]} {
       break
     }
@@ -69,6 +72,7 @@ foreach clock [all_clocks] {
     puts "[get_name $clock] root [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   }
 }
+keep_in_regions
 detailed_placement
 
 # MACRO CLOCK PINS
@@ -91,9 +95,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-# A port net that ends on a root mux at its pin, or on a partition's clock pin right above it,
-# gets no buffers: at the top, buffers there delayed each lane clock and made hold repair pad
-# every lane input.
+# A port net that ends on a root mux at its pin, or through the port's buffer on a partition's clock
+# pin right above it, gets no more buffers: at the top, buffers there delayed each lane clock and made
+# hold repair pad every lane input.
 if {[llength $port_nets]} {
   set_cts_config -skip_nets $port_nets
 }
@@ -105,11 +109,13 @@ foreach inst [$block getInsts] {
     [$iterm getNet] setDoNotTouch 0
   }
 }
-set cts_args {}
+set cts_args $clock_tree_options
 run_hook cts
+clock_taps
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_args
+clock_tap_trees
 
-# Leaf nets of the tree below a root net
+# Leaf nets of the tree below a root net, other than those below a tap of their own
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -123,7 +129,9 @@ proc leaf_nets {root} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      if {[string match clkbuf_*_tap* [$inst getName]]} {
+        continue
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -190,6 +198,7 @@ dict for {key iterms} $macro_clock_pins {
 run_hook cts_macros
 
 clock_targets
+keep_in_regions
 detailed_placement
 save_stage cts_tree
 

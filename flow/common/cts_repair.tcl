@@ -17,6 +17,7 @@ read_timing_modes
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+keep_in_regions
 detailed_placement
 check_placement -verbose
 save_stage cts_func

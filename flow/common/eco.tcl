@@ -53,31 +53,13 @@ puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, functional" [expr {[st
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 set before [net_pins]
 
-# PARTITION PORTS
-# Top ports wired straight to partition pins run about 1 um through the south margin, which has no
-# rows. Hold buffers put on them there landed far away and left 1,040 opens, so these nets stay as
-# routed.
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] == 0 || [llength $iterms] == 0} {
-    continue
-  }
-  set blocks 0
-  foreach iterm $iterms {
-    incr blocks [[$iterm getInst] isBlock]
-  }
-  if {$blocks == [llength $iterms]} {
-    $net setDoNotTouch 1
-  }
-}
-
 remove_fillers
 global_route -start_incremental
 
 # PORT BUFFERS
 # Timing repair after placement may take a port's buffer out, as it did at egress_tready. Where the
 # level's settings ask for it, each is put back and every port buffer is kept from here on. Ports
-# wired straight to partition pins stay as routed.
+# wired straight to partition pins got theirs in the rows under the partitions at placement.
 set added 0
 set port_terms [expr {$eco_port_buffers ? [$block getBTerms] : {}}]
 foreach bterm $port_terms {
@@ -135,9 +117,9 @@ repair_design
 # TEST CONTROL TREES
 # The test controls are held by case analysis in both modes, so no repair sees the slew on their
 # nets, which sign-off measures: 19 scan-mux pins of the partition were at 357 ps against 320. The
-# level's controls are left free for this one step.
+# level's controls are left free for this one step, repaired to the level's margin.
 unset_case_analysis [get_ports $eco_test_controls]
-repair_design
+repair_design -slew_margin $eco_test_slew_margin
 set_case_analysis 0 [get_ports $eco_test_controls]
 
 repair_timing -setup -setup_margin 10
@@ -169,6 +151,7 @@ repair_failing_hold -skip_size_down
 puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, both modes" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+keep_in_regions
 detailed_placement
 check_placement -verbose
 set after [net_pins]

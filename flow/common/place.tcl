@@ -35,26 +35,37 @@ proc unbuffered_port {bterm} {
   if {[llength $iterms] == 0} {
     return 0
   }
-  # A top port wired straight to partition pins meets the partition's own port buffer
-  set blocks 0
-  foreach iterm $iterms {
-    incr blocks [[$iterm getInst] isBlock]
-  }
-  if {$blocks == [llength $iterms]} {
-    return 0
-  }
   expr {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}
 }
 
+# A port wired straight to a partition's pin gets its buffer right inside its pin, in the rows under
+# the partitions, so that the wire to the partition stays a few microns long
+proc partition_port {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![[$iterm getInst] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set core [[ord::get_db_block] getCoreArea]
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![unbuffered_port $bterm]} {
     continue
   }
   set port [get_ports [$bterm getName]]
+  set location {}
+  if {[partition_port $bterm]} {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 1000)}]
+    set location [list -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]]
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_net {*}$location
   } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_net
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer -net_name port_net {*}$location
   }
 }
 
@@ -64,6 +75,7 @@ hold_scan_clock 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+keep_in_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,6 +36,52 @@ proc set_level_layers {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Buffers that the tree builder and the repairs add join no region, so legalization moved them out of
+# the fences: the leaf buffers of the trace banks' read registers stood up to 40 um away at the
+# channel's ends, and their nets missed the clock slew limit. A buffer that drives only registers of
+# one region joins it. Repeaters that drive other cells stay free: pulled in one call after another,
+# the crossbar's repeater chains collapsed into their fences and left 53 fF on a BUFx2 (-163 ps).
+proc keep_in_regions {} {
+  set joins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getRegion] ne "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set region ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set region NULL
+      }
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        if {![regexp {^(DFF|ASYNC|SDF|DHL|DLL|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set region NULL
+          break
+        }
+        set load_region [[$load getInst] getRegion]
+        if {$region eq ""} {
+          set region $load_region
+        } elseif {$load_region ne $region} {
+          set region NULL
+        }
+      }
+    }
+    if {$region ne "" && $region ne "NULL"} {
+      lappend joins $region $inst
+    }
+  }
+  foreach {region inst} $joins {
+    $region addInst $inst
+  }
+  puts "regions: [expr {[llength $joins] / 2}] buffers joined the region of their loads"
+}
+
 # Hooks of the layout engine in use, by step
 proc run_hook {step} {
   set hook $::env(HOOK_DIR)/$step.tcl

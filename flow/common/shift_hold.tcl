@@ -16,6 +16,7 @@ propagate_clocks
 estimate_parasitics -placement
 read_timing_modes
 repair_timing -hold -hold_margin 10 -skip_size_down
+keep_in_regions
 detailed_placement
 check_placement -verbose
 save_stage cts

@@ -3,17 +3,70 @@
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 
-# CLOCK ARRIVAL TARGETS
+# SLEW AT THE REGISTERS
+# The tree aims at 60 ps at the slow corner, so that every clock pin meets the limit of 60 ps at TT
+# with the slow corner's 20 to 30% in hand for the routed wires
+set clock_tree_options {-max_sink_slew 60}
+
+# EGRESS TAP
 # The egress registers are clocked with the capture-memory controller, 550 ps after the root at the
-# slow corner, and every register of both levels must stay within 120 ps of them. The tree builder
-# ignores latency set on pins, so delay buffers go in after it, one at a time on each short group:
-# ahead of the egress registers' leaf buffers, ahead of the top's earliest leaf buffers, and ahead of
-# each partition's clock pin, which is held to the top's mean less the partition's own latency.
+# slow corner, and each must stay within 25 ps of it. They hang below one tap of their own, which gets
+# a balanced tree of its own once the rest of the clock is built, and the delay ahead of the tap then
+# sets their insertion as a whole. Padded leaf by leaf after the tree, they spread over 528 to 593 ps
+# (run r12). The tree builder takes out buffers that it finds on the clock, so the tap stays off the
+# clock until the first tree stands, and copies of the tap would split its registers over several
+# roots, so its own tree copies no gate.
+proc clock_taps {} {
+  global egress_root egress_tap
+  set block [ord::get_db_block]
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {![string match u_egress.* [string map {\\ {}} [get_full_name $pin]]]} {
+      continue
+    }
+    lappend pins $pin
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+  set egress_root [[$block findITerm [get_full_name [lindex $pins 0]]] getNet]
+  set tap [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_egress_tap -net_name clknet_egress_tap]
+  set egress_tap [$block findInst [get_full_name $tap]]
+  [$egress_tap findITerm A] disconnect
+  puts [format "clock taps: %d egress registers below %s at %.1f %.1f" [llength $pins] [$egress_tap getName] $x $y]
+}
+
+proc clock_tap_trees {} {
+  global egress_root egress_tap clock_buffers clock_root_buffer clock_tree_options
+  set buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf_*]]
+  [$egress_tap findITerm A] connect $egress_root
+  clock_tree_synthesis -clk_nets [[[$egress_tap findITerm Y] getNet] getName] -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer -no_gate_clones {*}$clock_tree_options
+  set after [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf_*]]
+  puts "clock taps: $buffers clock buffers before the egress tree, $after after"
+  if {$after <= $buffers} {
+    error "clock taps: the egress tree took out [expr {$buffers - $after}] clock buffers"
+  }
+}
+
+# CLOCK ARRIVAL TARGETS
+# Every register of both levels must stay within 120 ps of the egress registers. The tree builder
+# ignores latency set on pins, so delay buffers go in after it on each short group: ahead of the
+# egress tap, ahead of the top's earliest leaf buffers, and ahead of each partition's clock pin,
+# which is held to the top's mean less the partition's own latency.
 # Port budgets count from the mean arrival of the top's registers, so the floor keeps that mean
 # within a few ps of the egress registers: with a floor of 475 ps the mean came to about 490 ps,
 # and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
-# The targets stand 20 ps above the plan's 550 ps, because the routed tree came out 25 ps faster
-# than its estimate on M5 (egress registers 508 to 547 ps for a target of 550).
+# The routed tree comes out about 20 ps faster than its estimate on M5, so the egress tap is held to
+# 570 ps on the estimate. The top's other registers lie at about 620 ps on the estimate whatever the
+# floor, and the egress budgets count from their mean: with the tap at 590 ps the egress registers
+# came to about 575 ps routed, the egress outputs missed by up to 12.6 ps and egress_tready met by
+# 53 ps (run r16).
 proc core_arrival {pins {clock core_clk} {scene ss}} {
   set arrivals {}
   foreach pin $pins {
@@ -43,15 +96,15 @@ proc pin_name {iterm} {
 }
 
 proc clock_targets {} {
-  global block flow_dir partition_scan_pins
+  global block flow_dir partition_scan_pins egress_tap
   set egress_target 570.0
   set top_floor 555.0
   set delay_cell BUFx2_ASAP7_75t_R
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Registers of each leaf net, egress and others apart
-  set egress_leaves {}
+  # Registers of each leaf net, the egress registers apart below their tap
+  set egress_pins {}
   set top_leaves {}
   foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
     if {[get_property [$pin instance] is_macro]} {
@@ -60,33 +113,21 @@ proc clock_targets {} {
     set name [get_full_name $pin]
     set net [[$block findITerm $name] getNet]
     if {[string match u_egress.* [string map {\\ {}} $name]]} {
-      dict lappend egress_leaves [$net getName] $pin
+      lappend egress_pins $pin
     } else {
       dict lappend top_leaves [$net getName] $pin
     }
   }
-
-  # Egress registers that share a leaf net with others get a leaf buffer of their own
-  set groups {}
-  set count 0
-  dict for {net_name pins} $egress_leaves {
-    set net [$block findNet $net_name]
-    if {[dict exists $top_leaves $net_name]} {
-      set leaf_master [[[net_driver $net] getInst] getMaster]
-      set xs [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 1}]
-      set ys [lmap pin $pins {lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 2}]
-      set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
-      set buffer [insert_buffer -buffer_cell [$leaf_master getName] -load_pins $pins -location $location \
-        -buffer_name clkbuf_egress_$count -net_name clknet_egress_$count]
-      set point [get_pins -of_objects $buffer -filter "direction == input"]
-      incr count
-    } else {
-      set point [get_pins [pin_name [driver_input $net]]]
-    }
-    dict set groups egress_$net_name [list $egress_target $point [lrange $pins 0 7]]
+  set tap_loads [expr {[llength [[[$egress_tap findITerm Y] getNet] getITerms]] - 1}]
+  if {$tap_loads > 64} {
+    error "clock targets: the tree builder left $tap_loads loads on the egress tap"
   }
-  puts "clock targets: [dict size $egress_leaves] egress leaf nets, $count split"
+  set egress_samples {}
+  for {set index 0} {$index < [llength $egress_pins]} {incr index 16} {
+    lappend egress_samples [lindex $egress_pins $index]
+  }
+  set groups {}
+  dict set groups egress [list $egress_target [get_pins [$egress_tap getName]/A] $egress_samples]
 
   # Top leaves under the floor
   set top_means {}
@@ -124,24 +165,28 @@ proc clock_targets {} {
   puts [format "clock targets: egress %.0f ps, top floor %.0f ps, partition pins %.0f ps (top mean %.0f, partition %.0f)" \
     $egress_target $top_floor $lane_target $top_mean $lane_latency]
 
-  # One delay buffer a round on each group short of its target by more than half a buffer
+  # Delay buffers on each group short of its target by more than half a buffer: one a round, and at
+  # the egress tap as many as the gap takes
   set delays 0
   for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
     set added 0
     dict for {key group} $groups {
       lassign $group target point samples
-      set mean [core_arrival $samples]
-      if {$mean >= $target - 12} {
+      set short [expr {$target - [core_arrival $samples]}]
+      if {$short <= 12} {
         continue
       }
       set iterm [$block findITerm [get_full_name $point]]
       lassign [$iterm getAvgXY] found x y
       set y [expr {min($y + 1500, [[$block getCoreArea] yMax] - 1000)}]
-      insert_buffer -buffer_cell $delay_cell -load_pins [list $point] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
-      incr delays
-      incr added
+      set steps [expr {$key eq "egress" ? max(1, min(8, int($short / 25))) : 1}]
+      for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $point] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name clkdelay_$delays -net_name clkdelay_net_$delays
+        incr delays
+        incr added
+      }
     }
     puts "clock targets: round $round, $added delay buffers"
     if {!$added} {
@@ -153,6 +198,9 @@ proc clock_targets {} {
     lassign $group target point samples
     puts [format "clock targets: %-40s target %5.0f ps, mean %5.1f ps" $key $target [core_arrival $samples]]
   }
+  set arrivals [lmap pin $egress_pins {core_arrival [list $pin]}]
+  puts [format "clock targets: egress registers %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
 
   # SCAN CLOCK AT THE PARTITIONS
   # In shift mode the top's registers take the scan clock through the root muxes and the core_clk

@@ -8,6 +8,10 @@ set eco_port_buffers 1
 # to 350 ps.
 set eco_test_controls {scan_en test_mode scan_in*}
 
+# The ECO's own extraction judged 14 pins of the scan_en tree within 320 ps, and sign-off's came out
+# up to 12 ps over (run r12). Their repair keeps 8% of the limit, 26 ps, in hand.
+set eco_test_slew_margin 8
+
 # HOLD MARGIN
 # With any positive margin the repair also pads every endpoint that meets hold narrowly: 8,444
 # buffers at the top where no hold failed, some on the partition ports, whose reroute left 1,040

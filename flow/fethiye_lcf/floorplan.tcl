@@ -30,7 +30,7 @@ proc place_on_grid {inst x y orientation} {
 }
 
 # OUTLINE
-# Partitions in a row on the south edge, then the crossbar strip, the bank row and the north strip
+# Port buffers' strip, partitions in a row on the south edge, then the crossbar strip, the bank row and the north strip
 set lane_master [[instance u_lane_0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
@@ -44,6 +44,9 @@ set crossbar_strip 50.0
 # under the egress pins, which a 10 um strip can't hold within 150 um of egress_tready
 set north_strip 30.0
 set margin 1.08
+# Rows under the partitions for the buffers of their ports: the partitions' 2 um keep-out leaves five
+# rows of the 13, and each partition's 130 ports need about 65 um of them
+set port_strip 3.51
 set side_strip 10.0
 
 # Bank pairs keep their own pitch where the partitions come out narrower than a pair. Partition
@@ -56,8 +59,8 @@ set pair_width [expr {2 * $bank_width + $pair_channel}]
 set pair_pitch [expr {max($lane_pitch, $pair_width + 2 * $halo)}]
 set row_width [expr {max(8 * $lane_pitch - $channel, 8 * $pair_pitch - 2 * $halo)}]
 set core_width [expr {ceil(($row_width + 2 * $side_strip) / 0.054 / 20) * 0.054 * 20}]
-set bank_y [expr {$margin + $lane_height + $crossbar_strip + $halo}]
-set core_height [expr {ceil(($lane_height + $crossbar_strip + $bank_height + 2 * $halo + $north_strip) / 0.27) * 0.27}]
+set bank_y [expr {$margin + $port_strip + $lane_height + $crossbar_strip + $halo}]
+set core_height [expr {ceil(($port_strip + $lane_height + $crossbar_strip + $bank_height + 2 * $halo + $north_strip) / 0.27) * 0.27}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: partitions %.2f x %.2f um, die %.2f x %.2f um" $lane_width $lane_height $die_width $die_height]
@@ -72,7 +75,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set lane_x [expr {$margin + ($core_width - (8 * $lane_pitch - $channel)) / 2}]
 set lane_x [expr {round($lane_x / $origin_grid) * $origin_grid}]
 for {set lane 0} {$lane < 8} {incr lane} {
-  place_on_grid [instance u_lane_$lane] [expr {$lane_x + $lane * $lane_pitch}] $margin R0
+  place_on_grid [instance u_lane_$lane] [expr {$lane_x + $lane * $lane_pitch}] [expr {$margin + $port_strip}] R0
 }
 
 # TRACE BANKS
@@ -185,7 +188,7 @@ for {set pair 0} {$pair < 8} {incr pair} {
 set middle_width 120.0
 set middle_height 16.0
 set middle_x [expr {$margin + $core_width / 2 - $middle_width / 2}]
-set middle_y [expr {$margin + $lane_height + $halo + ($crossbar_strip - $middle_height) / 2}]
+set middle_y [expr {$margin + $port_strip + $lane_height + $halo + ($crossbar_strip - $middle_height) / 2}]
 set region [odb::dbRegion_create $block crossbar_middle]
 odb::dbBox_create $region [expr {round($middle_x * $dbu)}] [expr {round($middle_y * $dbu)}] \
   [expr {round(($middle_x + $middle_width) * $dbu)}] [expr {round(($middle_y + $middle_height) * $dbu)}]

@@ -5,6 +5,7 @@ set eco_port_buffers 0
 # TEST CONTROL TREES
 # The partition's test_mode tree met the slew limit, so only scan_en is freed for its repair
 set eco_test_controls {scan_en}
+set eco_test_slew_margin 0
 
 # HOLD MARGIN
 # The partition keeps the 5 ps with which it was signed off
