@@ -62,10 +62,10 @@ proc clock_tap_trees {} {
 # Port budgets count from the mean arrival of the top's registers, so the floor keeps that mean
 # within a few ps of the egress registers: with a floor of 475 ps the mean came to about 490 ps,
 # and egress_tready, timed from it, lost the 60 ps by which its select copies were clocked later.
-# The routed tree comes out about 20 ps faster than its estimate on M5, so the egress tap is held to
-# 570 ps on the estimate. The top's other registers lie at about 620 ps on the estimate whatever the
+# The tap's routed tree comes out about 15 ps later than its estimate on M5, so the tap is held to
+# 550 ps on the estimate. The top's other registers lie at about 620 ps on the estimate whatever the
 # floor, and the egress budgets count from their mean: with the tap at 590 ps the egress registers
-# came to about 575 ps routed, the egress outputs missed by up to 12.6 ps and egress_tready met by
+# came to 605 to 619 ps routed, the egress outputs missed by up to 12.6 ps and egress_tready met by
 # 53 ps (run r16).
 proc core_arrival {pins {clock core_clk} {scene ss}} {
   set arrivals {}
@@ -97,7 +97,7 @@ proc pin_name {iterm} {
 
 proc clock_targets {} {
   global block flow_dir partition_scan_pins egress_tap
-  set egress_target 570.0
+  set egress_target 550.0
   set top_floor 555.0
   set delay_cell BUFx2_ASAP7_75t_R
   set_propagated_clock [all_clocks]
