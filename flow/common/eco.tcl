@@ -154,20 +154,23 @@ puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, both modes" [expr {[
 keep_in_regions
 detailed_placement
 check_placement -verbose
-set after [net_pins]
-set touched 0
-dict for {name terms} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-    continue
+
+# Nets whose pins changed or moved lose their wires
+proc rewire_touched {before} {
+  set touched 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+      continue
+    }
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
+  return $touched
 }
-puts $log "nets rewired                 $touched"
+puts $log "nets rewired                 [rewire_touched $before]"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # FILL AND ROUTE
@@ -185,7 +188,37 @@ set_thread_count $route_threads
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 run_hook detailed_route
 global_connect
+
+# SIZING ROUND
+# Extracted again after the router, setup can come out a few ps short of the repair's figure. Where
+# the level's settings ask for it, setup is repaired once more by sizing alone, so that no buffer is
+# added or taken out and hold keeps its padding, and the router goes over the nets that it touched.
+# Extraction drops the router's patches, so the router always runs again after it.
+if {$eco_sizing_round} {
+  read_extracted
+  puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, both modes" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
+  detailed_placement
+  check_placement -verbose
+  puts $log "nets rewired after sizing    [rewire_touched $before]"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+  run_hook detailed_route
+  global_connect
+}
 save_stage eco
+if {$eco_sizing_round} {
+  read_extracted
+  puts $log [format "%-28s setup %8.1f hold %8.1f" "sized and routed again" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 file delete $flow_dir/eco_before.spef
 
 proc count_markers {file} {

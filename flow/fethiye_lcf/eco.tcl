@@ -17,3 +17,7 @@ set eco_test_slew_margin 8
 # buffers at the top where no hold failed, some on the partition ports, whose reroute left 1,040
 # opens. The top repairs to a margin just under zero, which leaves that padding out.
 set eco_hold_margin -0.1
+
+# SIZING ROUND
+# Extracted after the router, the egress outputs came out 2 ps short of the first round (run r17)
+set eco_sizing_round 1
