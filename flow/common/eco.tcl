@@ -193,7 +193,6 @@ global_connect
 # Extracted again after the router, setup can come out a few ps short of the repair's figure. Where
 # the level's settings ask for it, setup is repaired once more by sizing alone, so that no buffer is
 # added or taken out and hold keeps its padding, and the router goes over the nets that it touched.
-# Without -skip_remap the repair merged four egress port buffers into the gates before them (r17).
 # Extraction drops the router's patches, so the router always runs again after it.
 if {$eco_sizing_round} {
   read_extracted
@@ -202,7 +201,7 @@ if {$eco_sizing_round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10 -sequence {size vt_swap} -skip_remap
+  repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
   detailed_placement
   check_placement -verbose
   puts $log "nets rewired after sizing    [rewire_touched $before]"

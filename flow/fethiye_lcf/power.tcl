@@ -8,16 +8,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 and an M5 and M6 grid where the top's own cells stand. M5 straps stand 2.7 um
-# apart: at 5.4 um the 18 nm rails fed the clusters of leaf clock buffers at the banks' channel ends
-# from up to 2.7 um away, and the drop there reached 3.9% (run r16). M7 straps cross the
+# Rails on M1 and M2 and an M5 and M6 grid where the top's own cells stand. M7 straps cross the
 # whole die and join the partitions' M6 supply pins. M8 and M9 carry power only, so their straps
 # stand at the layers' widest, 2 um, 1 um apart as the rule for wide wires asks: each rail covers a
 # third of both layers, and a bump's 20 um pad lands on three or four M9 straps of its rail.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00 -offset 2.000
