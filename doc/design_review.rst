@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by three passes that had no part in it: ordinary operation,
-limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Each fault
+limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Rows C1 to C7 are faults that the closure
+runs and the extended benches found later, in the layout and in the RTL. Each fault
 below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
 
@@ -110,6 +111,55 @@ that shows the fix, and says where that test does not pass yet.
        words.
      - front-end unit bench (N = 8, 32, 40 and 64, spacing 17 with the case's offsets); lane bench
        ``lock_search`` (spacing 17, N = 8)
+   * - C1
+     - After one common tree, each of the 143 egress leaf nets was padded to the target on its own, and
+       the egress registers spread over 64.5 ps (528 to 593 ps), 64.2 ps from the port registers' mean.
+     - high
+     - The egress registers hang below one tap whose tree is built after the rest of ``core_clk``.
+     - flat timing's egress window and sign-off's port skew: 14.7 ps of spread (r17); the window is
+       still missed on the late side, 584.6 to 599.3 ps
+   * - C2
+     - Leaf buffers of the bank channels' read registers were legalized outside the fenced channel, up
+       to 40 um from their registers, and 1,068 clock pins missed 60 ps of slew at TT.
+     - medium
+     - A buffer that drives only registers of one fence joins it before every legalization.
+     - sign-off clocks, slew at TT: 420 pins up to 82.3 ps in r17 (1,068 up to 85.6 ps in r12), still
+       missed
+   * - C3
+     - 1,036 top ports met a partition pin with no buffer at the top, because no rows lay under the
+       partitions.
+     - medium
+     - A 3.51 um strip of rows under the partitions holds a buffer within a few microns of each port,
+       the lane clocks' included.
+     - sign-off electrical, port buffers (r17: 4 egress outputs lost theirs to the ECO's sizing round,
+       kept in r18)
+   * - C4
+     - The partition's views were written in the functional mode, so the top's shift mode had no arc to
+       the 32 chain ends and no hold check at the chain starts (``scan_in[31]`` -11.5 ps in flat timing).
+     - medium
+     - Each corner's shift view is written in a session of its own and its scan arcs join the
+       functional view (``scripts/merge_views.py``).
+     - sign-off constrained, shift mode (r17); flat timing of the shift mode (r16, r17)
+   * - C5
+     - The static IR drop reached 5.08%: clusters of leaf clock and hold buffers at the bank channels'
+       ends fed through 18 nm rails from M5 straps 5.4 um apart, and one feed point per rail in every
+       40 um square on 1.6 um M9 straps.
+     - high
+     - 20 um bump pads on a 40 um grid, 2 um M8 and M9 straps, M5 straps at 2.7 um.
+     - sign-off ir: 3.96% with M5 at 5.4 um (r17), 1.59% with M5 at 2.7 um (r18)
+   * - C6
+     - The ring master, released inside another block's packet on the chip ring, framed a data flit as a
+       header, passed a fragment on and popped its pass queue while empty.
+     - high
+     - The ring node's guard at the master's input: the input is ignored up to the ring's next idle
+       cycle after the reset.
+     - top bench ``reset_cycles`` (fails with the guard taken out)
+   * - C7
+     - The sustained run injected 23.5 ns of skew where the specification requires 25 ns.
+     - medium
+     - The ``workload`` run injects exactly 25.0 ns between the leading and the trailing lane of each
+       x4 port.
+     - top bench ``workload``: 28 words, no slip, no timeout (r17)
 
 Lesser points, each settled in the specification:
 

@@ -8,13 +8,14 @@ drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller
 function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
 interface. These notes give what the chip needs to build the block in.
 
-The partition is signed off (SIGNOFF PASS, run r13). The top is not. Its last whole sign-off, r14 on
-r12's layout, ended in SIGNOFF OPEN, with the static IR drop, the port registers' clock skew, the
-clock-pin slew at TT, 14 pins of the scan_en tree, 1,036 ports without a top buffer and 32
-unconstrained scan outputs in the shift mode listed as misses (Runs, r11 to r14). The top's layout
-is being reworked: port buffers in a strip along its south edge, a new clock structure for the
-egress registers and a denser power grid. Every figure below names the run that made it, and the
-figures of r12's layout are kept in tables so that the next run replaces them row by row.
+The partition is signed off (SIGNOFF PASS, runs r13 and r17). The top is not. Its last whole
+sign-off, r17, judged the closure layout: port buffers in a strip under the partitions, the egress
+registers on a tap of their own, leaf buffers kept inside the banks' channels, and 2 um M8 and M9
+straps fed by 20 um bump pads. It missed on the static IR drop (3.96%, listed), on four egress
+outputs whose port buffers the ECO merged into their gates, and on one shift-mode hold at FF (-4.0
+ps), and flat timing misses the egress window on the late side (Runs, r16 to r18). Every figure below
+names the run that made it. Rows that still give r12's or r14's figures were not measured again on
+the closure layout.
 
 The trace banks and register files have a typical view only, which sign-off derates by 10% at every
 corner, and their power is the specification's figure per macro. Figures that rest on them are
@@ -37,10 +38,10 @@ Outline and placement
      - M1 to M6, supply pins on M6
      - r13 (layout of r08)
    * - ``fethiye_lcf``
-     - 907.20 x 373.41 um, 338,758 um2
-     - 905.04 x 371.25 um, 1.08 um margins
+     - 907.20 x 376.92 um, 341,942 um2
+     - 905.04 x 374.76 um, 1.08 um margins, a 3.51 um strip of port-buffer rows under the partitions
      - M1 to M7, M8 and M9 power only
-     - r12, r14
+     - r17
 
 The eight partitions stand in a row on the top's south edge, unmirrored, lane 0 at the west end, at a
 pitch of 111.024 um with channels of 8.42 um that carry wires only. Each partition's lane pins are on
@@ -187,9 +188,9 @@ a partition and 1.8% at the top. All figures are estimates.
      - r13
    * - ``fethiye_lcf``
      - 1.8%
-     - 5.08% (35.5 mV), missed
-     - 5.02% (35.2 mV), missed
-     - r12, r14
+     - 3.96% (27.7 mV), missed; 1.59% with M5 at 2.7 um (r18)
+     - 3.36% (23.5 mV), missed
+     - r17, r18
    * - both, added
      - 3%
      - 6.14%, missed
@@ -262,9 +263,9 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - r13
    * - ``core_clk``, egress registers and ``egress_tready`` select copies
      - 550 +/- 25 ps at SS
-     - 528.2 to 592.7 ps, mean 550.8 ps, missed
-     - 349.2 to 385.8 ps, mean 364.9 ps
-     - r12, flat timing
+     - 584.6 to 599.3 ps, mean 588.8 ps, missed
+     - 372.0 to 385.1 ps, mean 375.5 ps
+     - r17, flat timing
    * - ``rx_lane_clk``, from the partition pin
      - 380 ps, 60 ps skew
      - 159.4 to 173.1 ps, 13.6 ps skew
@@ -281,10 +282,10 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - top 443.1 to 511.1 ps, partitions 460.2 to 496.0 ps
      - r12, flat timing
 
-Against the controller's 550 ps, the registers of both levels lie from 55.0 ps before to 42.7 ps after
-it at SS. The egress registers spread over 64.5 ps around a mean of 550.8 ps, which misses the
-+/-25 ps band (Runs, r11 to r14). The FF figures come from the FF sessions of r12's flat timing,
-which are not among the run's report excerpts.
+In r17 the registers of both levels lie at 567.9 to 632.0 ps at SS, 64.1 ps apart, and the egress
+registers within 14.7 ps of each other at 584.6 to 599.3 ps, after the controller's window, because
+the egress tap's own tree is that slow (Runs, r17). The FF figures come from the FF sessions of r17's
+flat timing, which are not among the run's report excerpts.
 
 Egress port
 -----------
@@ -551,39 +552,43 @@ that no lane's high-water mark grows from marker to marker by more than one word
 ``eb_slips`` and the deskew error counters. The figures come from the RTL and do not rest on the
 macros' views.
 
-The run that made the present figures put lane 0 and lane 4 at 0 ns, lanes 1 and 5 at 23.5 ns and
-the others at random skews up to 23.5 ns. The specification asks for 25 ns, and the run is being
-changed to it. The last column below stays empty until that run is recorded.
+The run injects exactly 25.0 ns between the leading and the trailing lane of each x4 port, with the
+other two lanes between them, each port at a random phase against ``core_clk``, and fails on any slip,
+hold timeout or deskew error. In the sign-off bench run (seed 1, run r17) lane 3 leads port 0 and
+lane 0 trails it, and lane 7 leads port 1 and lane 4 trails it. The 23.5 ns run of r14 is kept for
+comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - workload run at 23.5 ns (r14)
-     - workload run at 25 ns (not yet recorded)
+     - workload run at 25.0 ns (r17)
    * - ``eb_max_occupancy``, of 32
      - 26
-     -
+     - 28
    * - worst occupancy during the first hold, lanes 0 to 7
      - 24, 7, 25, 14, 26, 6, 10, 8
-     -
+     - 7, 16, 16, 28, 7, 15, 25, 27
    * - high-water mark over about a marker period after the first hold, lanes 0 to 7
      - 23, 6, 24, 13, 25, 5, 9, 7
-     -
+     - 6, 15, 15, 27, 6, 14, 25, 26
    * - ``eb_slips``, every lane
      - 0
-     -
+     - 0
    * - deskew errors, both ports
      - 0
-     -
+     - 0
    * - ``lost_flits``
      - 0
-     -
+     - 0
 
-The leading lanes keep their skew in the buffer, so lanes 0, 2 and 4 come highest. The
-specification's budget for 25 ns is 29 words during the first hold and 26 after it, under the hold
-timeout at 28 (Fethiye-LCF specification, Sizes and margins). r12 gave the same
-``eb_max_occupancy`` and ``lost_flits``, and the per-lane marks are from r14's log of the run.
+The leading lanes keep their skew in the buffer, so they come highest. Over 78 seeds the leading lanes
+reached 26 to 29 words in the first hold, against the specification's 29 (Fethiye-LCF specification,
+Sizes and margins), and up to 28 after it, two words above the table's 26 and four below a slip. The
+hold timeout at 28 acts only during a hold, and the write side reaches 28 only 5 to 7 core cycles
+after the release has taken effect, so about 3.4 ns of further skew remains before a hold would time
+out. With the timeout set to 23 the run fails with 7 and 6 timeouts.
 
 Constraints and exceptions
 --------------------------

@@ -518,12 +518,32 @@ Clock tree budgets:
    * - ``core_clk``, any flop at any level
      - at most 650 ps from the root pin, skew across levels at most 120 ps
    * - ``core_clk``, egress and ``egress_tready`` registers
-     - 550 ps +/- 25 ps at the slow corner, the controller's clock
+     - 550 ps +/- 25 ps at the slow corner, the controller's clock, and every port register within
+       33.9 ps (5% of the period) of their mean at every corner
    * - ``rx_lane_clk``
      - at most 380 ps from the partition pin, skew at most 60 ps
 
 Every Gray pointer bus is held to 600 ps from source flop to first synchronizer, and 150 ps between
 bits.
+
+The 2,351 egress registers hang below one tap of their own (``clkbuf_egress_tap``), a BUFx24 at
+their centroid in the north strip. Once the rest of ``core_clk`` is built, the tree builder gives
+the tap a balanced tree of its own, with no copies of the tap, and delay buffers ahead of the tap
+set the whole structure's insertion. The tap's tree came out at 5 to 14 ps of spread on estimated
+wires, against 65 ps when each leaf was padded to the target after one common tree (run r16).
+The routed tree comes out about 20 ps faster than its estimate, so the tap is padded to 570 ps on
+the estimate. The rest of the top's registers lie about 620 ps from the root on the estimate
+(595 ps routed), and the egress budgets count from the mean of all registers. The egress outputs
+gain what the egress registers lie before that mean, and ``egress_tready`` loses it: with the
+registers at about 575 ps routed the outputs missed by up to 12.6 ps and ``egress_tready`` met by
+53 ps (run r16).
+
+Every clock pin must see at most 60 ps of slew at TT. The tree aims at 60 ps at the slow corner,
+which leaves the slow corner's 20 to 30% for the routed wires, and each leaf drives at most the tree
+builder's 64 sinks. Leaf buffers of registers inside a fence stay inside it: legalized outside the
+trace banks' channels, they stood up to 40 um from their registers and missed 60 ps on 1,068 pins.
+Kept inside, 420 pins still miss (82.3 ps at most, run r17), because a leaf at one end of a channel
+drives registers along its 84 um, so the leaf clusters in the channels must span less than that.
 
 Boundary timing
 ---------------
@@ -633,6 +653,9 @@ Elastic buffer occupancy
        - 26
 
   The hold timeout at 28 lies between the 26 of normal operation and the 32 at which a word is lost.
+  The first hold's 29 counts the words that arrive while the release is collected, and the write side
+  sees those only after the release has taken effect: in the 25 ns workload run it reached 28 five to
+  seven core cycles after the release, so the timeout acts on about 3.4 ns of further skew (run r17).
 
 Trace and egress bandwidth
   A record is at most 21 words (20 payload words and the header) for each codeword, one every 75.5
@@ -663,8 +686,10 @@ Lane partition, 1:2 tall, its outline computed from the synthesized area at 62% 
 
 Top, about 2.5:1:
 
-* The eight partitions abut the south edge in a row, with channels of 8 um (12 um at most) and no cells
-  in them.
+* The eight partitions stand in a row on the south edge, with channels of 8 um (12 um at most) and no
+  cells in them. A 3.51 um strip of rows runs under them along the edge. It holds a buffer for each of
+  their 1,040 ports, the lane clocks' included, within a few microns of its pin. The partitions' 2 um
+  keep-out leaves five rows of it, and each partition's 130 ports need about 65 um of them.
 * A crossbar strip above them holds the crossbar and credit pipelines, with the deskew controller and
   time base at the centre and the ring master at the west end.
 * The bank row holds the eight pairs at their own pitch, pair K nearest partition K. Bank A is mirrored
@@ -679,13 +704,107 @@ Power
 
 * Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6, and macro grids onto the register
   files' M4 supply pins.
-* Top: M7 straps join the partitions' M6 pins and the top's own M5 and M6 grid to an M8 and M9 mesh,
-  fed at bump points on a 40 um pitch per rail.
+* Top: M7 straps join the partitions' M6 pins and the top's own M5 and M6 grid to an M8 and M9 mesh.
+  The mesh is fed by the package's micro-bumps: a 40 um grid of 20 um pads, VDD and VSS in alternate
+  columns, so that each rail has a bump every 40 um along a column every 80 um (108 VDD and 99 VSS
+  bumps over the die). A pad lands on the M9 straps of its own rail beneath it.
 * Static IR drop is at most 3% per rail in total. The drops of the two levels add, so the partition
   gets 1.2% and the top 1.8%.
+
+The top's grid follows from its current. At TT the design draws 0.90 W (run r16), 1.28 A a rail, of
+which the eight partitions take 0.64 W through their M6 pins (3.8 W/mm2 over their area). The top's
+own cells draw about 0.2 W: 62 mW in the crossbar strip (1.4 W/mm2), 39 mW in the north strip, most
+of it in the 350 um under the egress pins (3.7 W/mm2), 35 mW in the banks' channels and 66 mW in the
+banks. A VDD bump serves 3,200 um2, about 12 mA.
+
+We split the top's 12.6 mV as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share
+     - grid
+   * - spreading in M9 and M8 from each pad
+     - 2 mV
+     - straps 2 um wide (the layers' widest), 1 um apart (the wide-wire rule), on a 6 um pitch a pair,
+       so that each rail covers a third of both layers. At 0.4 ohm a square that is about 0.6 ohm a
+       square a rail for the two layers together, and the spreading from a 20 um pad to 40 um gives
+       about 0.13 ohm, 1.6 mV at 12 mA.
+   * - M7 down to the partitions' pins and the top's M6
+     - 2 mV
+     - 0.544 um straps on a 10.8 um pitch a pair, fed by M8 every 6 um, so that no current runs more
+       than 3 um along M7.
+   * - M6 and M5
+     - 2 mV
+     - 0.288 um M6 straps on a 5.4 um pitch a pair, 0.12 um M5 straps on a 2.7 um pitch a pair (5.4
+       um in the flow until the M5 grid is closed, below), and M5 at 2.7 um over the banks, where it
+       reaches their M4 pins.
+   * - M1 and M2 rails and the via stacks to M5
+     - 6.6 mV
+     - the cells' 18 nm rails reach a via stack to M5 within 1.35 um at a 2.7 um pitch.
+
+The rails hold their share only where the current is spread, and the M5 pitch is set by the densest
+cells. A leaf clock buffer draws about 0.06 mW, and a cluster of a dozen such buffers at one end of a
+bank channel drew 27 mV through the rails with M5 at 5.4 um (3.89%, run r16), where the rest of the
+die stayed under 10 mV. With M5 at 2.7 um the same layout dropped 1.34% on VDD and 1.39% on VSS, and
+a layout built with it 1.59% on VDD (run r18). The flow still lays M5 at 5.4 um, because the layout
+of r18 missed setup by 6.1 ps in the flow's final report, and the M5 grid waits for that closure.
 * Macro power, all estimates: 4 mW per fakeram7_256x256, 1.5 mW per fakeregfile_128x64 and 1.0 mW
   per fakeregfile_32x46. Figures that rest on them are estimates too.
 * Vt: LVT by default, SLVT only where a path needs it and at most 25% of the cells of each level.
+
+Test plan
+---------
+
+Each level has a self-checking testbench written from this document, with its own encoder, error
+injection, FEC lane order, bit offsets, lane skew and lane clocks. Its runs are named by test below
+(lane ``resets`` is the partition bench's ``+test=resets``). The sign-off command runs every one on the
+RTL, and on the netlists from three random register states and from all ones.
+
+Deskew under skew and ppm
+  The top ``workload`` run bonds lanes 0 to 3 and lanes 4 to 7 as two x4 ports, the first at +100 ppm
+  and the second at -100 ppm. In each port a random lane leads, another trails it by exactly 25.0 ns
+  with the same marker offset, and the other two lie between them. The run fails on any elastic-buffer
+  slip, hold timeout or deskew error, and on occupancy that grows from marker to marker over 10 marker
+  periods. It prints ``eb_max_occupancy``, the highest write-side occupancy of any lane.
+
+Resets
+  .. list-table::
+     :header-rows: 1
+
+     * - rule
+       - runs
+     * - each reset alone, in mid-traffic
+       - lane ``resets``; top ``resets``; top ``deskew_late`` (a lane reset in a bonded port, whose
+         partners carry on)
+     * - an access in the first cycle after each reset ends
+       - lane ``resets`` (a read after the lane reset, a credit and a write after the core reset, a
+         write in the first ring cycle after the ring reset); top ``resets``; top ``reset_cycles`` (the
+         core reset ending in each core cycle of the first half of an access, and the ring reset in each
+         ring cycle of a packet and the access behind it)
+     * - each reset at 40 ns, alone and all together
+       - lane ``resets``; top ``resets``
+     * - from a random start
+       - lane ``resets`` and ``reset_cycles``, top ``reset_cycles``: inputs toggle at random with every
+         reset released, then the resets fall in random order. The netlist runs start from random
+         register values.
+     * - in each cycle of the ring handshake
+       - lane ``resets`` (ring reset in each ring cycle of a write); lane ``reset_cycles`` (core reset in
+         each core cycle of a read, ring reset ending in each ring cycle around a packet for another
+         node); top ``reset_cycles`` (core reset in each core cycle of an access to the top, asserted
+         and ending; ring reset asserted in each ring cycle of an access to the top, and ending in each
+         ring cycle of a packet for another block and an access behind it)
+     * - in each cycle of the pointer synchronizers
+       - lane ``reset_cycles``: lane reset and core reset in each core cycle after a deskew release,
+         while the read pointer moves for the first time since the hold
+     * - in each cycle of the configuration handshake
+       - lane ``reset_cycles``: lane reset in each core cycle of a ``marker_spacing`` update, after which
+         the lane must lock and keep lock at the new spacing
+     * - in each cycle of the status handshake
+       - lane ``reset_cycles``: the 44 core resets of the read sweep fall at unrelated phases of the
+         free-running high-water handshake, each followed by a ``lane_status`` read. No sweep is tied
+         to that handshake's own cycles or to the event toggles (slip, marker miss, loss of lock).
 
 RTL freeze
 ----------
@@ -710,7 +829,9 @@ only on the clock edge after a reset has been seen. The outlines below are froze
      - 11,308 um2 of synthesized cells with scan flops and 1,149 um2 of register files at 62%
        starting utilization of a 1:2 core (100.44 x 200.88 um), 1.08 um margins
    * - ``fethiye_lcf``
-     - 907.20 x 373.41
-     - 338,759
+     - 907.20 x 376.92
+     - 341,942
      - eight partitions with 8.4 um channels, a 50 um crossbar strip, the 84 um bank row with its
-       halos and a 30 um north strip, 10 um side strips and 1.08 um margins
+       halos and a 30 um north strip, 10 um side strips and 1.08 um margins (907.20 x 373.41 um at the
+       freeze), and a 3.51 um strip for the port buffers under the partitions, within the 342,000 um2
+       that the outline allows
