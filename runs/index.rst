@@ -239,3 +239,53 @@ edited by hand.
      - 1
      - 0
      - 338,758 um2 die
+   * - `r15 <r15_flow_library.rst>`_
+     - both
+     - 1734cd0 (top), f7cebc1 (partition)
+     - per-level flow files, rebuilt to GDS: every DEF identical to r12's and r13's
+     - as r12, r13
+     - 0
+     - as r12, r13
+     - 0
+     - 0
+     - as r12, r13
+   * - `r16 <r16_top_closure_trials.rst>`_
+     - fethiye_lcf
+     - 88f7019 (top3)
+     - trial builds of the closure flow to GDS, flat timing, sign-off ir: 3.89% VDD
+     - -11.3 (flow's timer after the ECO)
+     - -976 at the final report
+     - +4.2
+     - 0
+     - 510 (M8 and M9 spacing)
+     - 341,942 um2 die
+   * - `r17 <r17_closure_signoff.rst>`_
+     - lcf_lane
+     - 4431379, layout of r13 rebuilt
+     - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF PASS
+     - +3.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,110 um2 cells
+   * - `r17 <r17_closure_signoff.rst>`_
+     - fethiye_lcf
+     - a728e03, layout of 5d344ab
+     - whole sign-off, both modes, SS, TT, FF, recorded: SIGNOFF FAIL (slack, clocks, electrical), ir open, 25 passed
+     - +12.9
+     - 0
+     - -4.0 (shift, FF)
+     - 0
+     - 0
+     - 341,942 um2 die
+   * - `r18 <r17_closure_signoff.rst>`_
+     - fethiye_lcf
+     - da1c506, M5 at 2.7 um
+     - to GDS; sign-off ir 1.59% VDD; electrical and slack
+     - -6.1 (flow's timer), met in sign-off
+     - -6.1
+     - -6.6 (shift, FF)
+     - 0
+     - 0
+     - 341,942 um2 die
