@@ -710,12 +710,15 @@ Power
   bumps over the die). A pad lands on the M9 straps of its own rail beneath it.
 * Static IR drop is at most 3% per rail in total. The drops of the two levels add, so the partition
   gets 1.2% and the top 1.8%.
+* Macro power, all estimates: 4 mW per fakeram7_256x256, 1.5 mW per fakeregfile_128x64 and 1.0 mW
+  per fakeregfile_32x46. Figures that rest on them are estimates too.
+* Vt: LVT by default, SLVT only where a path needs it and at most 25% of the cells of each level.
 
 The top's grid follows from its current. At TT the design draws 0.90 W (run r16), 1.28 A a rail, of
 which the eight partitions take 0.64 W through their M6 pins (3.8 W/mm2 over their area). The top's
 own cells draw about 0.2 W: 62 mW in the crossbar strip (1.4 W/mm2), 39 mW in the north strip, most
 of it in the 350 um under the egress pins (3.7 W/mm2), 35 mW in the banks' channels and 66 mW in the
-banks. A VDD bump serves 3,200 um2, about 12 mA.
+banks (by region from r14's power report). A VDD bump serves 3,200 um2, about 12 mA.
 
 We split the top's 12.6 mV as follows:
 
@@ -750,9 +753,6 @@ bank channel drew 27 mV through the rails with M5 at 5.4 um (3.89%, run r16), wh
 die stayed under 10 mV. With M5 at 2.7 um the same layout dropped 1.34% on VDD and 1.39% on VSS, and
 a layout built with it 1.59% on VDD (run r18). The flow still lays M5 at 5.4 um, because the layout
 of r18 missed setup by 6.1 ps in the flow's final report, and the M5 grid waits for that closure.
-* Macro power, all estimates: 4 mW per fakeram7_256x256, 1.5 mW per fakeregfile_128x64 and 1.0 mW
-  per fakeregfile_32x46. Figures that rest on them are estimates too.
-* Vt: LVT by default, SLVT only where a path needs it and at most 25% of the cells of each level.
 
 Test plan
 ---------
