@@ -356,6 +356,49 @@ module fethiye_lcf_tb;
                      expected));
   endtask
 
+  // Requests sent back to back wait in the master's queue, one on the internal ring and four queued.
+  // Each gets exactly one response, in order, without an error and with the data given (a write's
+  // response carries the written data). Nothing may follow the last response.
+  task automatic ring_burst(packet_t requests [$], logic [31:0] expected [$], string what);
+    packet_t response;
+    packet_t want;
+    int answered;
+    int waited;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    foreach (requests[i])
+      ring_send(requests[i]);
+    answered = 0;
+    waited = 0;
+    while (answered < requests.size() && waited < 300 * requests.size()) begin
+      @(posedge ring_clk);
+      waited++;
+      while (ring_received.size() > 0 && answered < requests.size()) begin
+        response = ring_received.pop_front();
+        want = requests[answered];
+        want.flit0[10] = 1'b1;
+        want.flit1 = expected[answered][15:0];
+        want.flit2 = expected[answered][31:16];
+        if (response != want)
+          fail($sformatf("%s: response %04h %04h %04h to request %0d of %0d, expected %04h %04h %04h", what,
+                         response.flit0, response.flit1, response.flit2, answered + 1, requests.size(),
+                         want.flit0, want.flit1, want.flit2));
+        answered++;
+      end
+    end
+    if (answered < requests.size())
+      fail($sformatf("%s: %0d responses to %0d requests after %0d ring cycles", what, answered,
+                     requests.size(), waited));
+    ring_cycles(60);
+    while (ring_received.size() > 0) begin
+      response = ring_received.pop_front();
+      fail($sformatf("%s: packet %04h %04h %04h after the last response", what, response.flit0,
+                     response.flit1, response.flit2));
+    end
+    ring_busy = 1'b0;
+  endtask
+
   // EGRESS SINK
   typedef enum {READY_ALWAYS, READY_RANDOM, READY_DROPS, READY_STALL} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -1276,6 +1319,7 @@ module fethiye_lcf_tb;
     reg_write(6, REG_EB_SLIPS, 32'd0);
     start_lanes(8'h40);
     wait_counter(6, REG_EB_SLIPS, 1, 2.0 * MARKER_PERIOD_PS, "lane 6 at 950 ps");
+    check_slow_core_accesses();
   endtask
 
   // Packets for other blocks pass unchanged, and a burst of requests overflows the master's queue.
@@ -1331,6 +1375,58 @@ module fethiye_lcf_tb;
     if (high != 0 || int'(low) < sent || int'(low) > answered)
       fail($sformatf("time base %08h_%08h read between core cycles %0d and %0d of the run", high, low, sent,
                      answered));
+  endtask
+
+  // REGISTER HANDSHAKE AT A SLOW CORE CLOCK
+  // ring_clk is asynchronous to core_clk, so every bridge must answer each request once, after its
+  // handshake has ended, at any ratio of the two clocks. At 64 ns the core side drops its acknowledge
+  // later than the master takes to pass a response on and send the node the next queued request, so
+  // a bridge that answers before its handshake has ended loses that request or answers it with the
+  // data of the one before. The lane clocks stop for good and all resets are applied, so this check
+  // ends a run.
+  localparam real SLOW_CORE_PERIOD_PS = 64000.0;
+
+  task automatic check_slow_core_accesses();
+    real saved_period;
+    packet_t requests [$];
+    logic [31:0] expected [$];
+    logic [31:0] identity;
+    logic [7:0] address;
+    logic [31:0] value;
+    Random values;
+    values = new(longint'(seed) * 5 + 3);
+    rx_rst_n = '0;
+    for (int k = 0; k < LANES; k++)
+      pause_ps[k] = 1.0e9;
+    wait_ps(4.0 * LANE_PERIOD_PS);
+
+    saved_period = core_period_ps;
+    @(negedge core_clk);
+    core_period_ps = SLOW_CORE_PERIOD_PS;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    core_cycles(4);
+    ring_received.delete();
+
+    for (int node = 0; node <= NODE_TOP; node++) begin
+      identity = node == NODE_TOP ? 32'h4C43_0008 : 32'h4C43_0000 + node;
+      address = node == NODE_TOP ? REG_PORT_MODE : REG_TRACE_LENGTH;
+      value = node == NODE_TOP ? 32'(values.range(1, 15)) : 32'(values.range(1, 19));
+      requests = '{make_request(node, 1'b0, node == NODE_TOP ? REG_TOP_ID : REG_LANE_ID, 32'd0),
+                   make_request(node, 1'b1, address, value),
+                   make_request(node, 1'b0, address, 32'd0)};
+      expected = '{identity, value, value};
+      ring_burst(requests, expected, $sformatf("node %0d with core_clk at %0.0f ns", node,
+                                               SLOW_CORE_PERIOD_PS / 1000.0));
+    end
+    @(negedge core_clk);
+    core_period_ps = saved_period;
+    core_cycles(4);
   endtask
 
   // RESETS

@@ -240,8 +240,14 @@ module lcf_ring_node_tb;
       if (responses.size() > responses_before) answered = 1'b1;
     end
     if (!answered) return;
-    if (responses.size() != responses_before + 1) fail("more than one response to one request");
-    response = responses.pop_back();
+
+    // A second response to one request would follow within a few cycles
+    idle(12);
+    if (responses.size() != responses_before + 1) begin
+      fail($sformatf("%0d responses to one request", responses.size() - responses_before));
+    end
+    response = responses[responses_before];
+    while (responses.size() > responses_before) void'(responses.pop_back());
     error_bit = response.flit[0][RING_HDR_ERROR];
     answer = {response.flit[2], response.flit[1]};
     latency = int'(response.cycle - start);
