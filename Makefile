@@ -120,7 +120,7 @@ route: cts
 
 # Repairs on extracted wires of the routed database, and the router again on the nets they touched
 eco: route
-	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(LEVEL_DIR)/clock.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
 	  $(LAYOUT) flow/common/eco.tcl)
 
 # Final database, DEF and netlist, parasitics and the reports on them
@@ -273,27 +273,48 @@ CHECK_DIR = build/check
 
 # SIGN-OFF
 # Each level built to GDS, the sign-off command on it, then flat timing and the own target checks.
-# With no LEVEL the partition goes first, since the top's levels check reads the partition's run.
+# With no LEVEL the partition goes first, since the top's layout reads its views and the top's levels
+# check reads the partition's run; the partition's sign-off runs while the top is laid out.
 # The target fails unless every level ends in SIGNOFF PASS and its flat timing passes.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
-SIGNOFF_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),lcf_lane fethiye_lcf)
-
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
 signoff:
 	@mkdir -p $(CHECK_DIR); \
+	rm -f $(CHECK_DIR)/*_signoff.status; \
+	if [ "$(origin LEVEL)" = "command line" ]; then \
+	  $(MAKE) flow LEVEL=$(LEVEL) || exit 1; \
+	  $(MAKE) signoff-level LEVEL=$(LEVEL); \
+	  exit $$?; \
+	fi; \
+	$(MAKE) flow LEVEL=lcf_lane || exit 1; \
+	$(MAKE) abstract || exit 1; \
+	$(MAKE) signoff-level LEVEL=lcf_lane > $(CHECK_DIR)/lcf_lane_signoff.log 2>&1 & \
+	lane=$$!; \
+	$(MAKE) flow LEVEL=fethiye_lcf; \
+	top_flow=$$?; \
+	wait $$lane; \
+	lane_status=$$?; \
+	cat $(CHECK_DIR)/lcf_lane_signoff.log; \
+	if [ $$top_flow -ne 0 ]; then \
+	  echo "fethiye_lcf: the layout failed"; exit 1; \
+	fi; \
+	$(MAKE) signoff-level LEVEL=fethiye_lcf; \
+	top_status=$$?; \
+	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ]
+
+# One level's sign-off and flat timing, on a level already laid out
+signoff-level:
+	@mkdir -p $(CHECK_DIR); \
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) flow LEVEL=$$level || exit 1; \
-	  if [ $$level = lcf_lane ]; then $(MAKE) abstract || exit 1; fi; \
-	  signoff run -j $(THREADS) signoff/$$level.toml --out $(CHECK_DIR)/$${level}_signoff $(SIGNOFF_ARGS) \
-	    > $(CHECK_DIR)/$${level}_signoff.txt 2>&1; \
-	  cat $(CHECK_DIR)/$${level}_signoff.txt; \
-	  if ! grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$${level}_signoff.txt; then \
-	    echo "$$level: not signed off"; status=1; \
-	  fi; \
-	  $(MAKE) flat-timing LEVEL=$$level || status=1; \
-	done; \
+	signoff run -j $(THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) \
+	  > $(CHECK_DIR)/$(LEVEL)_signoff.txt 2>&1; \
+	cat $(CHECK_DIR)/$(LEVEL)_signoff.txt; \
+	if ! grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$(LEVEL)_signoff.txt; then \
+	  echo "$(LEVEL): not signed off"; status=1; \
+	fi; \
+	$(MAKE) flat-timing LEVEL=$(LEVEL) || status=1; \
+	echo $$status > $(CHECK_DIR)/$(LEVEL)_signoff.status; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -53,13 +53,15 @@ def main():
     shift = open(args.shift).read()
 
     # The functional view holds scan_clk and the chain inputs at zero, so the top's shift mode finds
-    # no arc at the chain ends. The shift view's scan_clk arcs at scan_in and scan_out join it.
-    # Scan arcs of the shift view, by pin
+    # no arc at the chain ends. The shift view's scan_clk arcs at scan_in and scan_out join it, and
+    # so do those of every other pin: in the shift mode the partition's registers take scan_clk, and
+    # the functional view's checks at its data inputs count from core_clk, about 300 ps earlier at
+    # the slow corner. Flat timing of run r17 found hold misses of up to 28.4 ps at the fast corner
+    # in the shift mode on timestamp inputs that the functional arcs passed.
+    # scan_clk arcs of the shift view, by pin
     shift_pins = pin_groups(shift)
     arcs = {}
     for name, (start, end) in shift_pins.items():
-        if not name.startswith(SCAN_PORTS):
-            continue
         pin_text = shift[start:end]
         for arc_start, arc_end, related, kind in timing_groups(pin_text):
             if related == "scan_clk":
@@ -124,6 +126,11 @@ def main():
         failed |= count != CHAINS
     if failed:
         sys.exit(f"merge_views: every one of the {CHAINS} chains needs its scan arcs")
+
+    # Every data input that the shift view times gets its scan_clk checks
+    inputs = sum(1 for name, texts in arcs.items() if not name.startswith(SCAN_PORTS)
+                 and any("hold_rising" in arc for arc in texts))
+    print(f"merge_views: {inputs} other pins with a scan_clk hold check")
 
     open(args.out, "w").write(merged)
     print(f"merge_views: wrote {args.out}, {sum(len(texts) for texts in arcs.values())} scan arcs, "

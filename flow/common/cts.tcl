@@ -197,6 +197,141 @@ dict for {key iterms} $macro_clock_pins {
 }
 run_hook cts_macros
 
+# LEAF BUFFERS AT THEIR REGISTERS
+# Legalized into a fenced channel, a leaf buffer can land at the channel's end, where there was room
+# for it: at the top the leaf buffers of the trace banks' read registers stood at the ends of the
+# 84 um channels, and their nets missed the clock slew limit at 420 pins (run r17). Where the
+# level's settings ask for it, a leaf buffer in a region that stands further than the given span
+# from the middle of its registers' bounding box goes there, and the cells around it make room.
+proc centre_leaf_buffers {span} {
+  set block [ord::get_db_block]
+  keep_in_regions
+  # Fixed cells, by row, that a moved buffer must not cover
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows $row
+  }
+  set moved {}
+  set distances {}
+  foreach inst [$block getInsts] {
+    set region [$inst getRegion]
+    if {$region eq "NULL" || ![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [[$output getNet] getITerms] {
+      if {$load ne $output} {
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
+    set distance [expr {abs([$box xMin] + $width / 2 - $cx) + abs([$box yMin] + $height / 2 - $cy)}]
+    if {$distance < $span * 1000} {
+      continue
+    }
+    set boxes [$region getBoundaries]
+    # The row nearest the middle of the registers, inside the region
+    set best ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      set y [$row_box yMin]
+      set inside 0
+      foreach region_box $boxes {
+        if {$y >= [$region_box yMin] && $y + $height <= [$region_box yMax] &&
+            $cx >= [$region_box xMin] && $cx <= [$region_box xMax]} {
+          set inside $region_box
+        }
+      }
+      if {$inside eq 0 || $cx < [$row_box xMin] || $cx > [$row_box xMax]} {
+        continue
+      }
+      set gap [expr {abs($y + $height / 2 - $cy)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $row
+        set best_gap $gap
+        set best_box $inside
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set site [[$best getSite] getWidth]
+    lassign [$best getOrigin] origin_x y
+    set low [expr {max([$best_box xMin], [[$best getBBox] xMin])}]
+    set high [expr {min([$best_box xMax], [[$best getBBox] xMax]) - $width}]
+    set start [expr {$origin_x + round(($cx - $width / 2 - $origin_x) / double($site)) * $site}]
+    set found ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set x [expr {$start + $step * $site}]
+      if {$x < $low || $x > $high} {
+        continue
+      }
+      set clear 1
+      if {[dict exists $fixed $y]} {
+        foreach span_x [dict get $fixed $y] {
+          lassign $span_x x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        set found $x
+        break
+      }
+    }
+    if {$found eq ""} {
+      continue
+    }
+    $inst setOrient [$best getOrient]
+    $inst setLocation $found $y
+    $inst setPlacementStatus FIRM
+    dict lappend fixed $y [list $found [expr {$found + $width}]]
+    lappend moved $inst
+    lappend distances [expr {$distance / 1000.0}]
+  }
+  detailed_placement
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $moved]} {
+    puts [format "leaf buffers: %d moved to the middle of their registers, from up to %.1f um away" [llength $moved] \
+      [tcl::mathfunc::max {*}$distances]]
+  } else {
+    puts "leaf buffers: none further than $span um from their registers"
+  }
+}
+if {[info exists clock_leaf_span]} {
+  centre_leaf_buffers $clock_leaf_span
+}
+
 clock_targets
 keep_in_regions
 detailed_placement

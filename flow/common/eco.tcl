@@ -57,47 +57,57 @@ remove_fillers
 global_route -start_incremental
 
 # PORT BUFFERS
-# Timing repair after placement may take a port's buffer out, as it did at egress_tready. Where the
-# level's settings ask for it, each is put back and every port buffer is kept from here on. Ports
-# wired straight to partition pins got theirs in the rows under the partitions at placement.
-set added 0
-set port_terms [expr {$eco_port_buffers ? [$block getBTerms] : {}}]
-foreach bterm $port_terms {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-    continue
+# Timing repair after placement may take a port's buffer out, as it did at egress_tready, or fold it
+# into the gate before it, as the ECO's setup repair did at four egress outputs (run r17). Where the
+# level's settings ask for it, each is put back and every port's buffer, whatever its name, is kept
+# from here on; the check runs again after the last repair. Ports wired straight to partition pins
+# got theirs in the rows under the partitions at placement.
+proc port_buffers {log when} {
+  if {!$::eco_port_buffers} {
+    return
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0 || ([llength $iterms] == 1 &&
-      [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
-    continue
+  set added 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 || ([llength $iterms] == 1 &&
+        [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer_eco -net_name port_net_eco
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer_eco -net_name port_net_eco
+    }
+    incr added
   }
-  set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] -buffer_name port_buffer_eco -net_name port_net_eco
-  } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name port_buffer_eco -net_name port_net_eco
-  }
-  incr added
-}
-puts $log "port buffers put back        $added"
-foreach bterm $port_terms {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[string match port_buffer* [[$iterm getInst] getName]]} {
-      [$iterm getInst] setDoNotTouch 1
+  set kept 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      [[lindex $iterms 0] getInst] setDoNotTouch 1
+      incr kept
     }
   }
+  puts $log [format "%-28s %d put back, %d kept" "port buffers, $when" $added $kept]
 }
+port_buffers $log "first"
 
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Hold was repaired to 15 ps on estimated wires. Where such buffers now cost setup (the timestamp
 # inputs, on a window of 155 ps), they are taken out and hold is repaired again to the ECO's margin.
+# Every failing endpoint's worst path is searched: the hundred worst paths alone left 1,018 egress
+# outputs up to 21 ps short behind their hold buffers (run r19).
 set padding {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
   foreach point [get_property $path points] {
     set inst [[get_property $point pin] instance]
     set name [get_full_name $inst]
@@ -148,6 +158,46 @@ foreach {scene mode corner} $timing_scenes {
 }
 read_timing_modes
 repair_failing_hold -skip_size_down
+
+# PARTITION INPUTS
+# Hold at a partition's pin is judged from its timing view, and sign-off's own extraction came out
+# 8 ps worse than the ECO's there (run r17: +4.4 ps here, -4.0 ps at the fast corner in the shift
+# mode for scan_in[25] at u_lane_6). Where the level's settings give a margin, a pin that meets hold
+# by less gets a delay buffer right before it, a round at a time, unless its setup slack can't pay.
+# Paths are searched in the scenes of both modes: without -scenes only the present mode's are.
+proc pad_partition_pins {log margin} {
+  set padded 0
+  for {set round 0} {$round < 6} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin \
+        -scenes $::defined_scenes] {
+      set pin [get_property $path endpoint]
+      set iterm [$::block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] ||
+          [string match fake* [[[$iterm getInst] getMaster] getName]] || [get_full_name $pin] in $pins} {
+        continue
+      }
+      set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes $::defined_scenes] 0]
+      if {$setup ne "" && [get_property $setup slack] < 3 * $margin} {
+        puts $log "partition pin [get_full_name $pin]: hold [get_property $path slack] ps, setup [get_property $setup slack] ps, not padded"
+        continue
+      }
+      lappend pins [get_full_name $pin]
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach name $pins {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name hold_partition \
+        -net_name hold_partition_net
+      incr padded
+    }
+  }
+  puts $log [format "%-28s %d delay buffers" "partition pins padded" $padded]
+}
+if {[info exists eco_partition_hold_margin]} {
+  pad_partition_pins $log $eco_partition_hold_margin
+}
 puts $log [format "%-28s setup %8.1f hold %8.1f" "repaired, both modes" [expr {[sta::worst_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -173,6 +223,42 @@ proc rewire_touched {before} {
 puts $log "nets rewired                 [rewire_touched $before]"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set markers [open $file]
+  set count [regexp -all -line {^violation type:} [read $markers]]
+  close $markers
+  return $count
+}
+
+# A call that stops with violations left is followed by another, which goes on from its wires, and
+# the nets at the markers lose their wires first: two end-of-line markers at a partition pin stayed
+# through three calls that kept the wires (run r19)
+proc route_touched {} {
+  for {set call 0} {$call < 3} {incr call} {
+    detailed_route -output_drc $::reports/drc.rpt -droute_end_iter 64 -verbose 1
+    run_hook detailed_route
+    set left [count_markers $::reports/drc.rpt]
+    if {!$left} {
+      break
+    }
+    set markers [open $::reports/drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $markers]]]
+    close $markers
+    set cleared 0
+    foreach name $names {
+      set net [$::block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: $left router violations left after call [expr {$call + 1}], $cleared nets at them routed again"
+  }
+}
+
 # FILL AND ROUTE
 set fill_cells {}
 foreach flavor {R L SL} {
@@ -185,8 +271,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set_thread_count $route_threads
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-run_hook detailed_route
+route_touched
 global_connect
 
 # SIZING ROUND
@@ -201,7 +286,12 @@ if {$eco_sizing_round} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
+  if {[llength [info procs eco_clock_tuning]]} {
+    eco_clock_tuning $log
+  }
   repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
+  port_buffers $log "after sizing"
+  keep_in_regions
   detailed_placement
   check_placement -verbose
   puts $log "nets rewired after sizing    [rewire_touched $before]"
@@ -209,8 +299,7 @@ if {$eco_sizing_round} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-  run_hook detailed_route
+  route_touched
   global_connect
 }
 save_stage eco
@@ -221,14 +310,5 @@ if {$eco_sizing_round} {
 }
 file delete $flow_dir/eco_before.spef
 
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set markers [open $file]
-  set count [regexp -all -line {^violation type:} [read $markers]]
-  close $markers
-  return $count
-}
 puts $log "router violations            [count_markers $reports/drc.rpt]"
 close $log

@@ -3,12 +3,16 @@ source flow/common/corners.tcl
 read_stage cts_func
 
 # SHIFT MODE HOLD REPAIR
-# Shift mode alone, after the functional repair: its hold misses are on scan inputs, chain links and
-# ports timed against scan_clk, which the functional mode never sees. No cell is sized down, so the
-# functional paths through shared gates keep their speed.
+# After the functional repair: the shift mode's hold misses are on scan inputs, chain links and
+# ports timed against scan_clk, which the functional mode never sees. No cell is sized down, and
+# where the level's settings ask for it the functional scenes stay loaded, so that no buffer costs
+# functional setup.
 set ::clock_tree_built 1
 read_constraints
 set timing_modes {shift}
+if {[info exists shift_hold_modes]} {
+  set timing_modes $shift_hold_modes
+}
 define_timing_scenes
 set_level_layers
 set_wire_rc -clock -layer M5

@@ -13,3 +13,8 @@ set place_path_reports {egress_tready}
 # The router's result depends on its thread count, so the count is fixed for each level: eight at
 # the top, whose routing took 15 minutes on four
 set route_threads 8
+
+# SHIFT MODE HOLD
+# Repaired in the shift mode alone, hold buffers behind the egress select registers left the egress
+# outputs 118 ps short of setup (run r19), so the functional scenes stay loaded
+set shift_hold_modes {func shift}
