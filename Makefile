@@ -83,6 +83,9 @@ endef
 
 LEVEL_DIR = flow/$(LEVEL)
 
+# The layout engine's hooks that a stage sources, by step
+hooks = $(wildcard $(foreach step,$(1),$(HOOK_DIR)/$(step).tcl))
+
 # Every layout stage of the top reads the partition's views, and its tree the partition's latency
 COMMON = flow/common/setup.tcl $(LEVEL_DIR)/setup.tcl $(BLOCK_VIEWS)
 POST_PLACE_COMMON = flow/common/corners.tcl
@@ -98,29 +101,29 @@ sdc-check: synth
 	  SIGNOFF_MODE=func $(TIMER) flow/common/sdc_check.tcl && SIGNOFF_MODE=shift $(TIMER) flow/common/sdc_check.tcl)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOW_DIR)/synth.v $(SDC_FILE) $(COMMON) $(LEVEL_DIR)/floorplan.tcl flow/common/scan_swap.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,floorplan,$(FLOW_DIR)/synth.v $(SDC_FILE) $(COMMON) $(LEVEL_DIR)/floorplan.tcl flow/common/scan_swap.tcl $(call hooks,floorplan), \
 	  $(LAYOUT) $(LEVEL_DIR)/floorplan.tcl)
 
 power: floorplan
-	$(call stage,power,$(FLOW_DIR)/floorplan.odb $(COMMON) $(LEVEL_DIR)/power.tcl, \
+	$(call stage,power,$(FLOW_DIR)/floorplan.odb $(COMMON) $(LEVEL_DIR)/power.tcl $(call hooks,power), \
 	  $(LAYOUT) $(LEVEL_DIR)/power.tcl)
 
 place: power
-	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(call hooks,place), \
 	  $(LAYOUT) flow/common/place.tcl)
 
 cts: place
 	$(call stage,cts,$(FLOW_DIR)/place.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/cts.tcl $(LEVEL_DIR)/clock.tcl \
-	  flow/common/cts_repair.tcl flow/common/shift_hold.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	  flow/common/cts_repair.tcl flow/common/shift_hold.tcl $(call hooks,cts cts_macros), \
 	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl && $(LAYOUT) flow/common/shift_hold.tcl)
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(call hooks,global_route detailed_route), \
 	  $(LAYOUT) flow/common/route.tcl)
 
 # Repairs on extracted wires of the routed database, and the router again on the nets they touched
 eco: route
-	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(LEVEL_DIR)/clock.tcl $(wildcard $(HOOK_DIR)/*.tcl), \
+	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(LEVEL_DIR)/clock.tcl $(call hooks,eco_hold detailed_route), \
 	  $(LAYOUT) flow/common/eco.tcl)
 
 # Final database, DEF and netlist, parasitics and the reports on them
@@ -277,6 +280,9 @@ CHECK_DIR = build/check
 # check reads the partition's run; the partition's sign-off runs while the top is laid out.
 # The target fails unless every level ends in SIGNOFF PASS and its flat timing passes.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# SIGNOFF_THREADS sets the sign-off command's jobs alone; the layout keeps THREADS
+SIGNOFF_THREADS ?= $(THREADS)
+
 .PHONY: signoff signoff-level
 
 signoff:
@@ -307,7 +313,7 @@ signoff:
 signoff-level:
 	@mkdir -p $(CHECK_DIR); \
 	status=0; \
-	signoff run -j $(THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) \
+	signoff run -j $(SIGNOFF_THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) \
 	  > $(CHECK_DIR)/$(LEVEL)_signoff.txt 2>&1; \
 	cat $(CHECK_DIR)/$(LEVEL)_signoff.txt; \
 	if ! grep -q "^SIGNOFF PASS" $(CHECK_DIR)/$(LEVEL)_signoff.txt; then \

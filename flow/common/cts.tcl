@@ -200,29 +200,36 @@ run_hook cts_macros
 # LEAF BUFFERS AT THEIR REGISTERS
 # Legalized into a fenced channel, a leaf buffer can land at the channel's end, where there was room
 # for it: at the top the leaf buffers of the trace banks' read registers stood at the ends of the
-# 84 um channels, and their nets missed the clock slew limit at 420 pins (run r17). Where the
-# level's settings ask for it, a leaf buffer in a region that stands further than the given span
-# from the middle of its registers' bounding box goes there, and the cells around it make room.
+# 84 um channels, and their nets missed the clock slew limit at 420 pins (run r17). Leaves outside
+# the fences stood at one end of their registers too, under the banks' edges (run r19). Where the
+# level's settings ask for it, a leaf buffer that stands further than the given span from the middle
+# of its registers' bounding box goes to the nearest free site there, inside its own fence or
+# outside every fence, and the cells around it make room.
 proc centre_leaf_buffers {span} {
   set block [ord::get_db_block]
   keep_in_regions
-  # Fixed cells, by row, that a moved buffer must not cover
+  # Fixed cells by row, and blocks, that a moved buffer must not cover
   set fixed {}
+  set blocks {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$inst isFixed]} {
       dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
-  set rows {}
-  foreach row [$block getRows] {
-    lappend rows $row
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach region_box [$region getBoundaries] {
+      lappend fences [list $region [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+    }
   }
+  set rows [$block getRows]
   set moved {}
   set distances {}
   foreach inst [$block getInsts] {
-    set region [$inst getRegion]
-    if {$region eq "NULL" || ![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+    if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
       continue
     }
     set output ""
@@ -236,14 +243,20 @@ proc centre_leaf_buffers {span} {
     }
     set xs {}
     set ys {}
+    set leaf 1
     foreach load [[$output getNet] getITerms] {
-      if {$load ne $output} {
-        lassign [$load getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
+      if {$load eq $output} {
+        continue
       }
+      if {![regexp {^(DFF|ASYNC|SDF|DHL|DLL)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {![llength $xs]} {
+    if {!$leaf || ![llength $xs]} {
       continue
     }
     set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -255,65 +268,75 @@ proc centre_leaf_buffers {span} {
     if {$distance < $span * 1000} {
       continue
     }
-    set boxes [$region getBoundaries]
-    # The row nearest the middle of the registers, inside the region
-    set best ""
+    set region [$inst getRegion]
+
+    # Free sites on the rows nearest the middle, the buffer's own fence or no fence
+    set candidates {}
     foreach row $rows {
       set row_box [$row getBBox]
       set y [$row_box yMin]
-      set inside 0
-      foreach region_box $boxes {
-        if {$y >= [$region_box yMin] && $y + $height <= [$region_box yMax] &&
-            $cx >= [$region_box xMin] && $cx <= [$region_box xMax]} {
-          set inside $region_box
+      if {abs($y + $height / 2 - $cy) > 30000} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      set origin_x [lindex [$row getOrigin] 0]
+      set start [expr {$origin_x + round(($cx - $width / 2 - $origin_x) / double($site)) * $site}]
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 30 -30 40 -40} {
+        set x [expr {$start + $step * $site}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
         }
-      }
-      if {$inside eq 0 || $cx < [$row_box xMin] || $cx > [$row_box xMax]} {
-        continue
-      }
-      set gap [expr {abs($y + $height / 2 - $cy)}]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $row
-        set best_gap $gap
-        set best_box $inside
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    set site [[$best getSite] getWidth]
-    lassign [$best getOrigin] origin_x y
-    set low [expr {max([$best_box xMin], [[$best getBBox] xMin])}]
-    set high [expr {min([$best_box xMax], [[$best getBBox] xMax]) - $width}]
-    set start [expr {$origin_x + round(($cx - $width / 2 - $origin_x) / double($site)) * $site}]
-    set found ""
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-      set x [expr {$start + $step * $site}]
-      if {$x < $low || $x > $high} {
-        continue
-      }
-      set clear 1
-      if {[dict exists $fixed $y]} {
-        foreach span_x [dict get $fixed $y] {
-          lassign $span_x x0 x1
-          if {$x < $x1 && $x + $width > $x0} {
+        set clear 1
+        foreach fence $fences {
+          lassign $fence owner x0 y0 x1 y1
+          set inside [expr {$x >= $x0 && $x + $width <= $x1 && $y >= $y0 && $y + $height <= $y1}]
+          set overlap [expr {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0}]
+          if {($owner eq $region && !$inside && $overlap) || ($owner ne $region && $overlap)} {
             set clear 0
             break
           }
         }
-      }
-      if {$clear} {
-        set found $x
-        break
+        if {$clear && $region ne "NULL"} {
+          set clear 0
+          foreach fence $fences {
+            lassign $fence owner x0 y0 x1 y1
+            if {$owner eq $region && $x >= $x0 && $x + $width <= $x1 && $y >= $y0 && $y + $height <= $y1} {
+              set clear 1
+            }
+          }
+        }
+        foreach blocked $blocks {
+          lassign $blocked x0 y0 x1 y1
+          if {$clear && $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+            set clear 0
+          }
+        }
+        if {$clear && [dict exists $fixed $y]} {
+          foreach span_x [dict get $fixed $y] {
+            lassign $span_x x0 x1
+            if {$x < $x1 && $x + $width > $x0} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          lappend candidates [list [expr {abs($x + $width / 2 - $cx) + abs($y + $height / 2 - $cy)}] $x $y $row]
+          break
+        }
       }
     }
-    if {$found eq ""} {
+    if {![llength $candidates]} {
       continue
     }
-    $inst setOrient [$best getOrient]
-    $inst setLocation $found $y
+    lassign [lindex [lsort -real -index 0 $candidates] 0] gap x y row
+    if {$gap >= $distance} {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    dict lappend fixed $y [list $found [expr {$found + $width}]]
+    dict lappend fixed $y [list $x [expr {$x + $width}]]
     lappend moved $inst
     lappend distances [expr {$distance / 1000.0}]
   }
@@ -328,7 +351,81 @@ proc centre_leaf_buffers {span} {
     puts "leaf buffers: none further than $span um from their registers"
   }
 }
+# A leaf cluster that straddles a macro, with registers on both of its sides, gets a copy of its
+# buffer for the registers beyond the widest gap: two such leaves under the banks' edges drove
+# registers over 43 um on both sides of a bank and missed 60 ps at TT (run r19)
+proc split_leaf_clusters {gap_limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$output eq "" || $input eq ""} {
+      continue
+    }
+    set loads {}
+    set leaf 1
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output} {
+        continue
+      }
+      if {![regexp {^(DFF|ASYNC|SDF|DHL|DLL)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $x $load]
+    }
+    if {!$leaf || [llength $loads] < 4} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set widest 0
+    set cut 0
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $index
+      }
+    }
+    if {$widest < $gap_limit * 1000} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set net [odb::dbNet_create $block [[$output getNet] getName]_split]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach entry [lrange $loads $cut end] {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  global_connect
+  puts "leaf buffers: $split clusters split across a gap of over $gap_limit um"
+}
+
 if {[info exists clock_leaf_span]} {
+  split_leaf_clusters $clock_leaf_gap
   centre_leaf_buffers $clock_leaf_span
 }
 

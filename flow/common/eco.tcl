@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+set eco_hold_missed_only 0
 source flow/$design/eco.tcl
 read_stage route
 
@@ -134,10 +135,20 @@ set_case_analysis 0 [get_ports $eco_test_controls]
 
 repair_timing -setup -setup_margin 10
 
-# Hold is repaired only where it fails, to the level's margin
+# Hold is repaired only where it fails, to the level's margin. Where the level's settings ask for it,
+# every end under the margin is repaired and no other end is padded, with the layout engine's options
+# for that from its hook.
+set eco_hold_options {}
+run_hook eco_hold
 proc repair_failing_hold {args} {
-  if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $::eco_hold_margin {*}$args
+  set options {}
+  set below 0.0
+  if {$::eco_hold_missed_only} {
+    set options $::eco_hold_options
+    set below $::eco_hold_margin
+  }
+  if {[sta::worst_slack_cmd min] * 1e12 < $below} {
+    repair_timing -hold -hold_margin $::eco_hold_margin {*}$options {*}$args
   }
 }
 repair_failing_hold

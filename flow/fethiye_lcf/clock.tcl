@@ -9,10 +9,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_tree_options {-max_sink_slew 60}
 
 # LEAF BUFFERS
-# A leaf buffer in a fenced channel that stands more than 10 um from the middle of its registers
-# goes there (run r17: the banks' read registers' leaf buffers stood at the channels' ends, up to
-# 57 um of wire from their last register, and 420 clock pins missed 60 ps at TT)
+# A leaf buffer that stands more than 10 um from the middle of its registers goes there (run r17:
+# the banks' read registers' leaf buffers stood at the channels' ends, up to 57 um of wire from
+# their last register, and 420 clock pins missed 60 ps at TT)
 set clock_leaf_span 10
+# A leaf whose registers lie on both sides of a gap of over 8 um, a bank or a partition between
+# them, is split in two
+set clock_leaf_gap 8
 
 # EGRESS TAP
 # The egress registers are clocked with the capture-memory controller, 550 ps after the root at the

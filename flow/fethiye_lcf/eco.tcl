@@ -13,10 +13,12 @@ set eco_test_controls {scan_en test_mode scan_in*}
 set eco_test_slew_margin 8
 
 # HOLD MARGIN
-# With any positive margin the repair also pads every endpoint that meets hold narrowly: 8,444
-# buffers at the top where no hold failed, some on the partition ports, whose reroute left 1,040
-# opens. The top repairs to a margin just under zero, which leaves that padding out.
-set eco_hold_margin -0.1
+# Ends under 3 ps are repaired to it and ends above it get nothing. Padded to a positive margin as a
+# whole, the top took 8,444 buffers where no hold failed, some on the partition ports, whose reroute
+# left 1,040 opens; repaired to -0.1 ps, one egress output came out at -0.3 ps at FF in the final
+# report's extraction (run r19).
+set eco_hold_margin 3
+set eco_hold_missed_only 1
 
 # SIZING ROUND
 # Extracted after the router, the egress outputs came out 2 ps short of the first round (run r17)
