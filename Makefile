@@ -118,12 +118,12 @@ cts: place
 	  $(LAYOUT) flow/common/cts.tcl && $(LAYOUT) flow/common/cts_repair.tcl && $(LAYOUT) flow/common/shift_hold.tcl)
 
 route: cts
-	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl $(call hooks,global_route detailed_route), \
+	$(call stage,route,$(FLOW_DIR)/cts.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/route.tcl flow/common/route_repair.tcl $(call hooks,global_route detailed_route), \
 	  $(LAYOUT) flow/common/route.tcl)
 
 # Repairs on extracted wires of the routed database, and the router again on the nets they touched
 eco: route
-	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl $(LEVEL_DIR)/eco.tcl $(LEVEL_DIR)/clock.tcl $(call hooks,eco_hold detailed_route), \
+	$(call stage,eco,$(FLOW_DIR)/route.odb $(SDC_FILE) $(COMMON) $(POST_PLACE_COMMON) flow/common/eco.tcl flow/common/route_repair.tcl $(LEVEL_DIR)/eco.tcl $(LEVEL_DIR)/clock.tcl $(call hooks,eco_hold detailed_route), \
 	  $(LAYOUT) flow/common/eco.tcl)
 
 # Final database, DEF and netlist, parasitics and the reports on them

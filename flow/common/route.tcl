@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/route_repair.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -82,22 +83,12 @@ check_antennas -report_file $reports/antenna.txt
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-run_hook detailed_route
+route_touched
 global_connect
 save_stage route
 
 # ROUTING SUMMARY
 # Overflow is counted in gcell edges of the last global route, which goes on past them
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set markers [open $file]
-  set count [regexp -all -line {^violation type:} [read $markers]]
-  close $markers
-  return $count
-}
 set summary [open $reports/summary.txt w]
 puts $summary "global route overflow      [count_markers $reports/congestion.rpt]"
 puts $summary "router violations          [count_markers $reports/drc.rpt]"
