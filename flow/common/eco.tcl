@@ -103,6 +103,19 @@ proc port_buffers {log when} {
 }
 port_buffers $log "first"
 
+proc port_buffers_sizable {} {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      [[lindex $iterms 0] getInst] setDoNotTouch 0
+    }
+  }
+}
+
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # Hold was repaired to 15 ps on estimated wires. Where such buffers now cost setup (the timestamp
 # inputs, on a window of 155 ps), they are taken out and hold is repaired again to the ECO's margin.
@@ -265,6 +278,10 @@ if {$eco_sizing_round} {
   if {[llength [info procs eco_clock_tuning]]} {
     eco_clock_tuning $log
   }
+  # Sizing alone can't take a port's buffer out, so the port buffers are free to be sized here: kept
+  # as they were, the egress_tready buffer (BUFx4 at RVT) stayed 46 ps long on a path 9.8 ps short
+  # (run r19)
+  port_buffers_sizable
   repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
   port_buffers $log "after sizing"
   keep_in_regions
