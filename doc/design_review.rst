@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by three passes that had no part in it: ordinary operation,
-limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Rows C1 to C7 are faults that the closure
+limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Rows C1 to C11 are faults that the closure
 runs and the extended benches found later, in the layout and in the RTL. Each fault
 below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
@@ -116,37 +116,39 @@ that shows the fix, and says where that test does not pass yet.
        the egress registers spread over 64.5 ps (528 to 593 ps), 64.2 ps from the port registers' mean.
      - high
      - The egress registers hang below one tap whose tree is built after the rest of ``core_clk``.
-     - flat timing's egress window and sign-off's port skew: 14.7 ps of spread (r17); the window is
-       still missed on the late side, 584.6 to 599.3 ps
+     - flat timing's egress window and sign-off's port skew: 14.7 ps of spread (r17). The ECO now
+       sets the delay ahead of the tap on extracted wires; the window is met (r19, r20)
    * - C2
      - Leaf buffers of the bank channels' read registers were legalized outside the fenced channel, up
        to 40 um from their registers, and 1,068 clock pins missed 60 ps of slew at TT.
      - medium
      - A buffer that drives only registers of one fence joins it before every legalization.
-     - sign-off clocks, slew at TT: 420 pins up to 82.3 ps in r17 (1,068 up to 85.6 ps in r12), still
-       missed
+     - sign-off clocks, slew at TT: 420 pins up to 82.3 ps in r17 (1,068 up to 85.6 ps in r12). Leaf
+       buffers placed in the middle of their registers and leaves across a bank split: see C8
    * - C3
      - 1,036 top ports met a partition pin with no buffer at the top, because no rows lay under the
        partitions.
      - medium
      - A 3.51 um strip of rows under the partitions holds a buffer within a few microns of each port,
        the lane clocks' included.
-     - sign-off electrical, port buffers (r17: 4 egress outputs lost theirs to the ECO's sizing round,
-       kept in r18)
+     - sign-off electrical, port buffers: passed in r19 and r20, with every port buffer kept through
+       the ECO's repairs (4 egress outputs lost theirs in r17)
    * - C4
      - The partition's views were written in the functional mode, so the top's shift mode had no arc to
        the 32 chain ends and no hold check at the chain starts (``scan_in[31]`` -11.5 ps in flat timing).
      - medium
      - Each corner's shift view is written in a session of its own and its scan arcs join the
        functional view (``scripts/merge_views.py``).
-     - sign-off constrained, shift mode (r17); flat timing of the shift mode (r16, r17)
+     - sign-off constrained, shift mode (r17); flat timing of the shift mode (r16, r17). See C9 for
+       the other pins' scan clock arcs
    * - C5
      - The static IR drop reached 5.08%: clusters of leaf clock and hold buffers at the bank channels'
        ends fed through 18 nm rails from M5 straps 5.4 um apart, and one feed point per rail in every
        40 um square on 1.6 um M9 straps.
      - high
      - 20 um bump pads on a 40 um grid, 2 um M8 and M9 straps, M5 straps at 2.7 um.
-     - sign-off ir: 3.96% with M5 at 5.4 um (r17), 1.59% with M5 at 2.7 um (r18)
+     - sign-off ir: 3.96% with M5 at 5.4 um (r17), 1.59% with M5 at 2.7 um (r18), 1.79% with the leaf
+       buffers spread (r19), 2.02% on VDD at one spot of the release layout (r20, listed)
    * - C6
      - The ring master, released inside another block's packet on the chip ring, framed a data flit as a
        header, passed a fragment on and popped its pass queue while empty.
@@ -160,6 +162,35 @@ that shows the fix, and says where that test does not pass yet.
      - The ``workload`` run injects exactly 25.0 ns between the leading and the trailing lane of each
        x4 port.
      - top bench ``workload``: 28 words, no slip, no timeout (r17)
+   * - C8
+     - Leaf buffers legalized at one end of a bank channel, and leaves whose registers lay on both
+       sides of a bank, drove their registers over up to 57 um, and 420 clock pins missed 60 ps at TT.
+     - medium
+     - After the tree, a leaf across a gap of over 8 um is split into two copies of its buffer, and
+       every leaf buffer further than 10 um from the middle of its registers goes there.
+     - sign-off clocks, slew at TT (r20); estimated slew on r17's tree under 55 ps (r19)
+   * - C9
+     - The partition's merged view carried scan_clk arcs at the scan ports alone, so the top timed the
+       other partition inputs in the shift mode from ``core_clk``, 300 ps early: flat timing missed
+       hold at FF by up to 28.4 ps on the timestamp inputs.
+     - medium
+     - Every scan_clk arc of the shift view joins the functional view, and the top's repairs see the
+       shift mode's checks at every partition pin.
+     - flat timing at FF in the shift mode (r19, r20); sign-off slack in the shift mode (r20)
+   * - C10
+     - The top's shift-mode hold repair, run with the shift scenes alone, padded the egress select
+       paths and left the egress outputs 118 ps short of setup.
+     - medium
+     - The top's shift-mode hold repair keeps the functional scenes loaded, and the ECO takes hold
+       buffers out of every failing endpoint's worst path.
+     - flow's final report and sign-off slack (r19, r20)
+   * - C11
+     - The register bridge's ``rsp_valid`` raised in every cycle of its return state survived the
+       top's mutants, because the ring master drops a second response.
+     - low
+     - The top bench's ``crossbar`` run ends with queued accesses at every node with ``core_clk`` at
+       64 ns, one response to each request.
+     - top bench ``crossbar`` (fails on the mutant); ring node unit bench in ``make unit``
 
 Lesser points, each settled in the specification:
 

@@ -8,14 +8,12 @@ drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller
 function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
 interface. These notes give what the chip needs to build the block in.
 
-The partition is signed off (SIGNOFF PASS, runs r13 and r17). The top is not. Its last whole
-sign-off, r17, judged the closure layout: port buffers in a strip under the partitions, the egress
-registers on a tap of their own, leaf buffers kept inside the banks' channels, and 2 um M8 and M9
-straps fed by 20 um bump pads. It missed on the static IR drop (3.96%, listed), on four egress
-outputs whose port buffers the ECO merged into their gates, and on one shift-mode hold at FF (-4.0
-ps), and flat timing misses the egress window on the late side (Runs, r16 to r18). Every figure below
-names the run that made it. Rows that still give r12's or r14's figures were not measured again on
-the closure layout.
+This is release 1.0 (Fethiye-LCF release notes). The partition is signed off (SIGNOFF PASS with the
+release bars, run r20, on the layout that r13 signed off). The top is not: its release run (r20) fails the port skew of the egress
+registers (47 to 54 ps from the mean arrival of the top's registers, against 33.9 ps) and the static
+drop on VDD at one spot (2.02%), and passes every other check.
+Every figure below names the run that made it. Rows that still give r12's, r14's or r17's figures
+were not measured again on the release layout.
 
 The trace banks and register files have a typical view only, which sign-off derates by 10% at every
 corner, and their power is the specification's figure per macro. Figures that rest on them are
@@ -41,7 +39,7 @@ Outline and placement
      - 907.20 x 376.92 um, 341,942 um2
      - 905.04 x 374.76 um, 1.08 um margins, a 3.51 um strip of port-buffer rows under the partitions
      - M1 to M7, M8 and M9 power only
-     - r17
+     - r20
 
 The eight partitions stand in a row on the top's south edge, unmirrored, lane 0 at the west end, at a
 pitch of 111.024 um with channels of 8.42 um that carry wires only. Each partition's lane pins are on
@@ -49,9 +47,9 @@ its own south edge, 1.08 um above the die edge, and the top's lane ports lie dir
 lane K's SerDes faces partition K. Above the row are the 50 um crossbar strip, the 84 um bank row
 with bank pair K above partition K, and the 30 um north strip that holds the egress registers under
 the egress pins (Fethiye-LCF specification, Floorplan). The die-area goal allows the top to grow to
-342,000 um2 for a strip of port buffers along its south edge. In r12 the lane ports are wired
-straight to the partitions' pins with no buffer at the top, and the partition's own input buffer sits
-right behind each pin.
+342,000 um2 for a strip of port buffers along its south edge. Every top port, the lane clocks
+included, has a buffer of its own within a few microns of its pin, in that strip for the ports that
+lead to a partition (sign-off electrical, r20).
 
 Pins
 ~~~~
@@ -148,27 +146,15 @@ Power
 The partition has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and grids over the register
 files onto their M4 supply pins. Its M6 straps are its supply pins. At the top, M7 straps (0.544 um
 at a 10.8 um pitch) cross the whole die and join the partitions' M6 pins and the top's own M5 and M6
-grid. The M8 and M9 straps are 1.6 um wide, each rail every 20 um, and carry power only. The top's
-supply pins are its M9 straps.
+grid. The M8 and M9 straps are 2 um wide and 1 um apart, a pair every 6 um, and carry power only.
+The top's supply pins are its M9 straps.
 
-Sign-off feeds the top's grid at one point a rail every 40 um on the M9 straps, 207 points a rail:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - x (um)
-     - y (um)
-   * - ``VDD``
-     - 8.68 + 40 i, i = 0 to 22
-     - 21.071 + 40 j, j = 0 to 8
-   * - ``VSS``
-     - 6.08 + 40 i, i = 0 to 22
-     - 21.071 + 40 j, j = 0 to 8
-
-The drop figures below hold only where the chip's bumps feed these straps at this pitch or closer.
-A run of r11's layout with each bump fed over a 16 um pad in place of one point gave 2.83% on VDD, so
-the model of the feed is not what sets the top's drop (Runs, r11 to r14).
+Sign-off feeds the top's grid through the package's micro-bumps (Fethiye-LCF specification, Power):
+20 um pads on a 40 um grid, VDD and VSS in alternate columns, 108 VDD and 99 VSS bumps over the die.
+Each pad is modelled by the points on the M9 straps of its rail beneath it (1,080 points on VDD and
+999 on VSS), which ``scripts/bump_sources.py`` writes from the power grid into
+``signoff/fethiye_lcf.bumps.toml``. The drop figures below hold only where the chip's bumps land at
+this pitch or closer.
 
 The static drop of the two levels adds, so the specification's 3% a rail is shared out as 1.2% inside
 a partition and 1.8% at the top. All figures are estimates.
@@ -188,17 +174,19 @@ a partition and 1.8% at the top. All figures are estimates.
      - r13
    * - ``fethiye_lcf``
      - 1.8%
-     - 3.96% (27.7 mV), missed; 1.59% with M5 at 2.7 um (r18)
-     - 3.36% (23.5 mV), missed
-     - r17, r18
+     - 2.02% (14.1 mV), missed at one spot (listed)
+     - 1.66% (11.6 mV), met
+     - r20
    * - both, added
      - 3%
-     - 6.14%, missed
-     - 5.94%, missed
+     - 3.08%, missed
+     - 2.58%, met
      -
 
-The top's worst drop lies in the rows just above the bank row (y about 341 um), among clock, hold and
-macro clock buffers. Power at TT is 79.4 mW a partition (r13) and 0.90 W for the whole block with the
+The top's worst drop lies at the top end of pair 3's bank channel (390, 345 um), beside a clock
+buffer of the tree's last levels: 7 of the 521,069 rail points there are over 1.8%, and the rest of
+the die is under it (r20). Before the leaf buffers were placed in the middle of their registers, the
+worst drop lay at the channels' ends, where a dozen leaf buffers stood together (3.96%, r17). Power at TT is 79.4 mW a partition (r13) and 0.90 W for the whole block with the
 partitions (r12), both estimates.
 
 Clocks
@@ -243,19 +231,19 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - run
    * - ``core_clk``, top
      - 650 ps
-     - 495.0 to 592.7 ps, mean 527.0 ps
-     - 333.4 to 389.4 ps
-     - r12, flat timing
+     - 543.8 to 644.2 ps, mean 601.1 ps
+     - 334.9 to 413.4 ps, mean 384.9 ps
+     - r20, flat timing
    * - ``core_clk``, partitions, from the top pin
      - 650 ps
-     - 527.7 to 559.4 ps, 20.4 ps inside each
-     - 336.6 to 361.6 ps, 17.1 ps inside each
-     - r12, flat timing
+     - 588.0 to 641.5 ps, 20.4 ps inside each
+     - 375.7 to 404.2 ps, 17.1 ps inside each
+     - r20, flat timing
    * - ``core_clk``, every register of both levels
      - 120 ps apart
-     - 97.7 ps apart, met
-     - 55.9 ps apart
-     - r12, flat timing
+     - 100.3 ps apart, met
+     - 78.5 ps apart
+     - r20, flat timing
    * - ``core_clk``, partition alone, from its pin
      - 250 ps, 60 ps skew
      - 222.0 to 242.5 ps, 20.4 ps skew
@@ -263,14 +251,14 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - r13
    * - ``core_clk``, egress registers and ``egress_tready`` select copies
      - 550 +/- 25 ps at SS
-     - 584.6 to 599.3 ps, mean 588.8 ps, missed
-     - 372.0 to 385.1 ps, mean 375.5 ps
-     - r17, flat timing
+     - 543.8 to 555.7 ps, mean 549.3 ps, met
+     - 334.9 to 344.2 ps, mean 340.8 ps
+     - r20, flat timing
    * - ``rx_lane_clk``, from the partition pin
      - 380 ps, 60 ps skew
-     - 159.4 to 173.1 ps, 13.6 ps skew
-     - 98.1 to 109.2 ps, 11.1 ps skew
-     - r12, flat timing
+     - 159.2 to 172.8 ps, 13.6 ps skew; 192.0 to 205.8 ps from the top's pin through its buffer
+     - 114.9 to 126.0 ps from the top's pin, 11.1 ps skew
+     - r20, flat timing
    * - ``ring_clk``, mean arrival
      -
      - 651.7 ps at the top, 150.6 ps in the partition from its pin
@@ -278,14 +266,13 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - r14, r13
    * - ``scan_clk``, shift mode
      -
-     - top 712.9 to 810.6 ps, partitions 728.1 to 779.6 ps
-     - top 443.1 to 511.1 ps, partitions 460.2 to 496.0 ps
-     - r12, flat timing
+     - top 777.1 to 905.0 ps, partitions 831.2 to 860.5 ps
+     - see the FF shift report of make handoff
+     - r20, flat timing
 
-In r17 the registers of both levels lie at 567.9 to 632.0 ps at SS, 64.1 ps apart, and the egress
-registers within 14.7 ps of each other at 584.6 to 599.3 ps, after the controller's window, because
-the egress tap's own tree is that slow (Runs, r17). The FF figures come from the FF sessions of r17's
-flat timing, which are not among the run's report excerpts.
+In r20 the registers of both levels lie at 543.8 to 644.2 ps at SS, 100.3 ps apart, and the egress
+registers within 11.9 ps of each other at 543.8 to 555.7 ps. The ECO sets the delay ahead of the
+egress tap on its extracted wires, which put the registers' mean at 549.4 ps (Runs, r19 and r20).
 
 Egress port
 -----------
@@ -301,8 +288,8 @@ counted from its own clock edge:
 * ``egress_tready`` must be driven within 305 ps of the edge and held until the next edge.
 
 Sign-off counts both budgets from the register whose clock arrival is nearest the mean of the top's
-``core_clk`` registers, not from 550 ps. That mean is 530.9 ps at SS, 419.4 ps at TT and 360.7 ps at
-FF (r14).
+``core_clk`` registers, not from 550 ps. That mean is 601.1 ps at SS in r20, about 52 ps after the
+egress registers, so the outputs gain that much setup and ``egress_tready`` loses it.
 
 .. list-table::
    :header-rows: 1
@@ -314,28 +301,19 @@ FF (r14).
      - run
    * - egress outputs
      - 340 ps max, 0 ps min output delay
-     - +35.5 ps at SS (``egress_tdata``)
-     - +109.5 ps at SS, +53.8 ps at FF
-     - r14
+     - +7.7 ps at SS
+     - +2.3 ps at FF
+     - r20, the flow's final report
    * - ``egress_tready`` to the select copies
      - 305 ps max, 0 ps min input delay
-     - +19.6 ps at SS
-     - +6.3 ps at FF
-     - r14
-   * - ``egress_tready``, the flow's own timer
-     - 305 ps
-     - +18.2 ps
+     - +12.6 ps at SS
+     - met
+     - r20, the flow's final report
+   * - every path of the top, sign-off slack
      -
-     - r12's layout
-   * - port registers about their mean
-     - 33.9 ps
-     - 64.2 ps at SS and 42.5 ps at TT, missed; met at FF
-     -
-     - r12, r14
-
-Counted from the controller's 550 ps in place of the 530.9 ps mean, the outputs gain about 19 ps of
-setup and lose as much hold, and ``egress_tready`` keeps only about +0.5 ps at SS. That figure is
-derived from r14's slack and mean, and no run has timed it.
+     - met in both modes at SS, TT and FF
+     - met
+     - r20
 
 Lane, deskew, trace and ring ports
 ----------------------------------

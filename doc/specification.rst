@@ -519,7 +519,7 @@ Clock tree budgets:
      - at most 650 ps from the root pin, skew across levels at most 120 ps
    * - ``core_clk``, egress and ``egress_tready`` registers
      - 550 ps +/- 25 ps at the slow corner, the controller's clock, and every port register within
-       33.9 ps (5% of the period) of their mean at every corner
+       33.9 ps (5% of the period) of the mean arrival of the top's registers at every corner
    * - ``rx_lane_clk``
      - at most 380 ps from the partition pin, skew at most 60 ps
 
@@ -531,19 +531,30 @@ their centroid in the north strip. Once the rest of ``core_clk`` is built, the t
 the tap a balanced tree of its own, with no copies of the tap, and delay buffers ahead of the tap
 set the whole structure's insertion. The tap's tree came out at 5 to 14 ps of spread on estimated
 wires, against 65 ps when each leaf was padded to the target after one common tree (run r16).
-The routed tree comes out about 20 ps faster than its estimate, so the tap is padded to 570 ps on
-the estimate. The rest of the top's registers lie about 620 ps from the root on the estimate
-(595 ps routed), and the egress budgets count from the mean of all registers. The egress outputs
-gain what the egress registers lie before that mean, and ``egress_tready`` loses it: with the
-registers at about 575 ps routed the outputs missed by up to 12.6 ps and ``egress_tready`` met by
-53 ps (run r16).
+The tree step pads the tap to 550 ps on wires estimated from the placement, and the routed tree came
+out 22 ps later (570 ps estimated, 585 to 599 ps routed in run r17). The delay ahead of the tap is
+therefore set again on the routed wires: the ECO measures the egress registers' mean arrival at the
+slow corner on its own extraction, takes out or adds delay buffers ahead of the tap until the mean
+lies within 12 ps of 550 ps, and routes the nets it touched. The egress budgets count from the mean
+arrival of all the top's registers (about 600 ps routed), so the egress outputs gain what the egress
+registers lie before that mean and ``egress_tready`` loses it. Sign-off holds the port registers to
+33.9 ps of that same mean, so the window and the port skew both hold only with the top's mean under
+about 590 ps at the slow corner. On the release layout the mean is 604.8 ps and the egress registers
+lie 47 to 54 ps before it (run r20). About 176 ps of it is the buffering that carries ``core_clk``
+from its pin to the root multiplexers, which placement left at the die's centre; placed at the pin,
+with the padding at the tree's common root, the top's mean can be set.
 
 Every clock pin must see at most 60 ps of slew at TT. The tree aims at 60 ps at the slow corner,
 which leaves the slow corner's 20 to 30% for the routed wires, and each leaf drives at most the tree
 builder's 64 sinks. Leaf buffers of registers inside a fence stay inside it: legalized outside the
 trace banks' channels, they stood up to 40 um from their registers and missed 60 ps on 1,068 pins.
-Kept inside, 420 pins still miss (82.3 ps at most, run r17), because a leaf at one end of a channel
-drives registers along its 84 um, so the leaf clusters in the channels must span less than that.
+Kept inside, a leaf buffer was still legalized at one end of its channel and drove registers along
+the channel's 84 um, and 420 pins missed (82.3 ps at most, run r17). After the tree is built, a leaf
+whose registers lie on both sides of a gap of over 8 um (a bank between them) gets a copy of its
+buffer for the far side, and every leaf buffer that stands more than 10 um from the middle of its
+registers' bounding box is placed at the nearest free site there, inside its own fence or outside
+every fence, while the cells around it make room. On r17's tree with estimated wires this took the
+worst clock-pin slew at TT from 135 ps to under 55 ps (run r19).
 
 Boundary timing
 ---------------
@@ -570,6 +581,12 @@ Boundary timing
 
 Where one delay is given it is the maximum, and the minimum is 0. Inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+
+The top reads the partition through one timing view a corner: the functional view, joined by every
+``scan_clk`` arc of the shift view. In the shift mode the partition's registers take ``scan_clk``
+about 300 ps after its ``core_clk`` pin would clock them, so the shift mode's checks at the data
+inputs must count from ``scan_clk``. Timed from ``core_clk``, the timestamp inputs passed at the top
+and missed hold by up to 28.4 ps in flat timing (run r17).
 
 The ``egress_tready`` path has 678 - 20 - 305 = 353 ps from the pin to the select flops, with their
 clock at the controller's 550 ps. It drives only the 36 select copies, through an AND with
@@ -740,19 +757,23 @@ We split the top's 12.6 mV as follows:
        than 3 um along M7.
    * - M6 and M5
      - 2 mV
-     - 0.288 um M6 straps on a 5.4 um pitch a pair, 0.12 um M5 straps on a 2.7 um pitch a pair (5.4
-       um in the flow until the M5 grid is closed, below), and M5 at 2.7 um over the banks, where it
-       reaches their M4 pins.
+     - 0.288 um M6 straps and 0.12 um M5 straps, each on a 5.4 um pitch a pair, and M5 at 2.7 um over
+       the banks, where it reaches their M4 pins.
    * - M1 and M2 rails and the via stacks to M5
      - 6.6 mV
-     - the cells' 18 nm rails reach a via stack to M5 within 1.35 um at a 2.7 um pitch.
+     - the cells' 18 nm rails reach a via stack to M5 within 2.7 um at a 5.4 um pitch.
 
-The rails hold their share only where the current is spread, and the M5 pitch is set by the densest
-cells. A leaf clock buffer draws about 0.06 mW, and a cluster of a dozen such buffers at one end of a
-bank channel drew 27 mV through the rails with M5 at 5.4 um (3.89%, run r16), where the rest of the
-die stayed under 10 mV. With M5 at 2.7 um the same layout dropped 1.34% on VDD and 1.39% on VSS, and
-a layout built with it 1.59% on VDD (run r18). The flow still lays M5 at 5.4 um, because the layout
-of r18 missed setup by 6.1 ps in the flow's final report, and the M5 grid waits for that closure.
+The rails hold their share only where the current is spread. A leaf clock buffer draws about
+0.06 mW, and a cluster of a dozen such buffers at one end of a bank channel drew 27 mV through the
+rails with M5 at 5.4 um (3.89%, run r16), where the rest of the die stayed under 10 mV. M5 at 2.7 um
+cured it on the same layout (1.34% on VDD, 1.39% on VSS), but it takes tracks from the crossbar's
+channel mouths, and there the ECO's reroute did not converge (380 to 1,061 router markers, run
+r19). The cure that the flow keeps is at the cause: the leaf buffers stand in the middle of their
+registers along the channels (Clocking), and with M5 at 5.4 um the drop came to 1.79% on VDD and
+1.66% on VSS (run r19), worst at a clock buffer at the top end of a bank channel. On the release
+layout, whose leaves across the banks were split as well, 7 of 521,069 rail points at the top end of
+pair 3's channel reach 2.02% on VDD and the rest of the die meets 1.8% (run r20). Those rows need
+their own M5 straps at 2.7 um, or the tree's last buffers kept off the channel's end.
 
 Test plan
 ---------
@@ -768,6 +789,12 @@ Deskew under skew and ppm
   with the same marker offset, and the other two lie between them. The run fails on any elastic-buffer
   slip, hold timeout or deskew error, and on occupancy that grows from marker to marker over 10 marker
   periods. It prints ``eb_max_occupancy``, the highest write-side occupancy of any lane.
+
+Register ring at other clock ratios
+  ``ring_clk`` is asynchronous to every other clock, so the register handshake must hold at any ratio.
+  The top ``crossbar`` run ends with ``core_clk`` slowed to 64 ns. Every node then takes a read, a
+  write and a read-back queued back to back, and the run fails unless each request gets exactly one
+  response with the expected data and no packet follows the last one for 60 ring cycles.
 
 Resets
   .. list-table::

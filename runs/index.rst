@@ -289,3 +289,33 @@ edited by hand.
      - 0
      - 0
      - 341,942 um2 die
+   * - `r19 <r19_closure_layout.rst>`_
+     - fethiye_lcf
+     - e800c3e to 5e87a9a
+     - closure trials to GDS; sign-off slack, electrical and ir, flat timing
+     - +1.7 (flow's timer)
+     - 0
+     - +4.8 (flow's timer), met in sign-off
+     - 0
+     - 0
+     - 341,942 um2 die
+   * - `r20 <r19_closure_layout.rst>`_
+     - lcf_lane
+     - 37fbbf4 (clean checkout), judged at 3747df8
+     - make signoff's layout, whole sign-off with --release: SIGNOFF PASS
+     - +3.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,110 um2 cells
+   * - `r20 <r19_closure_layout.rst>`_
+     - fethiye_lcf
+     - 37fbbf4 (clean checkout) with 3747df8 and 08cbd91, judged at 2306147
+     - make signoff's layout, whole sign-off with --release: SIGNOFF FAIL (clocks, ir), 28 passed
+     - +11.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 341,942 um2 die

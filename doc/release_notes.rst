@@ -1,0 +1,75 @@
+Fethiye-LCF release 1.0
+=======================
+
+Release 1.0 is the first hand-off of Fethiye-LCF, the eight-lane capture front end: the RTL of both
+levels, their testbenches, constraints and layout flow, and the routed partition (``lcf_lane``) and
+top (``fethiye_lcf``) that the flow builds from them. The layouts, views and reports are not in the
+repository; ``make signoff`` and ``make handoff`` build them from a clean checkout (README, Building
+and testing).
+
+Sign-off
+--------
+
+The release was judged by ``signoff run --release`` at each level on the layouts that a clean
+checkout's ``make signoff`` built from an empty build folder (run r20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - flat timing
+   * - ``lcf_lane``
+     - SIGNOFF PASS, 29 checks, the record met
+     - passed at SS and FF in both modes
+   * - ``fethiye_lcf``
+     - SIGNOFF FAIL: 28 checks pass, record met; clocks (port skew) and ir (listed) fail under the release bars
+     - passed at SS and FF in both modes
+
+The partition is signed off. The top is not: two checks fail under the release bars, the port skew of the egress registers and the static IR drop on VDD at one spot, and every other check passes.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+     - cause and next step
+   * - static IR drop on VDD at the top
+     - 2.02% (14.1 mV) at 7 of 521,069 rail points, all at the top end of pair 3's bank channel
+       (390, 345 um); VSS 1.66%
+     - 1.8%
+     - Clock buffers at the channel's end draw their current through the 18 nm rails from M5 straps
+       5.4 um apart. M5 at 2.7 um met the limit on an earlier layout, but the ECO's routing with it
+       did not close at the crossbar's channel mouths. Next: denser M5 over the bank row alone, or
+       the clock buffers at the channel ends spread as the leaf buffers were.
+   * - port skew of the egress registers (sign-off clocks)
+     - 47 to 54 ps from the mean clock arrival of the top's registers (604.8 ps at SS)
+     - 33.9 ps
+     - The egress window of 550 +/- 25 ps is met (543.8 to 555.7 ps), so both hold only with the
+       top's mean under about 590 ps. ``core_clk`` reaches the root multiplexers at the die's centre
+       through 176 ps of buffers. Next: the multiplexers at the pin and the padding at the tree's
+       common root.
+
+What 1.0 contains
+-----------------
+
+* RTL of the partition and the top, frozen at commit d33c874 with the later changes listed in the
+  specification's RTL freeze section.
+* Self-checking testbenches at both levels, unit benches (``make unit``), equivalence proofs of six
+  mutant survivors (``make formal``), and the reset and workload runs named in the specification's
+  test plan. Benches, coverage and mutants pass at both levels.
+* Constraints of both levels in the functional and shift modes, with the exceptions table in the
+  integration notes.
+* The layout flow of both levels (``flow/``), with the scripted ECO stage, the partition's timing
+  views per corner that carry the shift mode's scan clock arcs, and ``make handoff``, which writes
+  and reads back every view of both levels.
+* The integration notes, with the clock, egress-window and Gray-bus reports of the release layouts.
+
+Figures
+-------
+
+The figures of the release layouts are in the README's table of targets, each with its run.
