@@ -10,8 +10,8 @@ interface. These notes give what the chip needs to build the block in.
 
 This is release 1.1 (Fethiye-LCF release notes). Both levels are signed off: one ``make signoff`` from
 a clean checkout ended in SIGNOFF PASS at the partition and at the top, and flat timing passed at SS
-and FF in both modes (run r22). The top's run under the release bars is still to be made (Fethiye-LCF
-release notes).
+and FF in both modes (run r22). The same layouts, rebuilt byte for byte from a clean checkout, passed
+the release bars at both levels, with flat timing passed again (run r24, Fethiye-LCF release notes).
 Every figure below names the run that made it. Rows that still give r12's, r14's or r17's figures
 were not measured again on the release layout.
 

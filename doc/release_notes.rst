@@ -31,10 +31,27 @@ empty build folder (run r22):
      - SIGNOFF PASS, 29 checks
      - passed at SS and FF in both modes
 
-The top's run under the release bars (r23) was spoiled: a partition run started beside it emptied
-the partition's report folder, so power, ir and levels stopped on the missing file. Its other 26
-checks passed with r22's figures. A whole release run of the top is still to be made, and the
-partition's release verdict is r20's, on the byte-identical layout.
+The release was then judged under the release bars (run r24). A clean checkout of commit 454bb46
+built both layouts from an empty build folder, byte for byte those of r22, and ``make signoff
+SIGNOFF_ARGS=--release`` judged them, the top's run alone on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict under ``--release``
+     - flat timing
+   * - ``lcf_lane``
+     - SIGNOFF PASS, 29 checks
+     - passed at SS and FF in both modes
+   * - ``fethiye_lcf``
+     - SIGNOFF PASS, 30 checks
+     - passed at SS and FF in both modes
+
+Every figure of r24 equals r22's record: setup +3.9 ps and +1.9 ps, hold +9.8 ps and +0.8 ps, 79.4 mW
+and 900.5 mW at TT. An earlier release run of the top (r23) had been spoiled by a partition run
+started beside it, which emptied the partition's report folder that the top's power, ir and levels
+checks read. The sign-off command takes ``--release`` and ``--record`` only in separate runs.
 
 Nothing else changed: the RTL, benches, constraints and the partition's layout are those of release
 1.0, and the partition's DEF and GDS come out byte for byte as before. The integration notes give

@@ -369,3 +369,23 @@ edited by hand.
      - 0
      - 0
      -
+   * - `r24 <r24_release.rst>`_
+     - lcf_lane
+     - 454bb46 (clean checkout)
+     - make signoff with --release on the layout that the checkout built, byte for byte r22's: SIGNOFF PASS, 29 checks; flat timing passed
+     - +3.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,110 um2 cells
+   * - `r24 <r24_release.rst>`_
+     - fethiye_lcf
+     - 454bb46 (clean checkout)
+     - make signoff with --release, alone on the machine: SIGNOFF PASS, 30 checks; flat timing passed
+     - +1.9
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 341,942 um2 die, 20,222 um2 cells

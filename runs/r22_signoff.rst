@@ -64,5 +64,5 @@ r22's figures (``reports/r23_fethiye_lcf_signoff.txt``). power, ir and levels we
 their own against that report (``signoff run --only power,ir,levels``): all three passed (900.5 mW,
 1.34% and 1.30%), with the verdict SIGNOFF PARTIAL that such a run gives.
 
-A whole release run of the top, alone on the machine, is still to be made, and the partition's
-release verdict is r20's on the byte-identical layout. Neither run of r23 changed a file of the flow.
+Neither run of r23 changed a file of the flow. The whole release run of both levels, the top's alone
+on the machine, was made as r24 (``r24_release.rst``): SIGNOFF PASS at both levels.
