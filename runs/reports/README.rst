@@ -6,7 +6,7 @@ The files here are copied unchanged from the flow's reports of the run that thei
 slack and area, then each path group), and ``*_place_violations.txt`` holds the violated lines of its
 endpoint list. Files starting with ``r03`` come from the flow at commit e80546a.
 
-The ``r08`` to ``r22`` files hold the check lines, failures, figures and verdict printed by ``make
+The ``r08`` to ``r24`` files hold the check lines, failures, figures and verdict printed by ``make
 signoff`` (the sign-off command, then flat timing), and flat timing reports of single sessions, from
 the runs of the same name. Each file's first line says what it is.
 
