@@ -13,3 +13,6 @@ the runs of the same name. Each file's first line says what it is.
 The ``handoff_*`` files are short excerpts of ``make handoff``'s clock, lane clock, Gray-bus and
 read-back reports, written by ``make handoff-excerpts``. Their first line names the layout they come
 from, the signed-off layouts of r22.
+
+In the lock lines of ``r08`` and ``r09`` the path of the folder that the sign-off command compares the
+locked limits with is written as ``[lock folder]``; the rest of each line is as printed.
