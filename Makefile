@@ -109,7 +109,8 @@ power: floorplan
 	  $(LAYOUT) $(LEVEL_DIR)/power.tcl)
 
 place: power
-	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(call hooks,place), \
+	$(call stage,place,$(FLOW_DIR)/power.odb $(SDC_FILE) $(COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+	  $(call hooks,place), \
 	  $(LAYOUT) flow/common/place.tcl)
 
 cts: place

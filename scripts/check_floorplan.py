@@ -289,8 +289,12 @@ if chain_file.exists():
         check(not needless, f"chain {index}: every lockup latch between two domains" + (f", not {needless[:3]}" if needless else ""))
         check(not early, f"chain {index}: no lockup latch after a first synchronizer stage" + (f", {early[:3]}" if early else ""))
     chained = [e[2] for chain in chains for e in chain["entries"] if e[0] == "flop"]
-    placed = {i[0] for i in instances if re.match(r"(SDFH|DFFASRHQN|DFFHQN|DFFLQN|DFFHQx|DFFLQx|DHL|DLL)", i[1])
-              and not i[0].startswith("scan_lockup")}
+    registers = {i[0] for i in instances if re.match(r"(SDFH|DFFASRHQN|DFFHQN|DFFLQN|DFFHQx|DFFLQx|DHL|DLL)", i[1])
+                 and not i[0].startswith("scan_lockup")}
+    # Spare flops are tied off and stay off the chains until a metal-only change uses them
+    spares = {name for name in registers if name.startswith("spare_")}
+    placed = registers - spares
+    check(not spares & set(chained), f"{len(spares)} spare flops, none on a chain")
     check(len(chained) == len(set(chained)), f"{len(chained)} chain entries, each flop once")
     check(set(chained) == placed,
           f"chains hold the {len(placed)} flops of the placed level ({len(placed - set(chained))} left out, "

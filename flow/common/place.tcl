@@ -75,6 +75,7 @@ hold_scan_clock 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+source flow/common/spares.tcl
 keep_in_regions
 detailed_placement
 optimize_mirroring

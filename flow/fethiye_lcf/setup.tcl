@@ -9,6 +9,15 @@ set upper_layer_rc 1
 set place_density 0.65
 set place_path_reports {egress_tready}
 
+# SPARE CELLS
+# Groups of 18 cells, 792 in all (about 1% of the top's cells): the crossbar strip, the north strip
+# by the readers and the egress control, the deskew controller, and the register ring (register
+# block, bridge and ring master) with the time base
+set spare_groups {
+  u_crossbar 10 u_reader_0 5 u_reader_1 5 u_egress 6 u_deskew_ctrl 4 u_top_regs 6 u_reg_bridge 2
+  u_ring_master 4 u_time_base 2
+}
+
 # ROUTING
 # The router's result depends on its thread count, so the count is fixed for each level: eight at
 # the top, whose routing took 15 minutes on four
