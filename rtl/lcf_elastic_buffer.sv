@@ -250,7 +250,56 @@ module lcf_elastic_buffer
     end
   end
 
+  bit assert_write_reset_seen = 1'b0;
+  bit assert_write_armed = 1'b0;
+
+  always @(posedge wclk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      assert_write_reset_seen <= 1'b1;
+      assert_write_armed <= 1'b0;
+    end else begin
+      assert_write_armed <= assert_write_reset_seen;
+    end
+  end
+
+  // The checks on what one side's reset stops at the other side are armed by that other side's own
+  // reset, since the flush disarms the checks above.
+  bit assert_lane_reset_seen = 1'b0;
+  bit assert_lane_armed = 1'b0;
+  bit assert_core_reset_seen = 1'b0;
+  bit assert_core_armed = 1'b0;
+
+  always @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      assert_lane_reset_seen <= 1'b1;
+      assert_lane_armed <= 1'b0;
+    end else begin
+      assert_lane_armed <= assert_lane_reset_seen;
+    end
+  end
+
+  always @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      assert_core_reset_seen <= 1'b1;
+      assert_core_armed <= 1'b0;
+    end else begin
+      assert_core_armed <= assert_core_reset_seen;
+    end
+  end
+
   // a read never arrives at a full head and skid
   assert property (@(posedge rclk) disable iff (!assert_armed) !(in_flight & head_full & skid_full & ~consume));
+
+  // Gray pointers
+  assert property (@(posedge wclk) disable iff (!assert_write_armed) $countones(write_gray ^ $past(write_gray)) <= 1)
+    else $error("elastic buffer: write_gray changed in more than one bit");
+  assert property (@(posedge rclk) disable iff (!assert_armed) $countones(read_gray ^ $past(read_gray)) <= 1)
+    else $error("elastic buffer: read_gray changed in more than one bit");
+
+  // nothing moves into a side in reset
+  assert property (@(posedge wclk) disable iff (!assert_lane_armed) rrst_n || !write)
+    else $error("elastic buffer: word written while the read side is in reset");
+  assert property (@(posedge rclk) disable iff (!assert_core_armed) wrst_n || !(read || rd_valid))
+    else $error("elastic buffer: read side active while the write side is in reset");
 
 endmodule

@@ -200,4 +200,49 @@ module lcf_lane_cdc
     end
   end
 
+  // CHECKS
+  // The assertions start on the first clock edge after a reset has been seen, as in the elastic
+  // buffer. For simulation only; no register here drives logic, and synthesis removes them all.
+  bit assert_core_reset_seen = 1'b0;
+  bit assert_core_armed = 1'b0;
+  bit assert_status_reset_seen = 1'b0;
+  bit assert_status_armed = 1'b0;
+  bit [7:0] assert_toggle_history = '0;     // spacing_toggle at the last eight core edges
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      assert_core_reset_seen <= 1'b1;
+      assert_core_armed <= 1'b0;
+      assert_toggle_history <= '0;
+    end else begin
+      assert_core_armed <= assert_core_reset_seen;
+      assert_toggle_history <= {assert_toggle_history[6:0], spacing_toggle};
+    end
+  end
+
+  always @(posedge lane_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      assert_status_reset_seen <= 1'b1;
+      assert_status_armed <= 1'b0;
+    end else begin
+      assert_status_armed <= assert_status_reset_seen;
+    end
+  end
+
+  // occupancy sample held from its request until the acknowledge is seen
+  assert property (@(posedge lane_clk) disable iff (!assert_status_armed) !$past(sample_request) || sample == $past(sample))
+    else $error("lane crossing: occupancy sample changed while its request was up");
+
+  // The spacing has no acknowledge. The lane takes it at most four lane cycles after the toggle (one
+  // to resolve, two synchronizer stages, the load), 4.82 ns at 830.08 MHz - 100 ppm, which is less
+  // than eight core cycles. Neither the value nor the toggle may change in that time.
+  assert property (@(posedge core_clk) disable iff (!assert_core_armed)
+                   (spacing_hold == $past(spacing_hold) && spacing_toggle == $past(spacing_toggle)) ||
+                   assert_toggle_history == '0 || assert_toggle_history == '1)
+    else $error("lane crossing: spacing_hold or its toggle changed before the lane took the last update");
+
+  // the core sees a lane in reset as unlocked
+  assert property (@(posedge core_clk) disable iff (!assert_core_armed) $past(lane_rst_n) || !locked_core)
+    else $error("lane crossing: lane_locked high during the lane reset");
+
 endmodule

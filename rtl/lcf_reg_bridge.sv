@@ -162,4 +162,52 @@ module lcf_reg_bridge (
   assign reg_addr = hold_addr;
   assign reg_wdata = hold_wdata;
 
+  // CHECKS
+  // The assertions start on the first clock edge after a reset has been seen, as in the elastic
+  // buffer. For simulation only; no register here drives logic, and synthesis removes them all.
+  bit assert_ring_reset_seen = 1'b0;
+  bit assert_ring_armed = 1'b0;
+  bit assert_core_reset_seen = 1'b0;
+  bit assert_core_armed = 1'b0;
+  bit assert_taken_in_core_reset = 1'b0;    // the core domain was in reset when the request was taken
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      assert_ring_reset_seen <= 1'b1;
+      assert_ring_armed <= 1'b0;
+    end else begin
+      assert_ring_armed <= assert_ring_reset_seen;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (state == IDLE && req_valid) begin
+      assert_taken_in_core_reset <= !core_rst_n;
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      assert_core_reset_seen <= 1'b1;
+      assert_core_armed <= 1'b0;
+    end else begin
+      assert_core_armed <= assert_core_reset_seen;
+    end
+  end
+
+  // request fields held until the acknowledge is seen
+  assert property (@(posedge ring_clk) disable iff (!assert_ring_armed)
+                   !$past(request) || {hold_write, hold_addr, hold_wdata} == $past({hold_write, hold_addr, hold_wdata}))
+    else $error("register bridge: held request changed before the acknowledge was seen");
+
+  // answer held until the request falls
+  assert property (@(posedge core_clk) disable iff (!assert_core_armed)
+                   !$past(acknowledge) || {answer_error, answer_rdata} == $past({answer_error, answer_rdata}))
+    else $error("register bridge: answer changed before the request fell");
+
+  // a request taken while the core domain is in reset gets an error and no data
+  assert property (@(posedge ring_clk) disable iff (!assert_ring_armed)
+                   !(rsp_valid && assert_taken_in_core_reset) || (rsp_error && rsp_rdata == '0))
+    else $error("register bridge: request taken in core reset answered without an error");
+
 endmodule
