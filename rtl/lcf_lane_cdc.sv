@@ -160,24 +160,37 @@ module lcf_lane_cdc
   end
 
   // SPACING
-  // Sent on every update, after the core reset and again after every lane reset
+  // Sent on every update, after the core reset and again after every lane reset. A send waits until
+  // seven core cycles have passed since the one before, so that the lane has taken a value before it
+  // changes. A register write can land just after the resend that follows a lane reset.
   logic [12:0] spacing_hold;
   logic        resend;
+  logic        send_wanted;                 // an update or resend waits for its turn
+  logic [2:0]  send_age;                    // core cycles since the last send, up to 7
+  logic        send;
   logic        spacing_toggle;
   logic        toggle_seen;
   logic        toggle_last;
+
+  assign send = (send_wanted | spacing_update | (resend & lane_running)) & (send_age == 3'd7);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       spacing_hold <= 13'(SPACING_RESET);
       resend <= 1'b1;
+      send_wanted <= 1'b0;
+      send_age <= 3'd7;
       spacing_toggle <= 1'b0;
     end else begin
-      if (spacing_update) begin
-        spacing_hold <= spacing_core;
-      end
       resend <= ~lane_running;
-      spacing_toggle <= spacing_toggle ^ (spacing_update | (resend & lane_running));
+      send_wanted <= (send_wanted | spacing_update | (resend & lane_running)) & ~send;
+      if (send) begin
+        spacing_hold <= spacing_core;
+        spacing_toggle <= ~spacing_toggle;
+        send_age <= '0;
+      end else if (send_age != 3'd7) begin
+        send_age <= send_age + 3'd1;
+      end
     end
   end
 

@@ -205,6 +205,7 @@ module lcf_elastic_buffer_tb;
     @(negedge rclk);
     if (lane) wrst_n = 1'b0;
     if (core) rrst_n = 1'b0;
+    if (core) spacing_core = 13'(SPACING_RESET);    // the register's reset in the lane registers
     flush_expected();
     #(length_ps);
     if (lane) wrst_n = 1'b1;
@@ -434,6 +435,22 @@ module lcf_elastic_buffer_tb;
     free_running(1000, "after core reset");
     reset_sides(1'b1, 1'b1, 40000);
     free_running(1000, "after both resets");
+
+    // Spacing written in each core cycle after the lane reset's release reaches the core side, where
+    // the spacing is sent again
+    for (int offset = 0; offset < 10; offset++) begin
+      reset_sides(1'b1, 1'b0, 40000);
+      @(posedge rclk iff u_cdc.lane_running);
+      core_cycles(offset);
+      @(negedge rclk);
+      spacing_core = 13'(20 + offset);
+      spacing_update = 1'b1;
+      @(negedge rclk);
+      spacing_update = 1'b0;
+      core_cycles(20);
+      if (spacing != spacing_core) fail($sformatf("spacing %0d in the lane, %0d written %0d core cycles after the lane reset", spacing, spacing_core, offset));
+    end
+    free_running(1000, "after spacing writes at the lane reset");
 
     // Lane clock at -100 ppm with a gearbox that takes five entries in eight cycles
     lane_ppm = -100.0;
