@@ -83,11 +83,11 @@ MUTANTS = {
          [("if (state == HOLD && state_next == RELEASED) begin",
            "if (state == HOLD && {1'b1, state_next[0]} == RELEASED) begin")]),
     ],
-    # spacing_update stuck at 1 as the condition of the spacing_hold load
+    # send stuck at 1 as the condition of the spacing_hold load
     "spacing_hold": [
         ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
-         [("      if (spacing_update) begin\n        spacing_hold <= spacing_core;",
-           "      if (1'b1) begin\n        spacing_hold <= spacing_core;")]),
+         [("      if (send) begin\n        spacing_hold <= spacing_core;\n",
+           "      spacing_hold <= spacing_core;\n      if (send) begin\n")]),
         SPACING_PATH,
     ],
     # 'send_flit == 2'd0' stuck at 1 in the first term of sending
@@ -123,14 +123,86 @@ MUTANTS = {
     ],
     "spacing_hold_fault": [
         ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
-         [("      if (spacing_update) begin\n        spacing_hold <= spacing_core;",
-           "      if (1'b0) begin\n        spacing_hold <= spacing_core;")]),
+         [("      if (send) begin\n        spacing_hold <= spacing_core;\n",
+           "      if (send) begin\n")]),
         SPACING_PATH,
     ],
     "ring_send_fault": [
         ("rtl/lcf_ring_node.sv", {"lcf_ring_node": "lcf_ring_node_mutant"},
          [("(response_pending && !ring_in_valid && !ring_out_valid && send_flit == 2'd0)",
            "(response_pending && !ring_in_valid && !ring_out_valid && 1'b0)")]),
+    ],
+
+    # ASSERTION FAULTS
+    # Each breaks what one crossing assertion guards. The unit benches build the copy in place of the
+    # original, so the module keeps its name, and each run must stop on that assertion's message.
+    "write_gray_binary": [
+        ("rtl/lcf_elastic_buffer.sv", {},
+         [("      write_gray <= to_gray(write_pointer + 6'(write));",
+           "      write_gray <= write_pointer + 6'(write);")]),
+    ],
+    "read_gray_binary": [
+        ("rtl/lcf_elastic_buffer.sv", {},
+         [("      read_gray <= to_gray(read_pointer + 6'(read));",
+           "      read_gray <= read_pointer + 6'(read);")]),
+    ],
+    # each side's reset synchronizer loses the other side's reset
+    "write_flush_lost": [
+        ("rtl/lcf_elastic_buffer.sv", {},
+         [("  lcf_reset_sync u_write_reset_sync (\n    .clk       (wclk),\n    .arst_n    (wrst_n & rrst_n),",
+           "  lcf_reset_sync u_write_reset_sync (\n    .clk       (wclk),\n    .arst_n    (wrst_n),")]),
+    ],
+    "read_flush_lost": [
+        ("rtl/lcf_elastic_buffer.sv", {},
+         [("  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (wrst_n & rrst_n),",
+           "  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (rrst_n),")]),
+    ],
+    # the occupancy sample taken one lane cycle after its request rises
+    "sample_late": [
+        ("rtl/lcf_lane_cdc.sv", {},
+         [("  logic       sample_request;\n",
+           "  logic       sample_request;\n  logic       sample_late;\n"),
+          ("        sample <= occupancy_max;\n        sample_request <= 1'b1;",
+           "        sample_request <= 1'b1;"),
+          ("    end else begin\n      if (!sample_request && !ack_seen) begin",
+           "    end else begin\n      sample_late <= !sample_request && !ack_seen;\n"
+           "      if (sample_late) begin\n        sample <= occupancy_max;\n      end\n"
+           "      if (!sample_request && !ack_seen) begin")]),
+    ],
+    # the spacing loaded one core cycle after its toggle
+    "spacing_late": [
+        ("rtl/lcf_lane_cdc.sv", {},
+         [("  logic        send;\n", "  logic        send;\n  logic        send_late;\n"),
+          ("      if (send) begin\n        spacing_hold <= spacing_core;\n",
+           "      send_late <= send;\n      if (send_late) begin\n        spacing_hold <= spacing_core;\n"
+           "      end\n      if (send) begin\n")]),
+    ],
+    "locked_in_reset": [
+        ("rtl/lcf_lane_cdc.sv", {},
+         [("      locked_core <= locked_seen & lane_running;", "      locked_core <= locked_seen;")]),
+    ],
+    # the request fields held one ring cycle after the request rises
+    "request_late": [
+        ("rtl/lcf_reg_bridge.sv", {},
+         [("  logic        hold_write;\n", "  logic        hold_write;\n  logic        hold_late;\n"),
+          ("  always_ff @(posedge ring_clk) begin\n    if (state == IDLE && req_valid) begin\n"
+           "      hold_write <= req_write;",
+           "  always_ff @(posedge ring_clk) begin\n    hold_late <= state == IDLE && req_valid;\n"
+           "    if (hold_late) begin\n      hold_write <= req_write;")]),
+    ],
+    # the answer held one core cycle after the acknowledge rises
+    "answer_late": [
+        ("rtl/lcf_reg_bridge.sv", {},
+         [("  logic        answer_error;\n", "  logic        answer_error;\n  logic        answer_late;\n"),
+          ("  always_ff @(posedge core_clk) begin\n    if (reg_valid) begin\n      answer_error <= reg_error;",
+           "  always_ff @(posedge core_clk) begin\n    answer_late <= reg_valid;\n"
+           "    if (answer_late) begin\n      answer_error <= reg_error;")]),
+    ],
+    # the ring side no longer sees the core reset, and waits for the core to come back
+    "core_down_ignored": [
+        ("rtl/lcf_reg_bridge.sv", {},
+         [("          if (req_valid && core_down_ring) begin", "          if (1'b0) begin"),
+          ("          if (acknowledge_ring || core_down_ring) begin", "          if (acknowledge_ring) begin")]),
     ],
 }
 

@@ -61,3 +61,63 @@ unit-ring-node-return_valid:
 	if grep -q "^FAIL" $$work/run.log && ! grep -q "^PASS" $$work/run.log; then \
 	  echo "unit ring node, return rsp_valid stuck at 1: caught, $$(grep -m 1 "ERROR" $$work/run.log)"; \
 	else echo "unit ring node, return rsp_valid stuck at 1: not caught, see $$work/run.log"; exit 1; fi
+
+# CROSSING ASSERTIONS
+# The elastic buffer bench, which also drives the lane status and spacing crossings, and the register
+# bridge bench run on the RTL and must pass. Each fault of formal/mutate.py is then built in place of
+# its RTL file and must stop on the message of the assertion that guards that crossing.
+UNIT_buffer_TOP = lcf_elastic_buffer_tb
+UNIT_buffer_FILES = rtl/lcf_pkg.sv rtl/lcf_sync.sv rtl/lcf_reset_sync.sv models/fakeregfile_32x46.sv \
+  rtl/lcf_regfile_32x46.sv rtl/lcf_deskew.sv rtl/lcf_elastic_buffer.sv rtl/lcf_lane_cdc.sv \
+  tb/unit/lcf_elastic_buffer_tb.sv
+UNIT_bridge_TOP = lcf_reg_bridge_tb
+UNIT_bridge_FILES = rtl/lcf_sync.sv rtl/lcf_reg_bridge.sv tb/unit/lcf_reg_bridge_tb.sv
+
+UNIT_ASSERT_FAULTS = write_gray_binary read_gray_binary write_flush_lost read_flush_lost sample_late \
+  spacing_late locked_in_reset request_late answer_late core_down_ignored
+write_gray_binary_BENCH = buffer
+write_gray_binary_SAYS = elastic buffer: write_gray changed in more than one bit
+read_gray_binary_BENCH = buffer
+read_gray_binary_SAYS = elastic buffer: read_gray changed in more than one bit
+write_flush_lost_BENCH = buffer
+write_flush_lost_SAYS = elastic buffer: word written while the read side is in reset
+read_flush_lost_BENCH = buffer
+read_flush_lost_SAYS = elastic buffer: read side active while the write side is in reset
+sample_late_BENCH = buffer
+sample_late_SAYS = lane crossing: occupancy sample changed while its request was up
+spacing_late_BENCH = buffer
+spacing_late_SAYS = lane crossing: spacing_hold or its toggle changed before the lane took the last update
+locked_in_reset_BENCH = buffer
+locked_in_reset_SAYS = lane crossing: lane_locked high during the lane reset
+request_late_BENCH = bridge
+request_late_SAYS = register bridge: held request changed before the acknowledge was seen
+answer_late_BENCH = bridge
+answer_late_SAYS = register bridge: answer changed before the request fell
+core_down_ignored_BENCH = bridge
+core_down_ignored_SAYS = register bridge: request taken in core reset answered without an error
+
+.PHONY: unit-buffer unit-bridge $(addprefix unit-assert-,$(UNIT_ASSERT_FAULTS))
+
+unit: unit-buffer unit-bridge $(addprefix unit-assert-,$(UNIT_ASSERT_FAULTS))
+
+unit-buffer unit-bridge: unit-%:
+	@work=$(UNIT_DIR)/$*; rm -rf $$work; mkdir -p $$work; top=$(UNIT_$*_TOP); \
+	if ! $(UNIT_VERILATOR) --top-module $$top -Mdir $$work/obj $(UNIT_$*_FILES) > $$work/build.log 2>&1; then \
+	  echo "unit $*: failed, no build, see $$work/build.log"; exit 1; fi; \
+	$$work/obj/V$$top > $$work/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^PASS $$top" $$work/run.log; then \
+	  echo "unit $*: passed"; \
+	else echo "unit $*: failed, see $$work/run.log"; exit 1; fi
+
+$(addprefix unit-assert-,$(UNIT_ASSERT_FAULTS)): unit-assert-%:
+	@work=$(UNIT_DIR)/assert_$*; rm -rf $$work; mkdir -p $$work; \
+	mutant=$$(python3 formal/mutate.py $* $$work/mutant) || exit 1; \
+	original=rtl/$$(basename $$mutant _mutant.sv).sv; \
+	files=$$(echo $(UNIT_$($*_BENCH)_FILES) | sed "s#$$original#$$mutant#"); \
+	top=$(UNIT_$($*_BENCH)_TOP); \
+	if ! $(UNIT_VERILATOR) --top-module $$top -Mdir $$work/obj $$files > $$work/build.log 2>&1; then \
+	  echo "unit fault $*: failed, no build, see $$work/build.log"; exit 1; fi; \
+	$$work/obj/V$$top > $$work/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -qF "$($*_SAYS)" $$work/run.log && ! grep -q "^PASS" $$work/run.log; then \
+	  echo "unit fault $*: caught, $$(grep -m 1 -F "$($*_SAYS)" $$work/run.log)"; \
+	else echo "unit fault $*: not caught by its assertion, see $$work/run.log"; exit 1; fi
