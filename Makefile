@@ -142,6 +142,10 @@ gds: finish
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR) $(CHECK_ARGS)
 
+# The same check on the level's final DEF, as flat timing runs it, without remaking the layout
+check-final-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py $(LEVEL) $(FLOW_DIR) $(FLOW_DIR)/final.def
+
 # The partition's abstract and one timing view per corner from the routed partition, each corner and
 # mode in a session of its own, the shift mode's scan arcs joined to the functional view
 abstract:
@@ -189,12 +193,17 @@ SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim
 
 .PHONY: netlist scan-sim
 
+# The final netlist is the one that the finish stage wrote beside the GDS, and is taken as it is
 netlist:
+ifeq ($(STAGE),final)
+	@test -f $(FLOW_DIR)/final.v
+else
 	STAGE=$(STAGE) $(LAYOUT) flow/common/netlist.tcl
+endif
 
 scan-sim: netlist $(if $(BLOCK_LEFS),netlist-lane)
 	$(PYTHON_EXE) scripts/scan_sim.py --top $(LEVEL) --netlist $(FLOW_DIR)/$(STAGE).v \
-	  --chains $(FLOW_DIR)/scan_chains.txt --work $(SCAN_SIM_DIR) \
+	  --chains $(FLOW_DIR)/scan_chains.txt --work $(SCAN_SIM_DIR) --simulator "$(SIMULATOR)" \
 	  $(if $(BLOCK_LEFS),--block-netlist $(LANE_DIR)/$(STAGE).v --block-chains $(LANE_DIR)/scan_chains.txt) \
 	  $(SCAN_SIM_ARGS)
 
@@ -276,10 +285,12 @@ flat-timing:
 CHECK_DIR = build/check
 
 # SIGN-OFF
-# Each level built to GDS, the sign-off command on it, then flat timing and the own target checks.
+# Each level built to GDS, the sign-off command on it, then flat timing, the scan shift and four-state
+# simulations of its final netlist, and the own target checks.
 # With no LEVEL the partition goes first, since the top's layout reads its views and the top's levels
 # check reads the partition's run; the partition's sign-off runs while the top is laid out.
-# The target fails unless every level ends in SIGNOFF PASS and its flat timing passes.
+# The target fails unless every level ends in SIGNOFF PASS and its flat timing, scan shift and
+# four-state runs pass.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
 # SIGNOFF_THREADS sets the sign-off command's jobs alone; the layout keeps THREADS
 SIGNOFF_THREADS ?= $(THREADS)
@@ -310,10 +321,18 @@ signoff:
 	top_status=$$?; \
 	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ]
 
-# One level's sign-off and flat timing, on a level already laid out
+# One level's sign-off, flat timing, and the scan shift and four-state runs of the netlist that the
+# GDS was written from, on a level already laid out. The two simulations run beside the sign-off
+# command, since the top's scan shift takes about 20 minutes on one core.
 signoff-level:
 	@mkdir -p $(CHECK_DIR); \
 	status=0; \
+	rm -f $(CHECK_DIR)/$(LEVEL)_scan-sim.* $(CHECK_DIR)/$(LEVEL)_xprop.*; \
+	for check in scan-sim xprop; do \
+	  $(MAKE) $$check LEVEL=$(LEVEL) STAGE=final > $(CHECK_DIR)/$(LEVEL)_$$check.txt 2>&1; \
+	  echo $$? > $(CHECK_DIR)/$(LEVEL)_$$check.status; \
+	done & \
+	simulations=$$!; \
 	signoff run -j $(SIGNOFF_THREADS) signoff/$(LEVEL).toml --out $(CHECK_DIR)/$(LEVEL)_signoff $(SIGNOFF_ARGS) \
 	  > $(CHECK_DIR)/$(LEVEL)_signoff.txt 2>&1; \
 	cat $(CHECK_DIR)/$(LEVEL)_signoff.txt; \
@@ -321,6 +340,14 @@ signoff-level:
 	  echo "$(LEVEL): not signed off"; status=1; \
 	fi; \
 	$(MAKE) flat-timing LEVEL=$(LEVEL) || status=1; \
+	wait $$simulations; \
+	for check in scan-sim xprop; do \
+	  if [ "$$(cat $(CHECK_DIR)/$(LEVEL)_$$check.status 2>/dev/null)" = 0 ]; then \
+	    grep -E "^(chain |SCAN |XPROP )" $(CHECK_DIR)/$(LEVEL)_$$check.txt; \
+	  else \
+	    tail -n 12 $(CHECK_DIR)/$(LEVEL)_$$check.txt; echo "$(LEVEL) $$check: failed"; status=1; \
+	  fi; \
+	done; \
 	echo $$status > $(CHECK_DIR)/$(LEVEL)_signoff.status; \
 	exit $$status
 

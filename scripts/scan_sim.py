@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -109,7 +110,8 @@ def write_bench(work, top, ports, checks):
     lines.append("      int failed = 0;")
     for index, chain in enumerate(checks):
         lines.append(f"      $display(\"chain scan_in[{chain['input']}] to scan_out[{chain['output']}]: "
-                     f"{chain['length']} flops, %0d of {PATTERN_BITS} bits wrong\", errors[{index}]);")
+                     f"{chain['length']} flops, {chain['latches']} lockup latches, %0d of {PATTERN_BITS} bits wrong\", "
+                     f"errors[{index}]);")
         lines.append(f"      if (errors[{index}] != 0) failed++;")
     lines.append(f"      if (failed == 0) $display(\"SCAN PASS: {len(checks)} chains\");")
     lines.append("      else $display(\"SCAN FAIL: %0d chains\", failed);")
@@ -130,6 +132,7 @@ def main():
     parser.add_argument("--block-netlist", help="partition netlist, whose chains run through the top's pins")
     parser.add_argument("--block-chains", help="partition chain file; partition K's chain J is on bit 4K+J")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--simulator", required=True, help="four-state simulator command, given files and --top")
     parser.add_argument("--plant-fault", action="store_true", help="tie one scan input low in a copy of the netlist")
     args = parser.parse_args()
 
@@ -153,17 +156,15 @@ def main():
     if missing:
         fail(f"no model for cells {missing[:5]}")
     bench = write_bench(work, args.top, read_ports(netlists[0], args.top), checks)
-    build = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "--top-module", "scan_tb",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-CFLAGS", "-O1",
-               "--Mdir", str(build), "-o", "scan_sim", str(models), *macro_models, *map(str, netlists), str(bench)]
-    if subprocess.run(command, stdout=subprocess.DEVNULL).returncode != 0:
-        fail("the simulator did not build the bench")
-    run = subprocess.run([str(build / "scan_sim"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                         capture_output=True, text=True)
-    print(run.stdout, end="")
-    if run.returncode != 0 or "SCAN PASS" not in run.stdout:
-        fail("see the chain lines above")
+    command = [*shlex.split(args.simulator), "--top", "scan_tb", str(models), *macro_models, *map(str, netlists),
+               str(bench)]
+    run = subprocess.run(command, capture_output=True, text=True)
+    (work / "run.log").write_text(run.stdout + run.stderr)
+    for line in run.stdout.splitlines():
+        if line.startswith(("chain ", "SCAN ")):
+            print(line)
+    if run.returncode != 0 or not re.search(r"^SCAN PASS", run.stdout, re.M):
+        fail(f"see the chain lines above and {work / 'run.log'}")
 
 
 main()

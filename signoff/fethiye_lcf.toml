@@ -96,3 +96,31 @@ reason = "ring-side request held stable until the core acknowledges, loaded on t
 scheme = "qualified"
 from = ["u_reg_bridge.answer_rdata", "u_reg_bridge.answer_error"]
 reason = "core-side answer held stable, taken on the synchronized acknowledge"
+
+# OWN CHECKS
+# Each script that make signoff runs beside this command, on its planted fault. The top's scan shift
+# simulation takes about 20 minutes on one core, too long to repeat in every sign-off run: its planted
+# fault is run with make scan-sim SCAN_SIM_ARGS=--plant-fault and kept in the run records.
+[[fault]]
+name = "xprop_unknown_input"
+patch = "tests/faults/xprop_unknown_input.patch"
+command = "make xprop LEVEL=fethiye_lcf STAGE=final"
+says = "fethiye_lcf xprop: failed"
+needs = ["build/flow/fethiye_lcf/final.v", "build/flow/lcf_lane/final.v"]
+
+[[fault]]
+name = "flat_timing_gray"
+patch = "tests/faults/flat_timing_gray.patch"
+command = "make flat-timing"
+says = "FLAT TIMING FAIL"
+needs = ["build/flow/fethiye_lcf/final.v", "build/flow/fethiye_lcf/final.spef", "build/flow/fethiye_lcf/final.def",
+  "build/flow/lcf_lane/final.v", "build/flow/lcf_lane/final.spef", "build/flow/lcf_lane/final.def",
+  "build/flow/lcf_lane/lcf_lane.lef", "build/flow/lcf_lane/lcf_lane_ss.lib", "build/flow/lcf_lane/lcf_lane_ff.lib",
+  "build/flow/lcf_lane/lcf_lane_tt.lib", "build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/floorplan.def"]
+
+[[fault]]
+name = "floorplan_moved_pin"
+build = "python3 tests/faults/move_pin.py build/flow/fethiye_lcf/final.def"
+command = "make check-final-floorplan LEVEL=fethiye_lcf"
+says = "floorplan checks failed"
+needs = ["build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/lcf_lane.lef"]

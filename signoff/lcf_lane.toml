@@ -128,3 +128,34 @@ reason = "lane-side occupancy sample held until acknowledged, taken on the synch
 scheme = "static"
 from = ["lane_index"]
 reason = "tied at the top and never switches"
+
+# OWN CHECKS
+# Each script that make signoff runs beside this command, on its planted fault
+[[fault]]
+name = "scan_tied_input"
+patch = "tests/faults/scan_tied_input.patch"
+command = "make scan-sim LEVEL=lcf_lane STAGE=final"
+says = "SCAN FAIL"
+needs = ["build/flow/lcf_lane/final.v"]
+
+[[fault]]
+name = "xprop_unknown_input"
+patch = "tests/faults/xprop_unknown_input.patch"
+command = "make xprop LEVEL=lcf_lane STAGE=final"
+says = "lcf_lane xprop: failed"
+needs = ["build/flow/lcf_lane/final.v"]
+
+[[fault]]
+name = "flat_timing_gray"
+patch = "tests/faults/flat_timing_gray.patch"
+command = "make flat-timing LEVEL=lcf_lane"
+says = "FLAT TIMING FAIL"
+needs = ["build/flow/lcf_lane/final.v", "build/flow/lcf_lane/final.spef", "build/flow/lcf_lane/final.def",
+  "build/flow/lcf_lane/floorplan.def"]
+
+[[fault]]
+name = "floorplan_moved_pin"
+build = "python3 tests/faults/move_pin.py build/flow/lcf_lane/final.def"
+command = "make check-final-floorplan LEVEL=lcf_lane"
+says = "floorplan checks failed"
+needs = ["build/flow/lcf_lane/floorplan.def"]

@@ -107,7 +107,7 @@ module fethiye_lcf_xprop_tb;
       end
     end
     if (unknown == 0) begin
-      $display("XPROP PASS: %0d core cycles with every control output known", samples);
+      $display("XPROP PASS: %0d core cycles with egress_tvalid, egress_tlast and ring_out_valid known", samples);
     end else begin
       $error("XPROP FAIL: control outputs unknown in %0d of %0d core cycles", unknown, samples);
     end

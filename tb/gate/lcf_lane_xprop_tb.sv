@@ -67,7 +67,7 @@ module lcf_lane_xprop_tb;
       end
     end
     if (unknown == 0) begin
-      $display("XPROP PASS: %0d core cycles with every control output known", samples);
+      $display("XPROP PASS: %0d core cycles with trace_valid, trace_last, deskew_marker, lane_locked and ring_out_valid known", samples);
     end else begin
       $error("XPROP FAIL: control outputs unknown in %0d of %0d core cycles", unknown, samples);
     end
