@@ -8,12 +8,14 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 every 20 rows. The M6 straps are the block's supply
-# pins, which the top joins from M7.
+# Rails on M1 and M2, M5 straps every 2.7 um and M6 straps every 20 rows. The M6 straps are the
+# block's supply pins, which the top joins from M7. With M5 at 5.4 um the rails' static drop reached
+# 1.26% under a cluster of leaf clock buffers beside the elastic-buffer macros, against the
+# partition's 1.2%.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
