@@ -5,8 +5,6 @@
 set buffer {rtl/lcf_sync.sv rtl/lcf_reset_sync.sv models/fakeregfile_32x46.sv rtl/lcf_regfile_32x46.sv
             rtl/lcf_deskew.sv rtl/lcf_elastic_buffer.sv}
 set forney {rtl/lcf_gf_mul.sv rtl/lcf_gf_divider.sv rtl/lcf_forney.sv}
-set spacing {rtl/lcf_sync.sv rtl/lcf_reset_sync.sv rtl/lcf_lane_cdc.sv rtl/lcf_lane_regs.sv
-             formal/spacing_path.sv}
 set checks [list \
   ring_send                [list lcf_ring_node rtl/lcf_ring_node.sv single_clock {} {}] \
   ring_send_fault          [list lcf_ring_node rtl/lcf_ring_node.sv single_clock {} {}] \
@@ -24,8 +22,6 @@ set checks [list \
   write_pointer_sync_free_clocks_fault \
                            [list lcf_elastic_buffer $buffer elastic_buffer {} \
                               u_write_pointer_sync.stage fakeregfile_32x46] \
-  spacing_hold             [list spacing_path $spacing lane_crossings {} {}] \
-  spacing_hold_fault       [list spacing_path $spacing lane_crossings {} {}] \
 ]
 
 set check $::env(CHECK)

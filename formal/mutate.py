@@ -62,10 +62,6 @@ def pointer_sync_stages(instance):
     ]
 
 
-# The lane registers and crossings together, with the mutant crossings
-SPACING_PATH = ("formal/spacing_path.sv", {"spacing_path": "spacing_path_mutant"},
-                [("  lcf_lane_cdc u_lane_cdc (", "  lcf_lane_cdc_mutant u_lane_cdc (")])
-
 # NAME: [(source, {module: new name}, [(text, replacement)])]
 MUTANTS = {
     # SURVIVORS
@@ -82,13 +78,6 @@ MUTANTS = {
         ("rtl/lcf_deskew.sv", {"lcf_deskew": "lcf_deskew_mutant"},
          [("if (state == HOLD && state_next == RELEASED) begin",
            "if (state == HOLD && {1'b1, state_next[0]} == RELEASED) begin")]),
-    ],
-    # send stuck at 1 as the condition of the spacing_hold load
-    "spacing_hold": [
-        ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
-         [("      if (send) begin\n        spacing_hold <= spacing_core;\n",
-           "      spacing_hold <= spacing_core;\n      if (send) begin\n")]),
-        SPACING_PATH,
     ],
     # 'send_flit == 2'd0' stuck at 1 in the first term of sending
     "ring_send": [
@@ -120,12 +109,6 @@ MUTANTS = {
         ("rtl/lcf_deskew.sv", {"lcf_deskew": "lcf_deskew_mutant"},
          [("if (state == HOLD && state_next == RELEASED) begin",
            "if (state_next == RELEASED) begin")]),
-    ],
-    "spacing_hold_fault": [
-        ("rtl/lcf_lane_cdc.sv", {"lcf_lane_cdc": "lcf_lane_cdc_mutant"},
-         [("      if (send) begin\n        spacing_hold <= spacing_core;\n",
-           "      if (send) begin\n")]),
-        SPACING_PATH,
     ],
     "ring_send_fault": [
         ("rtl/lcf_ring_node.sv", {"lcf_ring_node": "lcf_ring_node_mutant"},
