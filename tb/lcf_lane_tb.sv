@@ -2336,6 +2336,35 @@ module lcf_lane_tb;
       fail($sformatf("reset cycles: lock lost after a lane reset at core cycle %0d of a spacing update", offset));
   endtask
 
+  // A new spacing reaches the core side in each cycle around the resend that follows the lane reset's
+  // release, and must not be lost to it. The release is stepped one core cycle at a time after the
+  // write's last flit. The search restarts at the resend and again at the new spacing, up to about ten
+  // words after the release.
+  task automatic spacing_after_release(input int offset);
+    int spacing = gen_spacing == 16 ? 17 : 16;
+    longint unsigned last_flit = ring_last_flit_cycle;
+    longint unsigned start;
+    string what = $sformatf("lane reset released %0d core cycles after a spacing write's last flit", offset);
+    @(negedge core_clk);
+    lane_reset_now(FRONT_END_CYCLES);
+    realign_stream(spacing);
+    #(RESET_PS);
+    fork
+      set_spacing(spacing);
+      begin
+        wait (ring_last_flit_cycle != last_flit);
+        wait_cycles(offset);
+        lane_reset_release();
+        start = core_cycle;
+        search_start_word += 5;
+        search_margin = 12;
+      end
+    join
+    wait_lock(start, {"relock, ", what});
+    wait_codewords(3 * spacing + 4);
+    if (!locked_seen || unlock_cycle > lock_cycle) fail({"reset cycles: lock lost, ", what});
+  endtask
+
   // The ring reset ends in each ring cycle around a packet for another node, whose data flits look like
   // headers for other nodes too. The packet comes out whole and on time or not at all, so a fragment
   // passed on would show. The node's synchronizer releases it two ring cycles after ring_rst_n, so the
@@ -2387,6 +2416,7 @@ module lcf_lane_tb;
 
     // configuration handshake
     for (int offset = 0; offset < 32; offset++) reset_in_spacing_update(offset);
+    for (int offset = 0; offset < 16; offset++) spacing_after_release(offset);
     eb_extra_cycles = 0;
     finish_traffic("after resets in crossings", 0);
   endtask
