@@ -12,5 +12,6 @@ set eco_test_slew_margin 0
 set eco_hold_margin 5
 
 # SIZING ROUNDS
-# The partition met setup after one round, and it is kept as it was built
-set eco_sizing_rounds 0
+# With the spare cells and the pin keep-out around the clock pins, the reroute of the repaired nets
+# left three timestamp inputs up to 0.3 ps short of setup, so one round of sizing follows it
+set eco_sizing_rounds 1

@@ -120,7 +120,13 @@ set_io_pin_constraint -region right:* -pin_names {ring_out_valid ring_out_data*}
 set middle [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name rx_lane_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -pin_size {0.024 0.5}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+
+# The other pins keep 0.5 um from the clock pins. A trace_data pin placed on the track beside
+# core_clk left the top's clock wire, with its wider spacing, 0.024 um from that pin's wire in every
+# partition (eight M5 spacing violations at the top).
+set clock_keepout [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 \
+  -exclude top:[join $clock_keepout -] -exclude bottom:[join $clock_keepout -]
 
 run_hook floorplan
 save_stage floorplan
