@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by three passes that had no part in it: ordinary operation,
 limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Rows C1 to C13 are faults that the closure
-runs and the extended benches found later, in the layout and in the RTL. Each fault
-below was shown with a concrete case and the plan was changed. The last column names the test or run
+runs and the extended benches found later, in the layout and in the RTL. Rows C14 to C20 are what
+the crossing check leaves to the benches, each now held by an assertion, and C17 is a fault that one of
+them found in the RTL. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
 
 .. list-table::
@@ -207,6 +208,71 @@ that shows the fix, and says where that test does not pass yet.
      - medium
      - Every M5 strap in a channel gets a copy 2.7 um to either side over the channel's rows.
      - sign-off ir: 1.34% on VDD and 1.30% on VSS (r21, r22)
+   * - C14
+     - The crossing check takes the elastic-buffer pointers as synchronized buses but does not judge
+       their coding. A pointer sent in binary steps up to six bits at once, and the other side can
+       read a value that was never written, yet sign-off passes.
+     - medium
+     - An assertion on each side: ``write_gray`` and ``read_gray`` change in at most one bit per edge
+       of their own clock.
+     - every run of both benches; ``make unit`` faults ``write_gray_binary`` and ``read_gray_binary``
+   * - C15
+     - The register bridge's request fields and its answer cross as held data, and the crossing check
+       does not judge whether they stay put. A request field loaded one ring cycle after the request
+       rises, or an answer loaded one core cycle after the acknowledge, passes sign-off, and the
+       other side can take a value that is changing.
+     - medium
+     - Assertions: the request fields do not change while ``request`` is high, up to the ring edge
+       that sees the acknowledge, and the answer does not change while ``acknowledge`` is high, up to
+       the core edge that sees the request fall.
+     - every run of both benches; bridge unit bench in ``make unit`` with faults ``request_late`` and
+       ``answer_late``
+   * - C16
+     - The lane bridge's occupancy sample is held data under a four-phase handshake. A sample that
+       moves after its request rises can be taken half old and half new.
+     - low
+     - Assertion: ``sample`` does not change while ``sample_request`` is high, up to the lane edge that
+       sees the acknowledge.
+     - every run of both benches; ``make unit`` fault ``sample_late``
+   * - C17
+     - The spacing crosses with a toggle and no acknowledge. After a lane reset the core sends the
+       spacing again, and a ``marker_spacing`` write that lands one to seven core cycles later changed
+       ``spacing_hold`` and toggled again before the lane had taken the first toggle. One cycle apart,
+       the lane can miss both toggles and keep its reset spacing. The new assertion stopped the elastic
+       buffer unit bench at offsets 0 to 6 of its sweep.
+     - medium
+     - A send waits until seven core cycles have passed since the one before, and loads
+       ``spacing_hold`` as it toggles. The lane takes a toggle within four lane cycles (4.82 ns at
+       830.08 MHz - 100 ppm), which is less than eight core cycles. An assertion holds the value and
+       the toggle for seven core cycles after each toggle.
+     - lane ``reset_cycles`` (lane reset released in each core cycle after a spacing write), elastic
+       buffer unit bench (spacing written in each core cycle after the release), every run of both
+       benches; ``make unit`` fault ``spacing_late``
+   * - C18
+     - A reset of either side of the elastic buffer must stop the other side, and the crossing check
+       does not judge reset-domain crossings. If a side's reset synchronizer lost the other side's
+       reset, words would still be written into a buffer that the core side is emptying, or read from
+       one that the lane side has emptied.
+     - medium
+     - Assertions, armed by the observing side's own reset: no word is written while the read side's
+       reset is asserted, and nothing is read or presented while the write side's reset is asserted.
+     - lane ``resets`` and ``reset_cycles``, top ``resets`` and ``deskew_late``; ``make unit`` faults
+       ``write_flush_lost`` and ``read_flush_lost``
+   * - C19
+     - The bench reads ``lane_locked`` once, at the end of a lane reset. A lane in reset that still
+       showed as locked in its first cycles would keep its bonded port armed.
+     - low
+     - Assertion: from the core edge after the lane reset is seen until it ends, ``lane_locked`` is low.
+     - lane ``resets``, top ``resets`` and ``deskew_late``; ``make unit`` fault ``locked_in_reset``
+   * - C20
+     - A ring request taken while the node's core domain is in reset must get an error and no data.
+       Without the bridge's core-down crossing the request would wait for the core and be answered
+       with data after the reset.
+     - low
+     - Assertion: a response to a request taken while the core reset was asserted carries the error
+       bit and data zero.
+     - lane ``ring``, ``resets`` and ``reset_cycles``, top ``resets`` and ``reset_cycles``; bridge
+       unit bench in ``make unit`` with fault ``core_down_ignored``
 
 Lesser points, each settled in the specification:
 
