@@ -392,6 +392,44 @@ module lcf_elastic_buffer_tb;
     if (spacing != 13'd17) fail("spacing update not delivered");
   endtask
 
+  // SPACING SENDS
+  // The toggle may change only for a spacing write or for the resend at the first core edge that sees
+  // the lane running after a lane or core reset. A send can wait seven core cycles for the one before.
+  localparam int SPACING_WAIT = 7;
+
+  bit spacing_cause = 1'b0;               // write or resend taken at the last core edge
+  bit spacing_due = 1'b0;                 // not sent yet
+  int spacing_wait = 0;                   // core edges since the oldest unsent cause
+  int spacing_wait_max = 0;
+  int spacing_sends = 0;
+  bit spacing_toggle_last = 1'b0;
+  bit resend_armed = 1'b1;
+
+  always @(posedge rclk) begin
+    if (!rrst_n) begin
+      spacing_cause = 1'b0;
+      spacing_due = 1'b0;
+      resend_armed = 1'b1;
+    end else begin
+      // the toggle read here was set at the last edge, with that edge's cause
+      if (spacing_cause && !spacing_due) spacing_wait = 0;
+      spacing_due |= spacing_cause;
+      if (u_cdc.spacing_toggle != spacing_toggle_last) begin
+        if (!spacing_due) fail("spacing toggle changed with no spacing write and no reset to resend");
+        if (spacing_due && spacing_wait > spacing_wait_max) spacing_wait_max = spacing_wait;
+        spacing_sends++;
+        spacing_due = 1'b0;
+      end else if (spacing_due) begin
+        if (spacing_wait == SPACING_WAIT) fail($sformatf("spacing write or resend not sent within %0d core cycles", SPACING_WAIT));
+        spacing_wait++;
+      end
+
+      spacing_cause = spacing_update || (resend_armed && u_cdc.lane_running);
+      resend_armed = !u_cdc.lane_running;
+    end
+    spacing_toggle_last = u_cdc.spacing_toggle;
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -459,6 +497,7 @@ module lcf_elastic_buffer_tb;
     hold_and_release(9);
 
     $display("%0d entries read, %0d slips", entries_read, slips_seen);
+    $display("%0d spacing sends, longest wait %0d core cycles", spacing_sends, spacing_wait_max);
     if (errors == 0) $display("PASS lcf_elastic_buffer_tb");
     else $display("FAIL lcf_elastic_buffer_tb: %0d errors", errors);
     $finish;
