@@ -94,6 +94,16 @@ MUTANTS = {
            "    if (1'b1) begin\n      correction <= correction_next;")]),
     ],
 
+    # The elastic buffer unit bench runs this one in place of the lane bridge. The send term is stuck
+    # where both send and send_wanted read it.
+    "spacing_send": [
+        ("rtl/lcf_lane_cdc.sv", {},
+         [("  assign send = (send_wanted | spacing_update | (resend & lane_running)) & (send_age == 3'd7);",
+           "  assign send = 1'b1 & (send_age == 3'd7);"),
+          ("      send_wanted <= (send_wanted | spacing_update | (resend & lane_running)) & ~send;",
+           "      send_wanted <= 1'b1 & ~send;")]),
+    ],
+
     # FAULTS
     # Changes at the same places that do reach an output, which each check must report. The last is
     # the write pointer's survivor itself with the two clocks left free, which shows that its proof

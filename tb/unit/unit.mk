@@ -121,3 +121,26 @@ $(addprefix unit-assert-,$(UNIT_ASSERT_FAULTS)): unit-assert-%:
 	if [ $$status -ne 0 ] && grep -qF "$($*_SAYS)" $$work/run.log && ! grep -q "^PASS" $$work/run.log; then \
 	  echo "unit fault $*: caught, $$(grep -m 1 -F "$($*_SAYS)" $$work/run.log)"; \
 	else echo "unit fault $*: not caught by its assertion, see $$work/run.log"; exit 1; fi
+
+# SPACING SEND
+# The lane's control survivor, the spacing send term stuck at 1, sends the same spacing every eight
+# core cycles, which the partition's ports cannot show. The elastic buffer bench's spacing check must
+# fail on it with its own message. The exit status is not used because the bench's $fatal runs in a
+# final block after $finish, where the simulator still exits with 0.
+UNIT_SPACING_SAYS = spacing toggle changed with no spacing write and no reset to resend
+
+.PHONY: unit-buffer-spacing_send
+
+unit: unit-buffer-spacing_send
+
+unit-buffer-spacing_send:
+	@work=$(UNIT_DIR)/buffer_spacing_send; rm -rf $$work; mkdir -p $$work; \
+	mutant=$$(python3 formal/mutate.py spacing_send $$work/mutant) || exit 1; \
+	files=$$(echo $(UNIT_buffer_FILES) | sed "s#rtl/lcf_lane_cdc.sv#$$mutant#"); \
+	if ! $(UNIT_VERILATOR) --top-module $(UNIT_buffer_TOP) -Mdir $$work/obj $$files > $$work/build.log 2>&1; then \
+	  echo "unit buffer, spacing send stuck at 1: failed, no build, see $$work/build.log"; exit 1; fi; \
+	$$work/obj/V$(UNIT_buffer_TOP) > $$work/run.log 2>&1; \
+	if grep -q "^FAIL" $$work/run.log && grep -qF "$(UNIT_SPACING_SAYS)" $$work/run.log && \
+	  ! grep -q "^PASS" $$work/run.log; then \
+	  echo "unit buffer, spacing send stuck at 1: caught, $$(grep -m 1 -F "$(UNIT_SPACING_SAYS)" $$work/run.log)"; \
+	else echo "unit buffer, spacing send stuck at 1: not caught, see $$work/run.log"; exit 1; fi
