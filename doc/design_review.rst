@@ -273,6 +273,14 @@ that shows the fix, and says where that test does not pass yet.
        bit and data zero.
      - lane ``ring``, ``resets`` and ``reset_cycles``, top ``resets`` and ``reset_cycles``; bridge
        unit bench in ``make unit`` with fault ``core_down_ignored``
+   * - C21
+     - The lane bridge's spacing send term stuck at 1 sends the same spacing every eight core cycles
+       and can hold a ``marker_spacing`` write back by up to seven. The lane still takes every value,
+       so the partition's ports and the spacing assertion pass, and the mutant survives sign-off.
+     - low
+     - None in the design. The elastic buffer unit bench allows a toggle only for a write or for the
+       resend after a lane or core reset, and each must be sent within seven core cycles.
+     - elastic buffer unit bench; ``make unit`` fault ``unit-buffer-spacing_send``
 
 Lesser points, each settled in the specification:
 

@@ -309,3 +309,31 @@ What failed or was not checked
   clock edge after a reset, as the existing ones do.
 * A ring reset alone, and the core reset's effect on the lane's status crossings and on the ring
   master's drop toggle, got no new assertion. The benches check them at the ports, as the table says.
+
+Spacing send survivor
+---------------------
+
+The lane's control survivor, the spacing send term stuck at 1, now has a test in the elastic buffer
+unit bench. At every core edge the bench keeps what the bridge still owes the lane: a
+``marker_spacing`` write, or the resend at the first core edge that sees the lane running after a lane
+or core reset. ``spacing_toggle`` may change only while one of these is unsent, and each must be sent
+within seven core cycles, the longest that a send can wait for the one before. On the RTL the bench
+counts 26 sends with a longest wait of 7 core cycles, which the sweep of writes after the lane reset
+reaches at offset 0.
+
+The target ``unit-buffer-spacing_send`` in ``make unit`` builds the mutant from its entry in
+``formal/mutate.py`` and passes only when the bench prints FAIL and the check's message and no PASS.
+The mutant sends at the first core edge after the core reset, before the lane is running, and the
+bench reports it at the next edge and at every later send without a cause (2,032 errors)::
+
+    ERROR 5763000: spacing toggle changed with no spacing write and no reset to resend
+
+With the bench from before the check, the target reported the mutant as not caught. The bound was
+seen to fail on two changes that were built by hand and not kept: a write dropped while a send waits,
+and a send that waits eight core cycles. Each gave ``spacing write or resend not sent within 7 core
+cycles``. The bench exits with status 0 even when it fails, because its ``$fatal`` runs in a final
+block after ``$finish``, so the target judges the FAIL line and not the exit status.
+
+``make unit`` passed in 2 min 33 s at ``-j 2`` beside other work on the machine. The new target
+takes 12 s alone. Sign-off's mutant check was not run again. It judges mutants with the
+partition bench, so this mutant still survives there and the lane's control figure stays 18 of 20.
