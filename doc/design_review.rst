@@ -5,7 +5,8 @@ The plan was reviewed before design work by three passes that had no part in it:
 limits and errors, and budgets. A second review of the plan added five cases (S1 to S5). Rows C1 to C13 are faults that the closure
 runs and the extended benches found later, in the layout and in the RTL. Rows C14 to C20 are what
 the crossing check leaves to the benches, each now held by an assertion, and C17 is a fault that one of
-them found in the RTL. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
+them found in the RTL. Row C21 is a mutant of that fix which the partition's ports cannot show,
+held by a unit bench. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
 
 .. list-table::
