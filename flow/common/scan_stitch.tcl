@@ -162,9 +162,18 @@ dict for {domain members} $domains {
   set mean_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
   lappend order [list $domain $mean_y]
 }
+set domain_order [lmap item [lsort -real -index 1 $order] {lindex $item 0}]
+
+# The core domain goes between any two others. The lane and ring clocks have no timed crossing, and
+# a lockup latch of one into a scan flop of the other was timed in the functional mode against the
+# nearest pair of their edges, 0.8 ps apart (-217.5 ps at SS).
+if {[llength $domain_order] > 2 && "core_clk" in $domain_order} {
+  set others [lsearch -all -inline -not -exact $domain_order core_clk]
+  set domain_order [concat [lrange $others 0 0] core_clk [lrange $others 1 end]]
+}
+
 set sequence {}
-foreach item [lsort -real -index 1 $order] {
-  set domain [lindex $item 0]
+foreach domain $domain_order {
   set walk [hilbert_walk [dict get $domains $domain]]
 
   # A lockup latch or the next chain takes the domain's last flop, so that flop must not be a

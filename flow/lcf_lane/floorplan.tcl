@@ -114,8 +114,11 @@ set_io_pin_constraint -region top:* -pin_names {core_rst_n trace_valid trace_las
   deskew_marker deskew_release lane_locked lane_index* scan_clk scan_en test_mode scan_in* scan_out*}
 set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits trace_data 128]
 set_io_pin_constraint -region top:* -group -order -pin_names [bus_bits timestamp 64]
-set_io_pin_constraint -region left:* -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data*}
-set_io_pin_constraint -region right:* -pin_names {ring_out_valid ring_out_data*}
+# The ring pins stay in the south fifth of the side edges, where the ring node sits. Left free after
+# the lane bridge's change, the placer moved them to 152 to 166 um, and in the channels between the
+# partitions the top's router left ring_rst_n and ring_in_data nets unrouted beside the pins.
+set_io_pin_constraint -region left:20-42 -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data*}
+set_io_pin_constraint -region right:20-42 -pin_names {ring_out_valid ring_out_data*}
 # The clock pins sit on an M5 track, off which the router can't reach them
 set middle [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name rx_lane_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
