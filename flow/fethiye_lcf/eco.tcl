@@ -13,11 +13,12 @@ set eco_test_controls {scan_en test_mode scan_in*}
 set eco_test_slew_margin 8
 
 # HOLD MARGIN
-# Ends under 3 ps are repaired to it and ends above it get nothing. Padded to a positive margin as a
+# Ends under 8 ps are repaired to it and ends above it get nothing. Padded to a positive margin as a
 # whole, the top took 8,444 buffers where no hold failed, some on the partition ports, whose reroute
 # left 1,040 opens; repaired to -0.1 ps, one egress output came out at -0.3 ps at FF in the final
-# report's extraction (run r19).
-set eco_hold_margin 3
+# report's extraction (run r19). Sign-off's extraction judged two scan inputs of the egress
+# registers 5.3 ps worse than the ECO's, -2.0 ps at SS after a repair to 3 ps (run r26).
+set eco_hold_margin 8
 set eco_hold_missed_only 1
 
 # SIZING ROUNDS
