@@ -1,6 +1,7 @@
 # PORT BUFFERS
-# The partition's port buffers passed its sign-off, and they are kept as they were built
-set eco_port_buffers 0
+# A port that meets anything but one buffer of its own gets one again. The repairs before the ECO
+# took out the buffers of the three lane_index ports, and sign-off's electrical check failed on them.
+set eco_port_buffers 1
 
 # TEST CONTROL TREES
 # The partition's test_mode tree met the slew limit, so only scan_en is freed for its repair
