@@ -571,7 +571,9 @@ buffers keep the top's own paths' skew unchanged.
 
 In run r22 the top's registers came to a mean of 545.3 ps at the slow corner (516.8 to 581.9 ps),
 the egress registers to 534.0 to 542.9 ps, within 8.4 ps of the mean that sign-off takes, and the
-registers of both levels lay within 65.0 ps of each other in flat timing, against 100.3 ps in r20. Placed next to the pin, the multiplexer would drive its
+registers of both levels lay within 65.0 ps of each other in flat timing, against 100.3 ps in r20.
+On the release 1.2 layouts (run r27) the top's mean is 543.9 ps (509.4 to 601.2 ps), the egress
+registers lie at 533.8 to 550.4 ps, and the registers of both levels within 91.8 ps of each other. Placed next to the pin, the multiplexer would drive its
 whole tree from the edge, so it stays where placement put it, at the middle of its registers.
 
 Every clock pin must see at most 60 ps of slew at TT. The tree aims at 60 ps at the slow corner,
@@ -813,6 +815,12 @@ crosses every rail of the channel, so that no rail end lies more than 2.7 um fro
 The crossbar strip under the channels keeps M5 at 5.4 um, since the crossbar's nets enter the
 channels there. With the copies the top's worst drop is 1.34% on VDD (run r21).
 
+The partition's grid follows the same rule. With M5 at 5.4 um over the whole partition, a cluster of
+leaf clock buffers beside the elastic-buffer macros drew 1.26% on VDD through the rails against the
+partition's 1.2% (run r26). Its M5 straps therefore come every 2.7 um, which the partition's routing
+can spare, and its worst drop is 0.91% on VDD and 0.92% on VSS, at an elastic-buffer register file
+(run r27).
+
 Test plan
 ---------
 
@@ -864,8 +872,10 @@ Resets
        - lane ``reset_cycles``: lane reset and core reset in each core cycle after a deskew release,
          while the read pointer moves for the first time since the hold
      * - in each cycle of the configuration handshake
-       - lane ``reset_cycles``: lane reset in each core cycle of a ``marker_spacing`` update, after which
-         the lane must lock and keep lock at the new spacing
+       - lane ``reset_cycles``: lane reset asserted in each core cycle of a ``marker_spacing`` update,
+         and released in each of 16 core cycles after a write's last flit, after which the lane must
+         lock and keep lock at the new spacing; elastic buffer unit bench (``make unit``): the spacing
+         written in each core cycle after the lane reset's release reaches the core side
      * - in each cycle of the status handshake
        - lane ``reset_cycles``: the 44 core resets of the read sweep fall at unrelated phases of the
          free-running high-water handshake, each followed by a ``lane_status`` read. No sweep is tied
@@ -879,7 +889,12 @@ report, a review finding or a failing test, and its commit gives that reason. Tw
 touched assertions only, and neither netlist changed. Commit e2eeaf9 gated two assertions on the
 reset after the top's gate-level runs failed on them. Those runs still failed, because the partition's
 reset starts from a random value there too, so commit d54e82a arms every assertion of the partition
-only on the clock edge after a reset has been seen. The outlines below are frozen with the RTL.
+only on the clock edge after a reset has been seen. For release 1.2, commit a46effd added the
+crossing assertions (Gray pointers, held data, reset-domain crossings) and changed no netlist, and
+commit a16bca1 changed the lane bridge's spacing send after the new spacing assertion failed: a
+resend after the lane reset and a ``marker_spacing`` write within seven core cycles could toggle
+twice before the lane took the first. A send now waits seven core cycles after the one before, which
+adds four registers to the partition. The outlines below are frozen with the RTL and did not change.
 
 .. list-table::
    :header-rows: 1

@@ -100,6 +100,31 @@ input has no such condition. The chains now put the core domain between any two 
 listed in the index), so every change of domain is one that the constraints bound, and the flow's
 final report meets every group (core_clk setup +3.0 ps, hold +7.6 ps at FF in the shift mode).
 
+Top hold
+--------
+
+The top laid out on that partition met setup by 1.7 ps in sign-off's slack check but missed hold at
+SS by 2.0 ps, at two scan inputs of the egress registers (``u_reader_0.land_data[339]`` into
+``u_egress.out_data[1867]``), in both modes. The ECO had repaired them to its margin of 3 ps, and
+sign-off's extraction judged them 5.3 ps worse than the ECO's. The top's ECO now repairs every end
+under 8 ps to 8 ps (commit 616314d), which took about a hundred ends of the flow's final report.
+The trial top then passed sign-off's slack check with +9.1 ps of setup and +6.8 ps of hold (FF),
+and its power and electrical checks.
+
+Port buffers of the partition
+-----------------------------
+
+The third clean-checkout run (commit 616314d) laid out both levels, and the partition's sign-off
+failed one check::
+
+    FAIL  electrical   12 of 13 items passed, 397 s
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: lane_index[0], lane_index[1], lane_index[2]
+
+The repairs before the ECO had taken out those ports' buffers, and the partition's ECO, unlike the
+top's, did not put port buffers back. It now does (commit 893351a): six were put back and all 381 kept
+(the message of commit 893351a gives 387 in error), and the partition's electrical check passed on the trial. The run was stopped before the top's
+sign-off.
+
 Own checks
 ----------
 
@@ -144,4 +169,5 @@ LEVEL=fethiye_lcf STAGE=final SCAN_SIM_ARGS=--plant-fault`` and failed, as it mu
 Not checked here
 ----------------
 
-No trial top was laid out on the final partition. The release run's top (r27) is the first.
+The trial top was laid out on the partition before its port buffers were put back. The top of the
+fourth clean-checkout run (r27), on the final partition, is the first full sign-off of that pair.
