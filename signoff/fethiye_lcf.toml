@@ -116,11 +116,12 @@ says = "FLAT TIMING FAIL"
 needs = ["build/flow/fethiye_lcf/final.v", "build/flow/fethiye_lcf/final.spef", "build/flow/fethiye_lcf/final.def",
   "build/flow/lcf_lane/final.v", "build/flow/lcf_lane/final.spef", "build/flow/lcf_lane/final.def",
   "build/flow/lcf_lane/lcf_lane.lef", "build/flow/lcf_lane/lcf_lane_ss.lib", "build/flow/lcf_lane/lcf_lane_ff.lib",
-  "build/flow/lcf_lane/lcf_lane_tt.lib", "build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/floorplan.def"]
+  "build/flow/lcf_lane/lcf_lane_tt.lib", "build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/floorplan.def",
+  "build/flow/fethiye_lcf/scan_chains.txt"]
 
 [[fault]]
 name = "floorplan_moved_pin"
 build = "python3 tests/faults/move_pin.py build/flow/fethiye_lcf/final.def"
 command = "make check-final-floorplan LEVEL=fethiye_lcf"
 says = "floorplan checks failed"
-needs = ["build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/lcf_lane.lef"]
+needs = ["build/flow/fethiye_lcf/floorplan.def", "build/flow/lcf_lane/lcf_lane.lef", "build/flow/fethiye_lcf/scan_chains.txt"]
