@@ -202,13 +202,14 @@ that shows the fix, and says where that test does not pass yet.
      - The multiplexer and the partition pins get a buffer each at the port buffer, the tree builder
        balances no insertion of the views, the top's tree is padded as a whole at its root, and the
        ECO sets the egress registers 8 ps before the routed mean of the top's registers.
-     - sign-off clocks, port skew: 6.9 ps at SS (r21), 8.4, 9.9 and 15.3 ps at SS, TT and FF (r22)
+     - sign-off clocks, port skew: 6.9 ps at SS (r21), 8.4, 9.9 and 15.3 ps at SS, TT and FF (r22),
+       8.6, 16.2 and 22.6 ps (r27)
    * - C13
      - A rail in a bank channel reached its M5 straps only 3.1 to 4.7 um from its end, and clock
        buffers at those ends dropped 2.02% (r20) and 2.59% (r21).
      - medium
      - Every M5 strap in a channel gets a copy 2.7 um to either side over the channel's rows.
-     - sign-off ir: 1.34% on VDD and 1.30% on VSS (r21, r22)
+     - sign-off ir: 1.34% on VDD and 1.30% on VSS (r21, r22), 1.56% and 1.38% (r27)
    * - C14
      - The crossing check takes the elastic-buffer pointers as synchronized buses but does not judge
        their coding. A pointer sent in binary steps up to six bits at once, and the other side can

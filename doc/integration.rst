@@ -8,12 +8,12 @@ drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller
 function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
 interface. These notes give what the chip needs to build the block in.
 
-This is release 1.1 (Fethiye-LCF release notes). Both levels are signed off: one ``make signoff`` from
-a clean checkout ended in SIGNOFF PASS at the partition and at the top, and flat timing passed at SS
-and FF in both modes (run r22). The same layouts, rebuilt byte for byte from a clean checkout, passed
-the release bars at both levels, with flat timing passed again (run r24, Fethiye-LCF release notes).
-Every figure below names the run that made it. Rows that still give r12's, r14's or r17's figures
-were not measured again on the release layout.
+This is release 1.2 (Fethiye-LCF release notes). One ``make signoff`` from a clean checkout (run r27)
+laid out both levels and ended in SIGNOFF PASS at the partition. The top passed every sign-off check
+but faults, which failed on an error of the project's configuration and not of the design (Fethiye-LCF
+release notes), and flat timing, the scan shift simulation of every chain and the four-state
+simulation passed at both levels. Every figure below names the run that made it. Figures of r27 are those of the 1.2
+layouts. A row that gives an older run was not measured again on them, and says so.
 
 The trace banks and register files have a typical view only, which sign-off derates by 10% at every
 corner, and their power is the specification's figure per macro. Figures that rest on them are
@@ -34,12 +34,12 @@ Outline and placement
      - 102.60 x 203.04 um, 20,832 um2
      - 100.44 x 200.88 um, 1.08 um margins
      - M1 to M6, supply pins on M6
-     - r13 (layout of r08)
+     - r27
    * - ``fethiye_lcf``
      - 907.20 x 376.92 um, 341,942 um2
      - 905.04 x 374.76 um, 1.08 um margins, a 3.51 um strip of port-buffer rows under the partitions
      - M1 to M7, M8 and M9 power only
-     - r22
+     - r27
 
 The eight partitions stand in a row on the top's south edge, unmirrored, lane 0 at the west end, at a
 pitch of 111.024 um with channels of 8.42 um that carry wires only. Each partition's lane pins are on
@@ -49,7 +49,7 @@ with bank pair K above partition K, and the 30 um north strip that holds the egr
 the egress pins (Fethiye-LCF specification, Floorplan). The die-area goal allows the top to grow to
 342,000 um2 for a strip of port buffers along its south edge. Every top port, the lane clocks
 included, has a buffer of its own within a few microns of its pin, in that strip for the ports that
-lead to a partition (sign-off electrical, r22).
+lead to a partition (sign-off electrical, r27).
 
 Pins
 ~~~~
@@ -58,7 +58,7 @@ Pins on the north and south edges are on M5 and pins on the west and east edges 
 ``core_clk`` and ``rx_lane_clk`` pins stand on M5 tracks, ``core_clk`` at the middle of the top's
 north edge and each lane clock at the middle of its partition's south edge.
 
-.. list-table:: Top pins (r12's layout)
+.. list-table:: Top pins (r27)
    :header-rows: 1
 
    * - edge
@@ -76,30 +76,30 @@ north edge and each lane clock at the middle of its partition's south edge.
      - ``core_rst_n``, ``egress_tdata[1023:0]``, ``egress_tkeep[127:0]``, ``egress_tlast``,
        ``egress_tdest[2:0]``, ``egress_tvalid``, ``egress_tready``
      - 1,159
-     - x = 318.4 to 575.3 um; ``egress_tready`` at 485.3 um
+     - x = 332.8 to 588.7 um; ``egress_tready`` at 475.5 um
    * - south
      - M5
      - ``rx_lane_clk_K``, ``rx_rst_n_K``, ``rx_data_K[127:0]``, K = 0 to 7
      - 1,040
-     - under partition K's pins, x = 64.7 to 871.2 um
+     - under partition K's pins, x = 45.7 to 841.9 um
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
        ``ring_out_data[15:0]``
      - 36
-     - y = 41.8 to 223.6 um
+     - y = 45.4 to 226.5 um
    * - east
      - M4
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 75
-     - y = 0.7 to 372.5 um
+     - y = 0.7 to 299.7 um
    * - die
      - M9
      - ``VDD``, ``VSS``
      - 45 and 46 straps
      - the M9 straps are the supply pins
 
-.. list-table:: Partition pins (r13)
+.. list-table:: Partition pins (r27)
    :header-rows: 1
 
    * - edge
@@ -111,7 +111,7 @@ north edge and each lane clock at the middle of its partition's south edge.
      - M5
      - ``rx_lane_clk``, ``rx_rst_n``, ``rx_data[127:0]``
      - 130
-     - clock at x = 51.3 um, data at 62.4 to 80.7 um
+     - clock at x = 51.3 um, data at 32.4 to 50.7 um
    * - north
      - M5
      - ``core_clk``, ``core_rst_n``, ``trace_data[127:0]``, ``trace_valid``, ``trace_last``,
@@ -119,17 +119,18 @@ north edge and each lane clock at the middle of its partition's south edge.
        ``timestamp[63:0]``, ``lane_index[2:0]``, ``scan_clk``, ``scan_en``, ``test_mode``,
        ``scan_in[3:0]``, ``scan_out[3:0]``
      - 215
-     - clock at x = 51.3 um, trace data at 54.6 to 72.9 um, timestamp at 73.0 to 82.1 um
+     - clock at x = 51.3 um, trace data at 57.6 to 75.9 um, timestamp at 78.2 to 87.3 um. No other
+       pin lies within 0.5 um of the clock pin.
    * - west
      - M4
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``
      - 19
-     - y = 23.8 to 39.8 um
+     - y = 39.3 to 41.9 um, held to 20 to 42 um
    * - east
      - M4
      - ``ring_out_valid``, ``ring_out_data[15:0]``
      - 17
-     - y = 24.5 to 30.1 um
+     - y = 39.6 to 41.9 um, held to 20 to 42 um
    * - die
      - M6
      - ``VDD``, ``VSS``
@@ -143,8 +144,8 @@ partition K's chains).
 Power
 -----
 
-The partition has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and grids over the register
-files onto their M4 supply pins. Its M6 straps are its supply pins. At the top, M7 straps (0.544 um
+The partition has M1 and M2 rails, M5 straps at a 2.7 um pitch, M6 straps at 5.4 um and grids over
+the register files onto their M4 supply pins. Its M6 straps are its supply pins. At the top, M7 straps (0.544 um
 at a 10.8 um pitch) cross the whole die and join the partitions' M6 pins and the top's own M5 and M6
 grid. The M8 and M9 straps are 2 um wide and 1 um apart, a pair every 6 um, and carry power only.
 The top's supply pins are its M9 straps.
@@ -169,25 +170,25 @@ a partition and 1.8% at the top. All figures are estimates.
      - run
    * - ``lcf_lane``
      - 1.2%
-     - 1.06% (7.4 mV), met
+     - 0.91% (6.4 mV), met
      - 0.92% (6.5 mV), met
-     - r13
+     - r27
    * - ``fethiye_lcf``
      - 1.8%
-     - 1.34% (9.4 mV), met
-     - 1.30% (9.1 mV), met
-     - r22
+     - 1.56% (10.9 mV), met
+     - 1.38% (9.7 mV), met
+     - r27
    * - both, added
      - 3%
-     - 2.40%, met
-     - 2.22%, met
+     - 2.47%, met
+     - 2.30%, met
      -
 
-The top's worst drop lies at the egress tap's tree in the north strip (459, 371 um) on VDD and at a
-leaf buffer in the crossbar strip (490, 237 um) on VSS (r22). Rail ends in the bank channels, which
+The top's worst drop lies at a clock buffer of the banks at the top end of a channel (615, 345 um) on
+VDD and at a leaf buffer in the crossbar strip (501, 243 um) on VSS (r27). Rail ends in the bank channels, which
 dropped up to 2.59% where a clock buffer stood at them (r20, r21), now reach an M5 strap within 2.7 um
-(Fethiye-LCF specification, Power). Power at TT is 79.4 mW a partition (r13) and 0.90 W for the
-whole block with the partitions (900.5 mW, r22), both estimates.
+(Fethiye-LCF specification, Power). Power at TT is 79.5 mW a partition and 0.90 W for the
+whole block with the partitions (904.5 mW), both estimates (r27).
 
 Clocks
 ------
@@ -231,53 +232,62 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - run
    * - ``core_clk``, top
      - 650 ps
-     - 516.8 to 581.9 ps, mean 545.3 ps
-     - 308.2 to 371.3 ps, mean 335.6 ps
-     - r22, flat timing
+     - 509.4 to 601.2 ps, mean 543.9 ps
+     - 312.8 to 396.7 ps, mean 340.2 ps
+     - r27, flat timing
    * - ``core_clk``, partitions, from the top pin
      - 650 ps
-     - 520.9 to 557.6 ps, 20.4 ps inside each
-     - 335.7 to 362.7 ps, 17.1 ps inside each
-     - r22, flat timing
+     - 518.6 to 560.7 ps, 20.9 ps inside each
+     - 342.4 to 366.7 ps, 16.0 ps inside each
+     - r27, flat timing
    * - ``core_clk``, every register of both levels
      - 120 ps apart
-     - 65.0 ps apart, met
-     - 63.0 ps apart
-     - r22, flat timing
+     - 91.8 ps apart, met
+     - 83.9 ps apart
+     - r27, flat timing
    * - ``core_clk``, partition alone, from its pin
      - 250 ps, 60 ps skew
-     - 222.0 to 242.5 ps, 20.4 ps skew
+     - 229.9 to 250.8 ps, 20.9 ps skew: the skew is met, the insertion exceeds the plan's budget by
+       0.8 ps (see below)
      -
-     - r13
+     - r27, flat timing of the partition
    * - ``core_clk``, egress registers and ``egress_tready`` select copies
      - 550 +/- 25 ps at SS
-     - 534.0 to 542.9 ps, mean 538.1 ps, met
-     - 317.6 to 323.7 ps, mean 320.3 ps
-     - r22, flat timing
+     - 533.8 to 550.4 ps, mean 541.5 ps, met
+     - 316.0 to 331.4 ps, mean 322.0 ps
+     - r27, flat timing
    * - ``rx_lane_clk``, from the partition pin
      - 380 ps, 60 ps skew
-     - 159.2 to 172.8 ps, 13.6 ps skew; 192.0 to 205.7 ps from the top's pin through its buffer
-     - 114.9 to 126.0 ps from the top's pin, 11.1 ps skew
-     - r22, flat timing
+     - 163.3 to 186.2 ps, 22.9 ps skew; 196.2 to 219.2 ps from the top's pin through its buffer
+     - 116.7 to 133.3 ps from the top's pin, 16.5 ps skew
+     - r27, flat timing
    * - ``ring_clk``, mean arrival
      -
      - 581.4 ps at the top's registers, 292.7 ps at the partition pins and 150.6 ps in the partition from its pin
      - 404.4 ps, 206.0 ps, 95.4 ps
-     - r22 (the flow's final report), r13
+     - r22 (the flow's final report), r13, on the release 1.1 layouts; not measured again
    * - ``scan_clk``, shift mode
      -
-     - top 645.4 to 855.1 ps, partitions 813.2 to 839.0 ps
-     - top 454.2 to 568.6 ps, partitions 512.7 to 538.0 ps
-     - r22, flat timing
+     - top 714.0 to 871.3 ps, partitions 796.6 to 845.7 ps
+     - top 484.9 to 585.0 ps, partitions 506.2 to 533.2 ps
+     - r27, flat timing
 
-In r22 the registers of both levels lie at 516.8 to 581.9 ps at SS, 65.0 ps apart, and the egress
-registers within 8.9 ps of each other at 534.0 to 542.9 ps. The top's own tree is padded as a whole
+In r27 the registers of both levels lie at 509.4 to 601.2 ps at SS, 91.8 ps apart (65.0 ps in r22),
+and the egress registers within 16.6 ps of each other at 533.8 to 550.4 ps. The top's own tree is padded as a whole
 at its root to the egress registers' time, and the ECO sets the delay ahead of the egress tap on its
 extracted wires 8 ps before the mean of the top's other registers (Fethiye-LCF specification,
 Clocks and modes; Runs, r21 and r22). The ring clock's tree is not balanced against the partitions'
 views, so the top's ring registers lie about 140 ps after the partitions' at SS. The ring paths
-between them have 4 ns, and every ``ring_clk`` path met hold by 23.0 ps at FF and 67.6 ps at SS in
-the flow's final report (r22).
+between them have 4 ns, and every ``ring_clk`` path met hold by 22.9 ps at FF and 65.1 ps at SS in
+the flow's final report (r27).
+
+The partition's own tree reaches its registers 229.9 to 250.8 ps after its pin at SS (r27), 7 to
+8 ps later than in release 1.1 (222.0 to 242.5 ps, r13), and its latest register lies 0.8 ps past the
+250 ps that the plan gives the partition out of the specification's 650 ps. The specification's
+limits are met: every register of both levels within 601.2 ps of the top's pin and 91.8 ps of every
+other, 20.9 ps inside a partition. The likely cause is the denser M5 straps, which leave the
+clock's M4 to M6 routing fewer tracks; no run has isolated it. The budget miss is listed as open in
+the README.
 
 Egress port
 -----------
@@ -293,9 +303,10 @@ counted from its own clock edge:
 * ``egress_tready`` must be driven within 305 ps of the edge and held until the next edge.
 
 Sign-off counts both budgets from the register whose clock arrival is nearest the mean of the top's
-``core_clk`` registers, not from 550 ps. That mean is 545.3 ps at SS in r22, about 7 ps after the
+``core_clk`` registers, not from 550 ps. That mean is 543.9 ps at SS in r27, about 2 ps after the
 egress registers, so the outputs gain that much setup and ``egress_tready`` loses it. Sign-off holds
-the egress registers within 33.9 ps of that mean at every corner (6.9 ps at SS in r21).
+the egress registers within 33.9 ps of that mean at every corner (8.6 ps at SS, 16.2 ps at TT and
+22.6 ps at FF in r27).
 
 .. list-table::
    :header-rows: 1
@@ -307,32 +318,33 @@ the egress registers within 33.9 ps of that mean at every corner (6.9 ps at SS i
      - run
    * - egress outputs
      - 340 ps max, 0 ps min output delay
-     - +7.1 ps at SS
-     - +23.9 ps at FF
-     - r22, the flow's final report
+     - +8.1 ps at SS
+     - +15.8 ps at FF
+     - r27, the flow's final report
    * - ``egress_tready`` to the select copies
      - 305 ps max, 0 ps min input delay
-     - +15.4 ps at SS
+     - at least +13.2 ps at SS (the select copies' worst setup)
      - met
-     - r22, the flow's final report
+     - r27, the flow's final report
    * - every path of the top, sign-off slack
      -
      - met in both modes at SS, TT and FF
      - met
-     - r22
+     - r27
 
 Lane, deskew, trace and ring ports
 ----------------------------------
 
 ``rx_data`` is timed at 480 ps max and 0 ps min from ``rx_lane_clk`` at the partition's pin, since
 the SerDes launches it from its own recovered clock. The partition's input registers met it with
-+363.8 ps of setup and +126.3 ps of hold at SS (r13). The top adds only its wire from the south pin to
++363.8 ps of setup and +126.3 ps of hold at SS (r13, the release 1.1 partition; not measured again
+on 1.2). The top adds only its wire from the south pin to
 the partition's pin right above it.
 
 The deskew, timestamp, trace and credit pins between the top and the partitions stay inside the
-block, with a register at each end. Flat timing of r12's layout passed every one of them at SS, the
-worst at +16.8 ps of setup (``trace_data`` into the crossbar from ``u_lane_1``) and +89.6 ps of hold
-(``timestamp`` into ``u_lane_6``).
+block, with a register at each end. Flat timing of the release 1.2 layouts passed every one of them
+at SS and FF (r27), the worst at +60.3 ps of setup at SS (``trace_credit`` into ``u_lane_7``) and
++16.6 ps of hold at FF (``lane_locked`` from ``u_lane_3`` into the deskew controller).
 
 The chip ring enters and leaves on the west edge at 2.0 ns input and output delay against
 ``ring_clk`` as it reaches the ring master. A packet is three 16-bit flits on consecutive cycles
@@ -444,40 +456,40 @@ gives each chain's parity.
      - output against input
    * - ``lcf_lane``
      - 0, ``scan_in[4K]`` to ``scan_out[4K]``
-     - 2,527
-     - 1,702 ``rx_lane_clk``, then 156 ``ring_clk``, then 669 ``core_clk``
-     - 2
+     - 2,525
+     - 1,702 ``rx_lane_clk``, then 823 ``core_clk``
+     - 1
      - inverted
    * - ``lcf_lane``
      - 1, bit 4K+1
-     - 2,527
-     - ``core_clk``
-     - 0
-     - inverted
-   * - ``lcf_lane``
-     - 2, bit 4K+2
-     - 2,526
+     - 2,524
      - ``core_clk``
      - 0
      - true
    * - ``lcf_lane``
-     - 3, bit 4K+3
-     - 2,527
+     - 2, bit 4K+2
+     - 2,525
      - ``core_clk``
      - 0
      - inverted
+   * - ``lcf_lane``
+     - 3, bit 4K+3
+     - 2,524
+     - 2,368 ``core_clk``, then 156 ``ring_clk``
+     - 1
+     - true
    * - ``fethiye_lcf``
      - 0, ``scan_in[32]`` to ``scan_out[32]``
      - 6,008
-     - 601 ``ring_clk``, then 5,407 ``core_clk``
+     - 603 ``ring_clk``, then 5,405 ``core_clk``
      - 1
      - true
    * - ``fethiye_lcf``
      - 1, bit 33
-     - 6,009
+     - 6,008
      - ``core_clk``
      - 0
-     - inverted
+     - true
    * - ``fethiye_lcf``
      - 2, bit 34
      - 6,008
@@ -491,8 +503,11 @@ gives each chain's parity.
      - 0
      - true
 
-The chains are those of the layouts of r13 (10,107 flops a partition) and r12 (24,033 flops at the
-top). All 36 chains shift together, so a load takes 6,009 ``scan_clk`` cycles, 30.0 us at 200 MHz.
+The chains are those of the release 1.2 layouts (r27): 10,098 flops a partition and 24,032 at the
+top. The spare flops are on no chain. In the partition the core domain lies between the lane and
+ring domains, because those two clocks have no timed crossing and a lockup latch of one into a scan
+flop of the other would be timed against their nearest edges. All 36 chains shift together, so a
+load takes 6,008 ``scan_clk`` cycles, 30.0 us at 200 MHz.
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, a clock multiplexer at the root of each
 domain selects ``scan_clk``, and every data port is timed at 2.0 ns input and output delay against
@@ -506,21 +521,90 @@ domain selects ``scan_clk``, and every data port is timed at 2.0 ns input and ou
      - value
      - run
    * - setup slack, the top's worst
-     - +1,060.8 ps at SS
-     - r22, sign-off slack
+     - +1,119.2 ps at SS
+     - r27, sign-off slack
    * - hold slack, sign-off
-     - +0.8 ps at FF, +17.9 ps at SS (top, ``u_lane_5/trace_data[49]`` into the crossbar at FF);
-       +9.8 ps (partition)
-     - r22
+     - +7.7 ps at FF, +22.0 ps at SS (top, ``u_crossbar.mid_data[1666]`` into the scan input of
+       ``u_crossbar.mid_data[1888]``); +8.8 ps at FF (partition, ``timestamp[62]``)
+     - r27
    * - hold across the boundary and from the scan inputs into the partitions' chains
      - met at SS and FF
-     - r22, flat timing (-11.5 ps at ``scan_in[31]`` in r12)
+     - r27, flat timing (-11.5 ps at ``scan_in[31]`` in r12)
    * - the partitions' 32 ``scan_out`` ports at the top
      - constrained against ``scan_clk``
-     - r22, sign-off constrained (unconstrained in r14)
+     - r27, sign-off constrained (unconstrained in r14)
 
-A scan shift simulation of the netlists through every chain is ``make scan-sim``. No run record holds
-its result on the present layouts yet.
+Every ``make signoff`` runs the scan shift simulation (``make scan-sim``) on each level's final
+netlist, the one written with its GDS, in the four-state simulator. It holds ``test_mode`` and
+``scan_en`` at 1, shifts a 256-bit random pattern into every chain and compares each chain's output
+with the pattern after the chain's length, allowing for the chain's parity. At the top the
+partitions' 32 chains run through the top's pins beside the top's four. In r27 every chain of both
+levels returned its 256 bits with none wrong (4 chains at the partition, 36 at the top), in 10 s and
+about 20 minutes.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only change after hand-off. They come in groups of 18
+cells, named ``spare_NN_*`` with NN the group's number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - use
+   * - 2 INVx2, 2 NAND2x1, 2 NOR2x1, AND2x2, OR2x2
+     - inverters, buffers and simple gates
+   * - 2 AO22x1, AOI22x1, OAI21x1
+     - a 2:1 multiplexer from an AO22 and an inverter, AND-OR terms
+   * - XOR2x1, XNOR2x1
+     - parity, comparators and counter bits
+   * - SDFHx1, DFFASRHQNx1
+     - a flop and a flop with asynchronous reset and set
+   * - TIELOx1, TIEHIx1
+     - the ties of the group's inputs
+
+Every input is tied low, the reset flop's ``RESETN`` and ``SETN`` high, and every output is left
+open. The spare flops' clock pins are tied low, so they are on no clock net and no scan chain. The
+gates are ``dont_touch``; the flops are not, because a ``dont_touch`` flop stops the tree builder.
+The groups are created after global placement, next to a register of the logic that a late change
+is likeliest to touch, and then legalized with the other cells, so they take part in the power grid
+and fill. A group whose register lies in a fence is legalized just outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - placed by
+   * - ``lcf_lane``
+     - 40
+     - 720, about 1% of the partition's cells
+     - register block (``spare_00`` to ``_05``), register bridge (``_06``, ``_07``), ring node
+       (``_08``, ``_09``), error counters (``_10`` to ``_13``), deskew and elastic buffer (``_14`` to
+       ``_17``), flit control (``_18`` to ``_22``), lane bridge (``_23``, ``_24``), front end's lock
+       control (``_25`` to ``_27``), and 12 groups spread over all rows (``_28`` to ``_39``)
+   * - ``fethiye_lcf``
+     - 44
+     - 792, about 1% of the top's own cells
+     - crossbar strip (``spare_00`` to ``_09``), north strip by the readers (``_10`` to ``_19``) and
+       the egress control (``_20`` to ``_25``), deskew controller (``_26`` to ``_29``), register
+       ring: register block (``_30`` to ``_35``), bridge (``_36``, ``_37``) and ring master (``_38``
+       to ``_41``), time base (``_42``, ``_43``)
+
+The mix follows the logic the groups serve. Register fields, counters and their enables, and read
+multiplexers need AND-OR terms, multiplexers, XOR for counter bits and a flop or two, and a group
+near them can build a new enable or a one-bit field. The position of each group is printed by the
+placement stage (``spares:`` lines of ``place.log``) and stays in the final DEF.
+
+The partition's spares are part of its hardened layout, so all eight instances carry them, and a
+change to the partition's metal changes all eight lanes. A metal-only change is a script on the
+routed database of the level: the chosen spares' inputs are taken off their tie nets and joined to
+the nets of the change, their outputs to the new loads, and the wires of every touched net are
+destroyed and routed again incrementally (global and detailed routing), then the GDS and the views
+are written again. A spare flop that is used gets the clock net of the leaf buffer nearest it, and
+the tree's skew must then be checked at that leaf.
 
 Elastic buffer in the sustained run
 -----------------------------------
@@ -579,8 +663,8 @@ Each level has one constraints file for both modes, ``func`` and ``shift``, chos
 ``SIGNOFF_MODE``, arranged by clock and interface. The partition's file also serves its timing views.
 In the tables, P rows are the partition's exceptions and T rows the top's, one row for each statement
 as sign-off counts it. Endpoints are those that sign-off's audit of the functional mode found under
-each statement at SS (r13 for the partition, r14 for the top). The tables follow the constraints that
-those two runs read.
+each statement at SS in r13 for the partition and r14 for the top, and were not counted again row by
+row on the 1.2 layouts, whose totals are given below. The constraints are those that r27 read.
 
 No exception is a multicycle path, and no false path lies inside one clock. Every false path removes
 the hold check only and starts at an asynchronous or static input port or at a clock asynchronous to
@@ -602,26 +686,26 @@ are listed in each level's sign-off configuration and checked there.
      - ``set_case_analysis 0``
      - ``test_mode``
      - The clock multiplexers pass the functional clocks and the reset synchronizers work.
-     - The benches and gate-level runs drive it low (r13).
+     - The benches and gate-level runs drive it low (r27).
    * - P2
      - func
      - ``set_case_analysis 0``
      - ``scan_en``
      - Scan multiplexers select the functional data.
      - The RTL and equivalence checks compare with it at 0, as sign-off's ``[[inserted]]`` entry
-       states (r13).
+       states (r27).
    * - P3
      - func
      - ``set_case_analysis 0``
      - ``scan_clk``, ``scan_in[3:0]``
      - The scan clock and chain inputs stay low.
-     - The benches hold them low (r13).
+     - The benches hold them low (r27).
    * - P4
      - shift
      - ``set_case_analysis 1``
      - ``test_mode``
      - Every clock multiplexer selects ``scan_clk``, and the reset synchronizers are held inactive.
-     - Scan shift simulation (``make scan-sim``), no run record yet.
+     - Scan shift simulation of the final netlists in ``make signoff`` (``make scan-sim``, r27).
    * - P5
      - shift
      - ``set_case_analysis 1``
@@ -641,7 +725,7 @@ are listed in each level's sign-off configuration and checked there.
        endpoints)
      - Resets are released through a synchronizer in each domain, so only their wire to the first
        stage is bounded.
-     - Crossing list, two ``reset`` entries. Crossings check and slack check pass (r13). Lane bench
+     - Crossing list, two ``reset`` entries. Crossings check and slack check pass (r27). Lane bench
        ``resets`` run.
    * - P8
      - func
@@ -672,7 +756,7 @@ are listed in each level's sign-off configuration and checked there.
        by a synchronized strobe, so the data path is bounded to one core period.
      - Crossing list: ten ``synchroniser`` sources, four ``qualified`` entries (request and answer of
        the register bridge, marker spacing, occupancy sample), two ``reset`` entries. Crossings check
-       passes, 10 of 10 (r13).
+       passes, 10 of 10 (r27).
    * - P12
      - func
      - ``set_false_path -hold``, one statement over the same four directions
@@ -686,8 +770,8 @@ are listed in each level's sign-off configuration and checked there.
        ``u_read_pointer_sync`` stages (6)
      - The pointers cross in Gray code straight into the first synchronizer stage, and no pipelining
        can help them, so each bit is held to the specification's 600 ps.
-     - Slack check (r13). Flat timing measures each bus against 600 ps and 150 ps between bits:
-       167.7 ps and 11.4 ps at most (r13, r12). ``FLAT_FAULT=gray`` slows one bit, which must fail.
+     - Slack check (r27). Flat timing measures each bus against 600 ps and 150 ps between bits:
+       171.9 ps and 15.4 ps at most at SS (r27). ``FLAT_FAULT=gray`` slows one bit, which must fail.
 
 .. list-table:: Top (``fethiye_lcf``)
    :header-rows: 1
@@ -704,19 +788,19 @@ are listed in each level's sign-off configuration and checked there.
      - ``set_case_analysis 0``
      - ``test_mode``
      - As P1, for the top's own multiplexers and through the partitions' pins.
-     - The benches and gate-level runs drive it low (r14).
+     - The benches and gate-level runs drive it low (r27).
    * - T2
      - func
      - ``set_case_analysis 0``
      - ``scan_en``
      - As P2.
-     - As P2 (r14).
+     - As P2 (r27).
    * - T3
      - func
      - ``set_case_analysis 0``
      - ``scan_clk``, ``scan_in[35:0]``
      - As P3.
-     - As P3 (r14).
+     - As P3 (r27).
    * - T4
      - shift
      - ``set_case_analysis 1``
@@ -744,7 +828,7 @@ are listed in each level's sign-off configuration and checked there.
        least 40 ns, so 2 ns leaves room for their buffering.
      - Crossing list: a ``reset`` entry for the top's 15 synchronizers, and an ``other`` entry into
        the partitions, which sign-off accepts with its reason and the partition's own run checks
-       (r13). Crossings check and slack check pass (r14). Top bench ``resets`` run.
+       (r27). Crossings check and slack check pass (r27). Top bench ``resets`` run.
    * - T8
      - func
      - ``set_false_path -hold``
@@ -759,7 +843,7 @@ are listed in each level's sign-off configuration and checked there.
        every crossing ends in a synchronizer or in a register loaded by a synchronized strobe.
      - Crossing list: three ``synchroniser`` sources (the bridge's request and acknowledge, the
        master's drop toggle), two ``qualified`` entries, one ``reset`` entry. Crossings check passes,
-       8 of 8 (r14).
+       8 of 8 (r27).
    * - T10
      - func
      - ``set_false_path -hold``, one statement over both directions
@@ -785,43 +869,54 @@ Port budgets that are not exceptions
        arrival of the level's registers
      - The tester's own flops see the scan clock as it reaches the chains. Counted from the pin, the
        0 ps minimum missed hold by 270 ps.
-     - Slack check in the shift mode (r13, r14). Flat timing: ``scan_in[31]`` into ``u_lane_7``
-       misses hold by 11.5 ps (r12). The partitions' 32 ``scan_out`` ports are unconstrained at the
-       top (r14).
+     - Slack check in the shift mode (r27). Flat timing meets hold from every scan input into the
+       partitions' chains at SS and FF (r27; ``scan_in[31]`` into ``u_lane_7`` missed by 11.5 ps in
+       r12, met since r22). The partitions' 32 ``scan_out`` ports are constrained against
+       ``scan_clk`` at the top (sign-off constrained, r27; unconstrained in r14 and r17, constrained since r22).
    * - both levels, func
      - ``scan_out`` at 200 ps max and 0 ps min against ``core_clk``
      - The chain ends carry no function in this mode and are gated low by ``test_mode``, so they get
        a nominal budget. A chain that ends in another domain meets the crossing bounds.
-     - Slack check (r13, r14). Listed as a port budget in both sign-off configurations.
+     - Slack check (r27). Listed as a port budget in both sign-off configurations.
    * - ``lcf_lane``, timing views only
      - resets and ``lane_index`` as inputs of their own domain at 0 ps
      - A view needs a check at each of these pins for the top's bounds (T7) to end on. Sign-off does
        not read this branch.
-     - The top's crossings and slack checks on the views (r14).
+     - The top's crossings and slack checks on the views (r27).
 
 Count against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts one exception for each constraint statement, case analysis included, and a statement
-in a loop once. Its counts are 13 for the partition (r13) and 10 for the top (r14), with every
+in a loop once. Its counts are 13 for the partition and 10 for the top (r27), with every
 exception carrying its reason and matching paths, and no blanket exception. The tables match them
 row for row: P1 to P6 and T1 to T6 are the six case-analysis statements of each level, P7 to P13 the
 partition's seven path exceptions and T7 to T10 the top's four.
 
 The endpoint counts agree too. Sign-off's ``excepted_endpoints`` is the sum over the statements:
-2 x 8 + 2 x 22 + 2 x 1,131 + 12 = 2,334 for the partition and 2 x 54 + 2 x 706 = 1,520 for the top.
+2 x 8 + 2 x 22 + 2 x 1,131 + 12 = 2,334 for the partition in r13 and 2 x 54 + 2 x 706 = 1,520 for the
+top. In r27 they are 2,336 and 1,520: the partition's rows were not counted again, and two
+endpoints more lie under its statements.
 Its ``max_delays_ns``, 1.777 and 2.677, is the sum of each level's distinct bounds (0.5, 0.6 and
 0.677 ns, and 2.0 and 0.677 ns).
 
 What the exceptions leave open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's crossing check judges structure only. No assertion in the RTL or the benches checks that
-  a Gray pointer changes one bit per clock, or that the register bridge's held request and answer and
-  the lane bridge's spacing and occupancy sample stay stable until the synchronized strobe takes
-  them. The benches exercise them only end to end, and the pointer synchronizers without reset
-  survive as mutants that change no output.
+* Sign-off's crossing check judges structure only. The RTL carries simulation assertions for what
+  it leaves to the benches, armed after each reset and run in every bench that sign-off runs (r25):
+  both elastic-buffer Gray pointers change in at most one bit per edge of their source clock, the
+  register bridge's held request and answer, the lane bridge's occupancy sample and its spacing stay
+  stable until the other side has taken them, and a side in reset takes no word, shows no lock and
+  answers a request with an error. Each assertion has a planted fault in ``make unit`` that must stop
+  on its message. The spacing assertion found a fault in the lane bridge (a resend after the lane
+  reset and a spacing write within seven core cycles), which release 1.2 fixes in the RTL (Fethiye-LCF
+  release notes).
+* Reconvergence is not asserted. Each qualified crossing is loaded whole on one synchronized strobe,
+  and the pointers and toggles reach their consumers through one synchronizer each, so no two
+  synchronized bits are combined in the destination domain.
 * The ``static`` entry for ``lane_index`` (P9, P10) and the ``other`` entry into the partitions'
   resets (T7, T8) are accepted by sign-off with their reasons and not verified by it.
-* The shift mode has the two misses in the budget table above, and no recorded scan shift simulation
-  of the present layouts.
+* The shift mode is simulated on the final netlists of both levels in every ``make signoff``: every
+  chain shifts a 256-bit pattern from its scan input to its scan output through the top's pins
+  (``make scan-sim``, r27).

@@ -1,6 +1,58 @@
 Fethiye-LCF release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, fixes one fault in the lane bridge's spacing crossing,
+and makes the scan shift and four-state simulations part of every sign-off.
+
+* Spare cells. Both levels carry groups of 18 spare cells for metal-only changes: 720 cells in the
+  partition and 792 at the top, next to the register blocks, counters, deskew, flit and egress
+  control, readers, crossbar and register ring (integration notes, Spare cells).
+* Lane bridge. A resend of ``marker_spacing`` after a lane reset and a register write within seven
+  core cycles could toggle the spacing twice before the lane took the first, and the lane could keep
+  its reset spacing. A send now waits seven core cycles after the one before (Fethiye-LCF
+  specification, RTL freeze). The partition gains four registers.
+* Crossing assertions. Both benches assert one-bit steps of every Gray pointer, stable held data at
+  every qualified crossing until the other side takes it, and the behaviour of each side while the
+  other is in reset. Each assertion has a planted fault in ``make unit`` (run r25).
+* Sign-off. ``make signoff`` runs the scan shift simulation of every chain and the four-state
+  simulation on each level's final netlist, beside the sign-off command, and fails unless both pass.
+  The sign-off configurations plant a fault in each of the project's own checks.
+* Layout. The partition's M5 straps come every 2.7 um (static drop 0.91% and 0.92%, against 1.06%
+  and 0.92% in 1.1), its pins keep 0.5 um from the clock pins, its ring pins stay on the south fifth
+  of the side edges, its chains put the core domain between the lane and ring domains, and its ECO
+  puts port buffers back. The top's ECO repairs hold to 8 ps where an end lies under it (run r26).
+
+One ``make signoff`` with ``--record`` from a clean checkout of commit 893351a with an empty build
+folder laid out both levels of release 1.2 (run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - flat timing, scan shift and four-state simulations
+   * - ``lcf_lane``
+     - SIGNOFF PASS, 29 checks
+     - passed
+   * - ``fethiye_lcf``
+     - SIGNOFF FAIL: 29 checks passed, faults failed
+     - passed
+
+The top's faults check failed on the project's configuration, not on the design: two of the planted
+faults that release 1.2 added did not list the top's scan chain file among their needs, so the
+sign-off command's copy of the project lacked it and both commands failed before their fault was
+planted. Commit 99c6b93 lists the file. The top is signed off when its sign-off passes on the same
+layout (run r28 in the run record). Until then release 1.2 is not signed off at the top, and no
+commit is marked as its release.
+
+The partition's margins are +6.5 ps of setup and +8.8 ps of hold, the top's +19.1 ps and +7.7 ps
+(+1.9 ps and +0.8 ps in 1.1). The partition's tree reaches its latest register 0.8 ps past the plan's
+250 ps budget from its pin, while the specification's 650 ps and 120 ps hold (integration notes,
+Clocks).
+
 Release 1.1
 -----------
 

@@ -389,3 +389,53 @@ edited by hand.
      - 0
      - 0
      - 341,942 um2 die, 20,222 um2 cells
+   * - `r25 <r25_crossing_assertions.rst>`_
+     - both
+     - a46effd to 1d4bbb6
+     - crossing assertions in both benches, the lane bridge's spacing fault fixed in the RTL, 11 planted faults in make unit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r26 <r26_spares_and_own_checks.rst>`_
+     - lcf_lane
+     - c94a3d0 to 893351a (trials)
+     - spare cells; static drop 1.26% with M5 at 5.4 um, 0.91% at 2.7 um; pins kept from the clock pins, ring pins held south, core domain between the others in the chains, port buffers put back
+     - +5.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     -
+   * - `r26 <r26_spares_and_own_checks.rst>`_
+     - fethiye_lcf
+     - c94a3d0 to 616314d (trials)
+     - spare cells; 13 router violations at the partitions' clock and ring pins; hold -2.0 ps at SS with the ECO's 3 ps margin, +6.8 ps with 8 ps
+     - +9.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     -
+   * - `r27 <r27_release_1_2.rst>`_
+     - lcf_lane
+     - 893351a (clean checkout)
+     - make signoff with --record: SIGNOFF PASS, 29 checks; flat timing, scan shift (4 chains) and four-state runs passed
+     - +6.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,142 um2 cells
+   * - `r27 <r27_release_1_2.rst>`_
+     - fethiye_lcf
+     - 893351a (clean checkout)
+     - make signoff with --record: SIGNOFF FAIL, 29 checks passed, faults failed on two entries without the top's chain file; flat timing, scan shift (36 chains) and four-state runs passed
+     - +19.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 341,942 um2 die, 20,843 um2 cells
