@@ -46,7 +46,8 @@ faults that release 1.2 added did not list the top's scan chain file among their
 sign-off command's copy of the project lacked it and both commands failed before their fault was
 planted. Commit 99c6b93 lists the file. The top is signed off when its sign-off passes on the same
 layout (run r28 in the run record). Until then release 1.2 is not signed off at the top, and no
-commit is marked as its release.
+commit is marked as its release. The partition passed the release bars on the same layout in the same
+checkout (SIGNOFF PASS, 30 checks, the record within r27's figures).
 
 The partition's margins are +6.5 ps of setup and +8.8 ps of hold, the top's +19.1 ps and +7.7 ps
 (+1.9 ps and +0.8 ps in 1.1). The partition's tree reaches its latest register 0.8 ps past the plan's

@@ -135,8 +135,15 @@ machine to r28, and have no result.
 Release bars and r28
 --------------------
 
-After the recorded run, the same checkout ran the partition's sign-off under the release bars
-(``make signoff-level LEVEL=lcf_lane SIGNOFF_ARGS=--release``) and, with commit 99c6b93 pulled in,
-the top's sign-off again with ``--record`` on the same layout (r28, ``make signoff-level
-LEVEL=fethiye_lcf SIGNOFF_ARGS=--record``). Neither had ended when this record was written, and no
-result of either is claimed here.
+After the recorded run, the same checkout ran the partition's sign-off under the release bars::
+
+    make signoff-level LEVEL=lcf_lane THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_ARGS=--release
+
+No stage was redone. It ended in SIGNOFF PASS with 30 checks, the record among them (16 of 16 figures
+within r27's), and flat timing, the scan shift of the 4 chains and the four-state run passed, in 33
+minutes beside the top's second run. Its lines are in ``reports/r27_lcf_lane_release.txt``.
+
+With commit 99c6b93 pulled into the checkout, the top's sign-off ran again on the same layout (r28,
+``make signoff-level LEVEL=fethiye_lcf THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record``). It
+had not ended when this record was written, and no result of it is claimed here. The top has not
+been run under the release bars.
