@@ -47,7 +47,9 @@ sign-off command's copy of the project lacked it and both commands failed before
 planted. Commit 99c6b93 lists the file. The top is signed off when its sign-off passes on the same
 layout (run r28 in the run record). Until then release 1.2 is not signed off at the top, and no
 commit is marked as its release. The partition passed the release bars on the same layout in the same
-checkout (SIGNOFF PASS, 30 checks, the record within r27's figures).
+checkout (SIGNOFF PASS, 30 checks, the record within r27's figures). The top's faults check passed
+alone on the same layout with the fixed configuration (3 of 3), and a whole run of the top's
+sign-off is still to be done. Release 1.1 remains the last release signed off at both levels.
 
 The partition's margins are +6.5 ps of setup and +8.8 ps of hold, the top's +19.1 ps and +7.7 ps
 (+1.9 ps and +0.8 ps in 1.1). The partition's tree reaches its latest register 0.8 ps past the plan's

@@ -439,3 +439,13 @@ edited by hand.
      - 0
      - 0
      - 341,942 um2 die, 20,843 um2 cells
+   * - `r28 <r27_release_1_2.rst>`_
+     - fethiye_lcf
+     - 99c6b93 (r27's checkout)
+     - the top's sign-off again on r27's layout: killed for want of memory after 413 s beside the partition's release run, no verdict; the faults check alone then passed, 3 of 3
+     -
+     -
+     -
+     -
+     -
+     -

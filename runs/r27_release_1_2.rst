@@ -53,7 +53,7 @@ Results
      - 28 of 30, 18 of 20
 
 The lines of both runs are in ``reports/r27_lcf_lane_signoff.txt`` and
-``reports/r27_fethiye_lcf_signoff.txt``.
+``reports/r27_fethiye_lcf_signoff.txt``, and the top's later runs in ``reports/r27_fethiye_lcf_faults_r28.txt``.
 
 The top's faults check
 ----------------------
@@ -144,6 +144,16 @@ within r27's), and flat timing, the scan shift of the 4 chains and the four-stat
 minutes beside the top's second run. Its lines are in ``reports/r27_lcf_lane_release.txt``.
 
 With commit 99c6b93 pulled into the checkout, the top's sign-off ran again on the same layout (r28,
-``make signoff-level LEVEL=fethiye_lcf THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record``). It
-had not ended when this record was written, and no result of it is claimed here. The top has not
-been run under the release bars.
+``make signoff-level LEVEL=fethiye_lcf THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record``). At
+twelve jobs beside the partition's release run the sign-off command was killed for want of memory
+after 413 s, when 10 of its checks had passed (``Killed`` in its output), and r28 has no verdict.
+Flat timing and both simulations, which the target runs after it, passed again. A whole run of the
+top's sign-off takes about 90 minutes and was not repeated. The top's faults check alone ran on the
+same layout with the fixed configuration::
+
+    signoff run -j 8 signoff/fethiye_lcf.toml --only faults --out build/check/fethiye_lcf_faults
+
+It passed, 3 of 3 faults caught (``PASS  faults       3 of 3 items passed, 2061 s``, then ``SIGNOFF
+PARTIAL``, as a run of some checks ends), in 34 minutes: the moved pin failed the floorplan check,
+the unknown ring input the four-state run, and the slowed Gray bit flat timing at SS. The top is therefore not signed off by one run: every check passed in r27 but faults,
+and faults passed alone afterwards. It has not been run under the release bars.
