@@ -157,19 +157,22 @@ module lcf_frontend
   );
 
   // Entry flags travel with the shifter stages
+  // The word after a lock loss is written as a break entry, with only the relock flag set. The gearbox
+  // then pads the cut codeword while the lane searches, instead of after the relock, when the
+  // relocked lane would fill the buffer faster than the gearbox reads it.
   logic [1:0] flags_valid;
-  logic [3:0] flags [2];                // first word, marker, start at bit 64, start
+  logic [3:0] flags [2];                // first word or break, marker, start at bit 64, start
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_valid <= '0;
     end else begin
-      flags_valid <= {flags_valid[0], locked};
+      flags_valid <= {flags_valid[0], locked | lock_lost};
     end
   end
 
   always_ff @(posedge clk) begin
-    flags[0] <= {first_word, marker, start_high, start};
+    flags[0] <= lock_lost ? 4'b1000 : {first_word, marker, start_high, start};
     flags[1] <= flags[0];
   end
 
