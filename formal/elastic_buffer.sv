@@ -8,6 +8,27 @@ module elastic_buffer_check (
 
   logic trigger;
 
+  // READ-SIDE FLUSH
+  // As the partition makes it: the lane reset through a reset synchronizer, registered once
+  logic [1:0] flush_stage;
+  logic       rd_flush;
+
+  always @(posedge rclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      flush_stage <= '0;
+    end else begin
+      flush_stage <= {flush_stage[0], 1'b1};
+    end
+  end
+
+  always @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      rd_flush <= 1'b1;
+    end else begin
+      rd_flush <= !flush_stage[1];
+    end
+  end
+
   // Functional mode: test_mode low
   miter compare (
     .in_test_mode (1'b0),
@@ -15,6 +36,7 @@ module elastic_buffer_check (
     .in_wrst_n    (wrst_n),
     .in_rclk      (rclk),
     .in_rrst_n    (rrst_n),
+    .in_rd_flush  (rd_flush),
     .trigger      (trigger)
   );
 
@@ -22,13 +44,9 @@ module elastic_buffer_check (
 
   always @* assert (!trigger);
 
-`ifdef CORE_CLOCK_FASTER
-  // CLOCK RATIO
-  // The read clock (core_clk, 677.966 ps) is faster than the write clock (rx_lane_clk, 1,204.58 ps),
-  // so it rises at least once after each rising edge of the write clock, by the next one at the latest.
+  // CLOCK EDGES
   logic wclk_last = 1'b0;
   logic rclk_last = 1'b0;
-  logic rclk_owed = 1'b0;
   logic wclk_rise;
   logic rclk_rise;
 
@@ -38,14 +56,38 @@ module elastic_buffer_check (
   always @($global_clock) begin
     wclk_last <= wclk;
     rclk_last <= rclk;
-    if (wclk_rise) begin
-      rclk_owed <= 1'b1;
-    end else if (rclk_rise) begin
-      rclk_owed <= 1'b0;
+  end
+
+  // RESET LENGTH
+  // Every reset is held for at least 40 ns, which is many edges of both clocks. Here a reset may end
+  // once it has seen four rising edges of each clock.
+  logic       wrst_n_last = 1'b0;
+  logic       rrst_n_last = 1'b0;
+  logic [2:0] lane_reset_wclk_edges = '0;
+  logic [2:0] lane_reset_rclk_edges = '0;
+  logic [2:0] core_reset_wclk_edges = '0;
+  logic [2:0] core_reset_rclk_edges = '0;
+
+  always @($global_clock) begin
+    wrst_n_last <= wrst_n;
+    rrst_n_last <= rrst_n;
+    if (wrst_n) begin
+      lane_reset_wclk_edges <= '0;
+      lane_reset_rclk_edges <= '0;
+    end else begin
+      if (wclk_rise && lane_reset_wclk_edges != 3'd4) lane_reset_wclk_edges <= lane_reset_wclk_edges + 3'd1;
+      if (rclk_rise && lane_reset_rclk_edges != 3'd4) lane_reset_rclk_edges <= lane_reset_rclk_edges + 3'd1;
+    end
+    if (rrst_n) begin
+      core_reset_wclk_edges <= '0;
+      core_reset_rclk_edges <= '0;
+    end else begin
+      if (wclk_rise && core_reset_wclk_edges != 3'd4) core_reset_wclk_edges <= core_reset_wclk_edges + 3'd1;
+      if (rclk_rise && core_reset_rclk_edges != 3'd4) core_reset_rclk_edges <= core_reset_rclk_edges + 3'd1;
     end
   end
 
-  always @* if (wclk_rise) assume (!rclk_owed || rclk_rise);
-`endif
+  always @* if (wrst_n && !wrst_n_last) assume (lane_reset_wclk_edges == 3'd4 && lane_reset_rclk_edges == 3'd4);
+  always @* if (rrst_n && !rrst_n_last) assume (core_reset_wclk_edges == 3'd4 && core_reset_rclk_edges == 3'd4);
 
 endmodule

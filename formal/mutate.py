@@ -109,7 +109,6 @@ MUTANTS = {
     # the write pointer's survivor itself with the two clocks left free, which shows that its proof
     # needs the faster core clock.
     "write_pointer_sync_fault": pointer_sync_stages("u_write_pointer_sync"),
-    "write_pointer_sync_free_clocks_fault": pointer_sync("u_write_pointer_sync"),
     "read_pointer_sync_fault": pointer_sync_stages("u_read_pointer_sync"),
     "counted_last_fault": [
         ("rtl/lcf_forney.sv", {"lcf_forney": "lcf_forney_mutant"},
@@ -139,7 +138,7 @@ MUTANTS = {
          [("      read_gray <= to_gray(read_pointer + 6'(read));",
            "      read_gray <= read_pointer + 6'(read);")]),
     ],
-    # each side's reset synchronizer loses the other side's reset
+    # the write side's reset synchronizer loses the core reset, and the read side its lane flush
     "write_flush_lost": [
         ("rtl/lcf_elastic_buffer.sv", {},
          [("  lcf_reset_sync u_write_reset_sync (\n    .clk       (wclk),\n    .arst_n    (wrst_n & rrst_n),",
@@ -147,8 +146,11 @@ MUTANTS = {
     ],
     "read_flush_lost": [
         ("rtl/lcf_elastic_buffer.sv", {},
-         [("  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (wrst_n & rrst_n),",
-           "  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (rrst_n),")]),
+         [("(buffered <= 2'd1) & ~rd_flush;", "(buffered <= 2'd1);"),
+          ("    end else if (rd_flush) begin\n      write_pointer_seen <= '0;",
+           "    end else if (1'b0) begin\n      write_pointer_seen <= '0;"),
+          ("    end else if (rd_flush) begin\n      head_full <= 1'b0;",
+           "    end else if (1'b0) begin\n      head_full <= 1'b0;")]),
     ],
     # the occupancy sample taken one lane cycle after its request rises
     "sample_late": [

@@ -15,6 +15,7 @@ module lcf_elastic_buffer
   // READ SIDE
   input  logic                  rclk,
   input  logic                  rrst_n,
+  input  logic                  rd_flush,
   input  logic                  rd_ready,
   output logic                  rd_valid,
   output logic [ENTRY_BITS-1:0] rd_entry,
@@ -45,22 +46,17 @@ module lcf_elastic_buffer
   endfunction
 
   // FLUSH
-  // Either reset empties both pointer pairs, and each side starts once the release has reached it
+  // Either reset empties the write side. The read side has the core reset as its only asynchronous
+  // reset and is emptied synchronously by rd_flush, the lane reset's level registered in the core
+  // domain, which comes at most two core edges after the write side's reset. Until then the write
+  // pointer that the read side holds is still the one from before the reset.
   logic write_rst_n;
-  logic read_rst_n;
 
   lcf_reset_sync u_write_reset_sync (
     .clk       (wclk),
     .arst_n    (wrst_n & rrst_n),
     .test_mode (test_mode),
     .rst_n     (write_rst_n)
-  );
-
-  lcf_reset_sync u_read_reset_sync (
-    .clk       (rclk),
-    .arst_n    (wrst_n & rrst_n),
-    .test_mode (test_mode),
-    .rst_n     (read_rst_n)
   );
 
   // POINTER CROSSINGS
@@ -87,14 +83,14 @@ module lcf_elastic_buffer
     .WIDTH (6)
   ) u_write_pointer_sync (
     .clk   (rclk),
-    .rst_n (read_rst_n),
+    .rst_n (rrst_n),
     .d     (write_gray),
     .q     (write_gray_seen)
   );
 
   lcf_sync u_near_full_sync (
     .clk   (rclk),
-    .rst_n (read_rst_n),
+    .rst_n (rrst_n),
     .d     (near_full),
     .q     (near_full_seen)
   );
@@ -163,10 +159,15 @@ module lcf_elastic_buffer
   assign read_occupancy = write_pointer_seen - read_pointer;
   assign consume = rd_valid & rd_ready;
   assign buffered = 2'(in_flight) + 2'(head_full) + 2'(skid_full) - 2'(consume);
-  assign read = read_enable & (read_occupancy != '0) & (buffered <= 2'd1);
+  assign read = read_enable & (read_occupancy != '0) & (buffered <= 2'd1) & ~rd_flush;
 
-  always_ff @(posedge rclk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      write_pointer_seen <= '0;
+      read_pointer <= '0;
+      read_gray <= '0;
+      in_flight <= 1'b0;
+    end else if (rd_flush) begin
       write_pointer_seen <= '0;
       read_pointer <= '0;
       read_gray <= '0;
@@ -186,8 +187,12 @@ module lcf_elastic_buffer
   assign head_load_entry = skid_full ? skid : read_data;
   assign head_full_next = head_free ? (skid_full | in_flight) : 1'b1;
 
-  always_ff @(posedge rclk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      head_full <= 1'b0;
+      skid_full <= 1'b0;
+      rd_valid <= 1'b0;
+    end else if (rd_flush) begin
       head_full <= 1'b0;
       skid_full <= 1'b0;
       rd_valid <= 1'b0;
@@ -216,7 +221,8 @@ module lcf_elastic_buffer
   // DESKEW
   lcf_deskew u_deskew (
     .clk              (rclk),
-    .rst_n            (read_rst_n),
+    .rst_n            (rrst_n),
+    .flush            (rd_flush),
     .deskew_arm       (deskew_arm),
     .deskew_release   (deskew_release),
     .occupancy        (read_occupancy),
@@ -241,12 +247,12 @@ module lcf_elastic_buffer
   bit assert_reset_seen = 1'b0;
   bit assert_armed = 1'b0;
 
-  always @(posedge rclk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
       assert_reset_seen <= 1'b1;
       assert_armed <= 1'b0;
     end else begin
-      assert_armed <= assert_reset_seen;
+      assert_armed <= assert_reset_seen & ~rd_flush;
     end
   end
 
@@ -268,6 +274,7 @@ module lcf_elastic_buffer
   bit assert_lane_armed = 1'b0;
   bit assert_core_reset_seen = 1'b0;
   bit assert_core_armed = 1'b0;
+  bit [1:0] assert_write_down = '0;      // write-side reset seen at the last two core edges
 
   always @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
@@ -284,6 +291,7 @@ module lcf_elastic_buffer
       assert_core_armed <= 1'b0;
     end else begin
       assert_core_armed <= assert_core_reset_seen;
+      assert_write_down <= {assert_write_down[0], ~wrst_n};
     end
   end
 
@@ -299,7 +307,10 @@ module lcf_elastic_buffer
   // nothing moves into a side in reset
   assert property (@(posedge wclk) disable iff (!assert_lane_armed) rrst_n || !write)
     else $error("elastic buffer: word written while the read side is in reset");
-  assert property (@(posedge rclk) disable iff (!assert_core_armed) wrst_n || !(read || rd_valid))
+  // The flush is at most one edge behind the write side's reset in simulation, where both follow the
+  // lane reset pin at once, and it stops reads at once and rd_valid at its next edge.
+  assert property (@(posedge rclk) disable iff (!assert_core_armed)
+                   wrst_n || assert_write_down != 2'b11 || !(read || rd_valid))
     else $error("elastic buffer: read side active while the write side is in reset");
 
 endmodule

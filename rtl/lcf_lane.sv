@@ -90,6 +90,19 @@ module lcf_lane
     .rst_n     (lane_reset_core_n)
   );
 
+  // The synchronizer's output falls at any moment relative to core_clk. Core-domain logic outside
+  // its reset pins sees the lane reset only as this flop, so that every register it flushes takes the
+  // flush at the same edge.
+  logic lane_flush;
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      lane_flush <= 1'b1;
+    end else begin
+      lane_flush <= !lane_reset_core_n;
+    end
+  end
+
   lcf_reset_sync u_core_reset_sync (
     .clk       (core_clock),
     .arst_n    (core_rst_n),
@@ -170,6 +183,7 @@ module lcf_lane
     .wr_occupancy   (write_occupancy),
     .rclk           (core_clock),
     .rrst_n         (core_reset_n),
+    .rd_flush       (lane_flush),
     .rd_ready       (read_ready),
     .rd_valid       (read_valid),
     .rd_entry       (read_entry),
@@ -230,7 +244,7 @@ module lcf_lane
   lcf_gearbox u_gearbox (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
-    .lane_reset_seen (!lane_reset_core_n),
+    .lane_reset_seen (lane_flush),
     .rd_valid        (read_valid),
     .rd_entry        (read_entry),
     .rd_ready        (read_ready),

@@ -30,7 +30,8 @@ module lcf_lane_cdc
   // RESET CROSSINGS
   // Lane-side status flops follow the core reset only, so a lane reset sends no false event
   logic status_rst_n;                       // core reset in the lane domain
-  logic lane_running;                       // lane reset released, in the core domain
+  logic lane_released;                      // lane reset released, in the core domain
+  logic lane_running;                       // the same, registered
 
   lcf_reset_sync u_status_reset_sync (
     .clk       (lane_clk),
@@ -43,8 +44,17 @@ module lcf_lane_cdc
     .clk       (core_clk),
     .arst_n    (lane_rst_n),
     .test_mode (test_mode),
-    .rst_n     (lane_running)
+    .rst_n     (lane_released)
   );
+
+  // The synchronizer's output falls at any moment relative to core_clk, so it feeds this flop alone
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_running <= 1'b0;
+    end else begin
+      lane_running <= lane_released;
+    end
+  end
 
   // LOCK LEVEL
   logic locked_seen;
@@ -254,8 +264,8 @@ module lcf_lane_cdc
                    assert_toggle_history == '0 || assert_toggle_history == '1)
     else $error("lane crossing: spacing_hold or its toggle changed before the lane took the last update");
 
-  // the core sees a lane in reset as unlocked
-  assert property (@(posedge core_clk) disable iff (!assert_core_armed) $past(lane_rst_n) || !locked_core)
+  // the core sees a lane in reset as unlocked from the second core edge after it
+  assert property (@(posedge core_clk) disable iff (!assert_core_armed) $past(lane_rst_n, 2) || !locked_core)
     else $error("lane crossing: lane_locked high during the lane reset");
 
 endmodule

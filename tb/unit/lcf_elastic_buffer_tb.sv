@@ -32,6 +32,25 @@ module lcf_elastic_buffer_tb;
   logic                  holding;
   logic                  threshold_set;
 
+  // The lane's flush: its lane reset through a reset synchronizer, registered once
+  logic lane_reset_core_n;
+  logic rd_flush;
+
+  lcf_reset_sync u_flush_sync (
+    .clk       (rclk),
+    .arst_n    (wrst_n),
+    .test_mode (1'b0),
+    .rst_n     (lane_reset_core_n)
+  );
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n) begin
+      rd_flush <= 1'b1;
+    end else begin
+      rd_flush <= !lane_reset_core_n;
+    end
+  end
+
   lcf_elastic_buffer u_dut (
     .test_mode      (1'b0),
     .wclk           (wclk),
@@ -42,6 +61,7 @@ module lcf_elastic_buffer_tb;
     .wr_occupancy   (wr_occupancy),
     .rclk           (rclk),
     .rrst_n         (rrst_n),
+    .rd_flush       (rd_flush),
     .rd_ready       (rd_ready),
     .rd_valid       (rd_valid),
     .rd_entry       (rd_entry),
@@ -151,8 +171,9 @@ module lcf_elastic_buffer_tb;
   bit  expect_pulse = 1'b0;
   bit  pulse_last = 1'b0;
 
+  // Entries read after the lane reset falls, before the flush, are dropped by the lane's gearbox
   always @(posedge rclk) begin
-    if (rd_valid && rd_ready) begin
+    if (rd_valid && rd_ready && wrst_n) begin
       if (expected.size() == 0) begin
         fail("read with nothing written");
       end else begin
