@@ -62,8 +62,25 @@ def pointer_sync_stages(instance):
     ]
 
 
+# The elastic buffer with a transport delay from near_full and from read_gray to each one's
+# synchronizer, set by +near_full_delay and +read_gray_delay in ps, for the timeout bench
+CROSSING_DELAYS = ("rtl/lcf_elastic_buffer.sv", {}, [
+    ("  logic       near_full_seen;\n",
+     "  logic       near_full_seen;\n  logic       near_full_late;\n  logic [5:0] read_gray_late;\n"
+     "  int         near_full_delay = 0;\n  int         read_gray_delay = 0;\n\n"
+     "  initial begin\n    void'($value$plusargs(\"near_full_delay=%d\", near_full_delay));\n"
+     "    void'($value$plusargs(\"read_gray_delay=%d\", read_gray_delay));\n  end\n\n"
+     "  always @(near_full) near_full_late <= #(near_full_delay) near_full;\n"
+     "  always @(read_gray) read_gray_late <= #(read_gray_delay) read_gray;\n"),
+    ("    .rst_n (write_rst_n),\n    .d     (read_gray),", "    .rst_n (write_rst_n),\n    .d     (read_gray_late),"),
+    ("    .rst_n (rrst_n),\n    .d     (near_full),", "    .rst_n (rrst_n),\n    .d     (near_full_late),"),
+])
+
 # NAME: [(source, {module: new name}, [(text, replacement)])]
 MUTANTS = {
+    # TEST COPIES
+    "crossing_delays": [CROSSING_DELAYS],
+
     # SURVIVORS
     # The sign-off's mutants, as its mutants.csv gives them: a register that has lost its reset, or a
     # bit of a condition or register stuck

@@ -144,3 +144,48 @@ unit-buffer-spacing_send:
 	  ! grep -q "^PASS" $$work/run.log; then \
 	  echo "unit buffer, spacing send stuck at 1: caught, $$(grep -m 1 -F "$(UNIT_SPACING_SAYS)" $$work/run.log)"; \
 	else echo "unit buffer, spacing send stuck at 1: not caught, see $$work/run.log"; exit 1; fi
+
+# TIMEOUT LOOP
+# Deskew hold timeouts on a copy of the elastic buffer whose near_full and read pointer reach their
+# synchronizers through the delays that the partition's constraints allow, each 60 ps longer for the
+# clock skew of its domain, at both ends of the lane clock's range. No timeout may cost a slip. The
+# same bench at the crossing bounds that held before these two (677 ps and 600 ps) must see slips.
+UNIT_timeout_FILES = rtl/lcf_pkg.sv rtl/lcf_sync.sv rtl/lcf_reset_sync.sv models/fakeregfile_32x46.sv \
+  rtl/lcf_regfile_32x46.sv rtl/lcf_deskew.sv rtl/lcf_gearbox.sv tb/unit/lcf_timeout_tb.sv
+UNIT_TIMEOUT_SKEW = 60
+timeout_bound = $(shell sed -n 's/.*set_max_delay -ignore_clock_latency \([0-9]*\) -from \[get_cells \*\.$(1)\].*/\1/p' \
+  constraints/lcf_lane.sdc)
+
+.PHONY: unit-timeout unit-timeout-wide
+
+unit: unit-timeout unit-timeout-wide
+
+unit-timeout: NEAR_FULL_DELAY = $(call timeout_bound,near_full)
+unit-timeout: READ_GRAY_DELAY = $(call timeout_bound,read_gray\\\[\*)
+unit-timeout-wide: NEAR_FULL_DELAY = 677
+unit-timeout-wide: READ_GRAY_DELAY = 600
+
+unit-timeout unit-timeout-wide:
+	@work=$(UNIT_DIR)/$@; rm -rf $$work; mkdir -p $$work; \
+	if [ -z "$(NEAR_FULL_DELAY)" ] || [ -z "$(READ_GRAY_DELAY)" ]; then \
+	  echo "$@: timeout loop bounds not found in constraints/lcf_lane.sdc"; exit 1; fi; \
+	python3 formal/mutate.py crossing_delays $$work/copy > /dev/null || exit 1; \
+	if ! $(UNIT_VERILATOR) --top-module lcf_timeout_tb -Mdir $$work/obj $$work/copy/lcf_elastic_buffer_mutant.sv \
+	  $(UNIT_timeout_FILES) > $$work/build.log 2>&1; then \
+	  echo "$@: failed, no build, see $$work/build.log"; exit 1; fi; \
+	near_full=$$(( $(NEAR_FULL_DELAY) + $(UNIT_TIMEOUT_SKEW) )); read_gray=$$(( $(READ_GRAY_DELAY) + $(UNIT_TIMEOUT_SKEW) )); \
+	passed=0; \
+	for ppm in 100 -100; do \
+	  $$work/obj/Vlcf_timeout_tb +ppm=$$ppm +near_full_delay=$$near_full +read_gray_delay=$$read_gray +trials=300 \
+	    > $$work/run_$$ppm.log 2>&1; \
+	  if grep -q "^PASS lcf_timeout_tb" $$work/run_$$ppm.log; then passed=$$((passed + 1)); \
+	  elif ! grep -q "^FAIL lcf_timeout_tb" $$work/run_$$ppm.log; then \
+	    echo "$@: no verdict, see $$work/run_$$ppm.log"; exit 1; fi; \
+	  echo "$@: $$(grep "^ppm" $$work/run_$$ppm.log)"; \
+	done; \
+	case $@:$$passed in \
+	  unit-timeout:2) echo "unit timeout: passed";; \
+	  unit-timeout-wide:0) echo "unit timeout at the wide bounds: caught";; \
+	  unit-timeout:*) echo "unit timeout: failed"; exit 1;; \
+	  *) echo "unit timeout at the wide bounds: not caught"; exit 1;; \
+	esac
