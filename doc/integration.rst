@@ -393,8 +393,11 @@ Register ring bring-up
 
 Registers are reached over the ring, node 8 for the top and node K for partition K (Fethiye-LCF
 interface, Top registers and Lane partition registers). The master keeps one request on the internal
-ring and answers a request with an error after 256 ring cycles without a response. The sequence that
-the top bench uses:
+ring and answers a request with an error after 256 ring cycles without a response. Passing packets go
+first, and an answer goes onto the chip ring only in a gap of at least three idle ``ring_clk`` cycles
+between two packets at ``ring_in``, or up to five when an earlier answer has delayed the passing
+packets (Fethiye-LCF specification, Ring master). The chip ring must leave such a gap for every
+request that it sends to this block, or the answer waits. The sequence that the top bench uses:
 
 .. list-table::
    :header-rows: 1

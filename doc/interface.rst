@@ -3,7 +3,9 @@ Fethiye-LCF interface
 
 This document gives every port and register of both levels, and the outcome wherever two requests
 meet on one resource. Formats of the lane stream, records and ring packets are in the specification.
-All registers are 32 bits wide, live in the core domain and are reached over the ring.
+All registers are 32 bits wide, live in the core domain and are reached over the ring. Bits that no
+field names read as zero, and writes to them are ignored. Addresses that no table lists answer a read
+or a write with the error bit and data zero, and a write to them changes nothing.
 
 Lane partition ports
 --------------------
@@ -294,7 +296,7 @@ Node number ``lane_index``. Counters are 32 bits, saturate, and clear on any wri
      - ``lane_id``
      - RO
      - 0x4C430000 + lane
-     - bits 2:0 ``lane_index``
+     - bits 31:16 0x4C43, bits 2:0 ``lane_index``
    * - 0x01
      - ``lane_control``
      - RW
@@ -304,12 +306,12 @@ Node number ``lane_index``. Counters are 32 bits, saturate, and clear on any wri
      - ``marker_spacing``
      - RW
      - 4096
-     - bits 12:0. A write outside 16 to 4,096 is ignored.
+     - bits 12:0. A write whose 32-bit value lies outside 16 to 4,096 is ignored.
    * - 0x03
      - ``trace_length``
      - RW
      - 20
-     - bits 4:0, payload words. A write outside 1 to 20 is ignored.
+     - bits 4:0, payload words. A write whose 32-bit value lies outside 1 to 20 is ignored.
    * - 0x04
      - ``lane_status``
      - RO
@@ -375,9 +377,7 @@ Node number ``lane_index``. Counters are 32 bits, saturate, and clear on any wri
      - ``idle_flits``
      - counter
      - 0
-     - idle flits folded into runs
-
-Other addresses answer with the error bit and read data zero.
+     - idle flits folded into runs, whether the run's record is sent or dropped
 
 Top registers
 -------------
@@ -396,7 +396,7 @@ Node number 8.
      - ``top_id``
      - RO
      - 0x4C430008
-     -
+     - bits 31:0 0x4C430008
    * - 0x01
      - ``port_mode``
      - RW

@@ -252,10 +252,12 @@ flits when ``idle_suppress`` is set. Marker codewords give no record, and do not
 * A flit record is ``trace_length`` payload words (1 to 20) followed by a header word. Payload word
   ``w`` is flit bits ``256w`` to ``256w+255``.
 * An idle run record is a header word alone. The run closes at the next flit that is not idle, when
-  ``capture_en`` or ``idle_suppress`` is cleared, or when it reaches 65,535 flits. The record carries
-  the timestamp and sequence number of the run's first flit.
+  ``capture_en`` or ``idle_suppress`` is cleared, or when it reaches 65,535 flits. A lane reset or a
+  loss of lock does not close it, so its record counts the idle flits from before and after the break.
+  The record carries the timestamp and sequence number of the run's first flit.
 * A record starts only if the lane's credits cover all of its words. Otherwise it is dropped whole and
-  counted. The credits are taken when the record starts.
+  counted. The credits are taken when the record starts. An idle run's record starts, and takes its
+  credit, at the run's first flit.
 
 Header word:
 
@@ -273,13 +275,13 @@ Header word:
    * - 103:99
      - payload words in this record (0 for an idle run)
    * - 108:104
-     - corrected symbols (0 when uncorrectable)
+     - corrected symbols (0 when uncorrectable or for an idle run)
    * - 109
-     - uncorrectable
+     - uncorrectable (0 for an idle run)
    * - 110
      - idle run
    * - 111
-     - incomplete
+     - incomplete (0 for an idle run)
    * - 127:112
      - idle flits in the run (0 for a flit record)
    * - 255:128
@@ -299,8 +301,17 @@ Ring node
 
 Each partition is one node of the register ring, on ``ring_clk``, with one register stage from
 ``ring_in`` to ``ring_out``. A request for the node's ``lane_index`` is taken off the ring, performed
-in the core domain through a request and acknowledge handshake, and answered with a response packet
-that the node sends on ``ring_out`` when its input is idle. Packets for other nodes pass unchanged.
+in the core domain through a request and acknowledge handshake, and answered with a response packet.
+The node takes one request at a time. Another request for it that arrives before its response has
+left is taken off the ring and dropped without a response. The response starts in a cycle in which
+``ring_in`` is idle and ``ring_out`` carries no flit, so behind a passing packet it starts in the
+second of two idle input cycles, and it keeps an idle cycle on either side. A packet whose first flit
+arrives in the three cycles after the response starts is dropped whole.
+
+The internal ring carries one packet at a time, the master's request or the node's response, so
+neither drop happens in the block and packets for other nodes pass unchanged. Only a node that
+answers after the master has timed out on it (256 ring cycles) can send a late response that meets
+the master's next request.
 
 Top
 ---
@@ -363,7 +374,8 @@ returns the next two words of the pair, so when it starts on an odd word, bank A
 further on than bank B.
 A beat carries one to four words, ``egress_tkeep`` marks them (32 bytes each, from the low end), and
 ``egress_tdest`` names the pair. Every beat has ``egress_tlast`` set. A beat holds fewer than four
-words only when the pair has no more committed words.
+words only when one of its two reads finds fewer than two committed words in the pair, so a record
+that commits between the two reads can leave a three-word beat that ends inside it.
 
 Each engine assembles its beats in four slots. Every pair registers its read data beside its banks,
 and the engine ORs its four pairs into an arrival register, because the four pairs span 330 um of the
@@ -396,6 +408,14 @@ ring, requests for node 8 reach the top's registers through the same handshake a
 all other packets pass from ``ring_in`` to ``ring_out``. The master has one request on the internal ring
 at a time. Further requests wait in a four-packet queue, and a request that finds the queue full is
 dropped and counted. A request with no response after 256 ring cycles is answered with an error.
+
+The master puts an answer on ``ring_out`` only while no passing packet waits in it or arrives, and
+after the idle cycle that follows the last packet it sent, so passing packets go first. An answer
+needs a gap of at least three idle cycles between two packets at ``ring_in``. A packet that arrives
+while an answer leaves is sent up to two cycles late, and each idle cycle beyond the first between
+later packets takes one cycle off that delay, so a gap of five idle cycles always lets an answer out.
+Packets one idle cycle apart therefore hold an answer back until a longer gap, and the chip ring must
+leave such a gap for every answer.
 
 Ring packets
 ------------
@@ -434,8 +454,9 @@ by at least one idle cycle.
      - 15:0
      - data bits 31:16
 
-A response repeats the request's node, write bit and address. A write's response carries the written
-data. Registers live in the core domain.
+A response repeats the request's node, write bit and address. A response with the error bit carries
+data zero, and any other response to a write carries the written data. Registers live in the core
+domain.
 
 Resets
 ------
@@ -444,6 +465,14 @@ Each reset is asserted asynchronously and released through a synchronizer in eve
 that uses it. Every reset must be held low for at least 40 ns, ten ``ring_clk`` cycles, so that every
 synchronizer and handshake that it clears sees it. No port accepts a transfer while the logic behind
 it is in reset.
+
+The core reset's synchronizers have two stages. Counting ``core_clk`` edges from the first that
+samples ``core_rst_n`` high at a synchronizer, the logic behind it is released by edge 2 and first
+clocked at edge 3. A partition therefore ignores ``trace_credit``, ``deskew_arm`` and
+``deskew_release`` at edges 1 and 2 and takes them from edge 3. The time base is zero through edge 2
+and holds n from edge n + 2, so its origin is edge 2. A synchronizer that samples the release inside
+its setup window can see it one edge later, so the partitions and the top's regions can leave reset one
+cycle apart.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +696,18 @@ Decoder latency
        - 4
      * - total, bound 150
        - 139.5
+
+Lane to timestamp
+  In free running, a codeword's last group reaches the decoder's input register 20.6 to 24.5 core
+  cycles after the ``rx_lane_clk`` edge at which the input registers take the codeword's last word.
+  Its first group leaves the decoder, which fixes the header's timestamp, 81.6 to 85.5 core cycles
+  after that edge. The time base takes a count two ``core_clk`` edges before the partition's
+  ``timestamp`` input register does, so the count in the header was taken 79.6 to 83.5 cycles after
+  the last word. The ranges cover lock offsets 0 to 127, both starting bits of a codeword in its word
+  and the whole range of phases of the lane clock against ``core_clk``, at +100 and -100 ppm. They
+  come from simulation with no delay on the crossings. The write pointer's crossing adds its own delay
+  to both ends, at most 600 ps by the constraints, and one core cycle more when a synchronizer
+  resolves late. With a deskew threshold the words held in the buffer add to the range.
 
 Delay buffer
   A group must stay in the delay buffer for at most 150 cycles, and at most one group arrives a cycle.
