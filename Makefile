@@ -7,6 +7,7 @@ include tools/tools.mk
 include formal/formal.mk
 include tb/unit/unit.mk
 include mk/handoff.mk
+include mk/lane_reset.mk
 
 .PHONY: all synth sdc-check floorplan power place cts route eco finish gds check-floorplan abstract images final-image bump-sources flow check-layout clean-flow
 
@@ -365,7 +366,7 @@ check:
 check-bench:
 	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/lcf_lane_bench
 	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
-	$(MAKE) formal unit
+	$(MAKE) formal unit check-lane-reset check-lane-reset-fault
 
 # Both levels through detailed routing and GDS, each checked, then each level's last netlist proven
 # equal to the RTL

@@ -1,0 +1,44 @@
+# LANE RESET
+# rx_rst_n is asserted at any moment against the core clock, so logic that it does not clear must see
+# that edge through one flop only. The check reads the partition's RTL as single-bit logic, finds
+# every flop that the lane reset clears, and traces each one's output and the port itself to the
+# flop inputs, macro pins and output ports of the core and ring domains that they reach. A source
+# that reaches more than one fails. The fault target runs it on a copy of the RTL with
+# tests/faults/lane_reset_seen.patch, which must fail at the gearbox.
+LANE_RESET_DIR ?= $(CHECK_DIR)/lane_reset
+LANE_RESET_ARGS = --clock core=u_core_clock_mux --clock lane=u_lane_clock_mux --clock ring=u_ring_clock_mux \
+  --domain core --domain ring $(foreach lib,$(MACRO_LIBS),--liberty $(lib))
+LANE_RESET_FAULT = tests/faults/lane_reset_seen.patch
+LANE_RESET_FAULT_SAYS = ^source u_lane_reset_core_sync.stage\[1\] reaches .* endpoint bits
+
+# $(call lane_reset_run,WORK,FILES) leaves the report in WORK/report.txt and the check's status in $$status
+define lane_reset_run
+	if ! LANE_RESET_LIBS="$(MACRO_LIBS)" LANE_RESET_FILES="$(2)" LANE_RESET_JSON=$(1)/lcf_lane.json TMPDIR=/tmp \
+	  yosys -q -l $(1)/netlist.log -c scripts/lane_reset_netlist.tcl > /dev/null 2>&1; then \
+	  echo "lane reset check: failed, no netlist, see $(1)/netlist.log"; exit 1; \
+	fi; \
+	python3 scripts/check_lane_reset.py $(1)/lcf_lane.json $(LANE_RESET_ARGS) > $(1)/report.txt 2>&1; \
+	status=$$?
+endef
+
+.PHONY: check-lane-reset check-lane-reset-fault
+
+check-lane-reset:
+	@work=$(LANE_RESET_DIR)/rtl_check; rm -rf $$work; mkdir -p $$work; \
+	$(call lane_reset_run,$$work,$(RTL_FILES)); \
+	cat $$work/report.txt; \
+	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt
+
+check-lane-reset-fault:
+	@work=$(LANE_RESET_DIR)/fault; rm -rf $$work; mkdir -p $$work; \
+	cp -r rtl $$work/rtl; \
+	if ! patch -s -p1 -d $$work < $(LANE_RESET_FAULT); then \
+	  echo "lane reset fault: failed, $(LANE_RESET_FAULT) does not apply"; exit 1; \
+	fi; \
+	$(call lane_reset_run,$$work,$(patsubst rtl/%,$$work/rtl/%,$(RTL_FILES))); \
+	if [ $$status -eq 1 ] && grep -q "$(LANE_RESET_FAULT_SAYS)" $$work/report.txt && \
+	  grep -q "^LANE RESET CHECK FAIL: [0-9]* of" $$work/report.txt; then \
+	  echo "lane reset fault: caught, $$(grep -m 1 "$(LANE_RESET_FAULT_SAYS)" $$work/report.txt)"; \
+	else \
+	  tail -n 20 $$work/report.txt; echo "lane reset fault: not caught, see $$work/report.txt"; exit 1; \
+	fi
