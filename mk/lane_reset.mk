@@ -13,7 +13,7 @@ LANE_RESET_FAULT_SAYS = ^source u_lane_reset_core_sync.stage\[1\] reaches .* end
 
 # $(call lane_reset_run,WORK,FILES) leaves the report in WORK/report.txt and the check's status in $$status
 define lane_reset_run
-	if ! LANE_RESET_LIBS="$(MACRO_LIBS)" LANE_RESET_FILES="$(2)" LANE_RESET_JSON=$(1)/lcf_lane.json TMPDIR=/tmp \
+	if ! LANE_RESET_LIBS="$(MACRO_LIBS)" LANE_RESET_FILES="$(2)" LANE_RESET_JSON=$(1)/lcf_lane.json \
 	  yosys -q -l $(1)/netlist.log -c scripts/lane_reset_netlist.tcl > /dev/null 2>&1; then \
 	  echo "lane reset check: failed, no netlist, see $(1)/netlist.log"; exit 1; \
 	fi; \
@@ -38,7 +38,7 @@ check-lane-reset-fault:
 	$(call lane_reset_run,$$work,$(patsubst rtl/%,$$work/rtl/%,$(RTL_FILES))); \
 	if [ $$status -eq 1 ] && grep -q "$(LANE_RESET_FAULT_SAYS)" $$work/report.txt && \
 	  grep -q "^LANE RESET CHECK FAIL: [0-9]* of" $$work/report.txt; then \
-	  echo "lane reset fault: caught, $$(grep -m 1 "$(LANE_RESET_FAULT_SAYS)" $$work/report.txt)"; \
+	  echo "lane reset fault: caught, $$(grep -m 1 "$(LANE_RESET_FAULT_SAYS)" $$work/report.txt | sed 's/:$$//')"; \
 	else \
 	  tail -n 20 $$work/report.txt; echo "lane reset fault: not caught, see $$work/report.txt"; exit 1; \
 	fi

@@ -365,6 +365,8 @@ failing = defaultdict(list)
 all_reached = set()
 for label, bits in sources:
     reached = endpoints_of(bits)
+    if len(reached) == 1:
+        print(f"source {label} reaches {next(iter(reached))} only")
     if len(reached) > 1:
         all_reached |= reached
         registers = tuple(register for register, _ in grouped(
