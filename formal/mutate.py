@@ -163,11 +163,8 @@ MUTANTS = {
     ],
     "read_flush_lost": [
         ("rtl/lcf_elastic_buffer.sv", {},
-         [("(buffered <= 2'd1) & ~rd_flush;", "(buffered <= 2'd1);"),
-          ("    end else if (rd_flush) begin\n      write_pointer_seen <= '0;",
-           "    end else if (1'b0) begin\n      write_pointer_seen <= '0;"),
-          ("    end else if (rd_flush) begin\n      head_full <= 1'b0;",
-           "    end else if (1'b0) begin\n      head_full <= 1'b0;")]),
+         [("  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (rrst_n & ~rd_flush),",
+           "  lcf_reset_sync u_read_reset_sync (\n    .clk       (rclk),\n    .arst_n    (rrst_n),")]),
     ],
     # the occupancy sample taken one lane cycle after its request rises
     "sample_late": [

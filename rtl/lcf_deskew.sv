@@ -4,7 +4,6 @@ module lcf_deskew
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       flush,               // synchronous, the lane reset
   input  logic       deskew_arm,
   input  logic       deskew_release,
   input  logic [5:0] occupancy,           // read side
@@ -60,14 +59,6 @@ module lcf_deskew
       deskew_timeout <= 1'b0;
       holding <= 1'b0;
       threshold_set <= 1'b0;
-    end else if (flush) begin
-      state <= FREE;
-      threshold <= '0;
-      held_at_head <= 1'b0;
-      deskew_marker <= 1'b0;
-      deskew_timeout <= 1'b0;
-      holding <= 1'b0;
-      threshold_set <= 1'b0;
     end else begin
       state <= state_next;
       if (state == HOLD && state_next == RELEASED) begin
@@ -90,10 +81,6 @@ module lcf_deskew
   // OCCUPANCY HISTORY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < DESKEW_RELEASE_LATENCY; stage++) begin
-        occupancy_history[stage] <= '0;
-      end
-    end else if (flush) begin
       for (int stage = 0; stage < DESKEW_RELEASE_LATENCY; stage++) begin
         occupancy_history[stage] <= '0;
       end

@@ -46,17 +46,25 @@ module lcf_elastic_buffer
   endfunction
 
   // FLUSH
-  // Either reset empties the write side. The read side has the core reset as its only asynchronous
-  // reset and is emptied synchronously by rd_flush, the lane reset's level registered in the core
-  // domain, which comes at most two core edges after the write side's reset. Until then the write
-  // pointer that the read side holds is still the one from before the reset.
+  // Either reset empties the write side. The read side is emptied by the core reset, or by rd_flush,
+  // the lane reset's level registered in the core domain: its reset then follows a core_clk edge, and
+  // comes at most two core edges after the write side's. Until then the write pointer that the read
+  // side holds is the one from before the reset. Each side starts once the release has reached it.
   logic write_rst_n;
+  logic read_rst_n;
 
   lcf_reset_sync u_write_reset_sync (
     .clk       (wclk),
     .arst_n    (wrst_n & rrst_n),
     .test_mode (test_mode),
     .rst_n     (write_rst_n)
+  );
+
+  lcf_reset_sync u_read_reset_sync (
+    .clk       (rclk),
+    .arst_n    (rrst_n & ~rd_flush),
+    .test_mode (test_mode),
+    .rst_n     (read_rst_n)
   );
 
   // POINTER CROSSINGS
@@ -83,14 +91,14 @@ module lcf_elastic_buffer
     .WIDTH (6)
   ) u_write_pointer_sync (
     .clk   (rclk),
-    .rst_n (rrst_n),
+    .rst_n (read_rst_n),
     .d     (write_gray),
     .q     (write_gray_seen)
   );
 
   lcf_sync u_near_full_sync (
     .clk   (rclk),
-    .rst_n (rrst_n),
+    .rst_n (read_rst_n),
     .d     (near_full),
     .q     (near_full_seen)
   );
@@ -159,15 +167,10 @@ module lcf_elastic_buffer
   assign read_occupancy = write_pointer_seen - read_pointer;
   assign consume = rd_valid & rd_ready;
   assign buffered = 2'(in_flight) + 2'(head_full) + 2'(skid_full) - 2'(consume);
-  assign read = read_enable & (read_occupancy != '0) & (buffered <= 2'd1) & ~rd_flush;
+  assign read = read_enable & (read_occupancy != '0) & (buffered <= 2'd1);
 
-  always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) begin
-      write_pointer_seen <= '0;
-      read_pointer <= '0;
-      read_gray <= '0;
-      in_flight <= 1'b0;
-    end else if (rd_flush) begin
+  always_ff @(posedge rclk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       write_pointer_seen <= '0;
       read_pointer <= '0;
       read_gray <= '0;
@@ -187,12 +190,8 @@ module lcf_elastic_buffer
   assign head_load_entry = skid_full ? skid : read_data;
   assign head_full_next = head_free ? (skid_full | in_flight) : 1'b1;
 
-  always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) begin
-      head_full <= 1'b0;
-      skid_full <= 1'b0;
-      rd_valid <= 1'b0;
-    end else if (rd_flush) begin
+  always_ff @(posedge rclk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       head_full <= 1'b0;
       skid_full <= 1'b0;
       rd_valid <= 1'b0;
@@ -221,8 +220,7 @@ module lcf_elastic_buffer
   // DESKEW
   lcf_deskew u_deskew (
     .clk              (rclk),
-    .rst_n            (rrst_n),
-    .flush            (rd_flush),
+    .rst_n            (read_rst_n),
     .deskew_arm       (deskew_arm),
     .deskew_release   (deskew_release),
     .occupancy        (read_occupancy),
@@ -247,12 +245,12 @@ module lcf_elastic_buffer
   bit assert_reset_seen = 1'b0;
   bit assert_armed = 1'b0;
 
-  always @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) begin
+  always @(posedge rclk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       assert_reset_seen <= 1'b1;
       assert_armed <= 1'b0;
     end else begin
-      assert_armed <= assert_reset_seen & ~rd_flush;
+      assert_armed <= assert_reset_seen;
     end
   end
 
@@ -308,7 +306,7 @@ module lcf_elastic_buffer
   assert property (@(posedge wclk) disable iff (!assert_lane_armed) rrst_n || !write)
     else $error("elastic buffer: word written while the read side is in reset");
   // The flush is at most one edge behind the write side's reset in simulation, where both follow the
-  // lane reset pin at once, and it stops reads at once and rd_valid at its next edge.
+  // lane reset pin at once, and the read side's reset follows the flush at that edge.
   assert property (@(posedge rclk) disable iff (!assert_core_armed)
                    wrst_n || assert_write_down != 2'b11 || !(read || rd_valid))
     else $error("elastic buffer: read side active while the write side is in reset");

@@ -169,6 +169,10 @@ module lcf_lane
   logic                  read_ready;
   logic                  read_valid;
   logic [ENTRY_BITS-1:0] read_entry;
+  logic                  read_marker;
+  logic                  read_timeout;
+  logic                  read_holding;
+  logic                  read_threshold_set;
   logic                  deskew_timeout;
   logic                  holding;
   logic                  threshold_set;
@@ -189,11 +193,18 @@ module lcf_lane
     .rd_entry       (read_entry),
     .deskew_arm     (deskew_arm_in),
     .deskew_release (deskew_release_in),
-    .deskew_marker  (deskew_marker),
-    .deskew_timeout (deskew_timeout),
-    .holding        (holding),
-    .threshold_set  (threshold_set)
+    .deskew_marker  (read_marker),
+    .deskew_timeout (read_timeout),
+    .holding        (read_holding),
+    .threshold_set  (read_threshold_set)
   );
+
+  // The read side's reset reaches its flops through a reset tree that timing does not follow, so its
+  // outputs are masked by lane_flush from the edge that starts the flush. The gearbox masks rd_valid.
+  assign deskew_marker = read_marker & ~lane_flush;
+  assign deskew_timeout = read_timeout & ~lane_flush;
+  assign holding = read_holding & ~lane_flush;
+  assign threshold_set = read_threshold_set & ~lane_flush;
 
   // LANE STATUS AND CONFIGURATION CROSSINGS
   logic        lock_lost_core;
