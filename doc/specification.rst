@@ -747,6 +747,34 @@ Elastic buffer occupancy
   sees those only after the release has taken effect: in the 25 ns workload run it reached 28 five to
   seven core cycles after the release, so the timeout acts on about 3.4 ns of further skew (run r17).
 
+  After a timeout the write side goes on filling until it sees the first read. ``near_full`` is set at
+  the lane edge that brings the occupancy to 28, and every later lane edge can write a word. The
+  worst case is a hold whose head and skid register both hold a word, so that the first read waits
+  for the head to leave. The loop then takes, with the constraints' bounds on its two crossings:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - step
+       - at most
+     * - ``near_full`` to its synchronizer
+       - 250 ps
+     * - two synchronizer edges, the timeout edge and the edge that takes the head, 4 x 677.966 ps
+       - 2,712 ps
+     * - read pointer to its synchronizer
+       - 400 ps
+     * - two synchronizer edges on the write side, 2 x 1,204.58 ps at +100 ppm
+       - 2,409 ps
+     * - total, against five lane cycles (6,023 ps)
+       - 5,771 ps
+
+  The write side therefore sees the first read before its fifth write after ``near_full``. The worst
+  occupancy after a timeout is 32 of 32, and no word is lost. The two crossings may take 902 ps
+  together, and their bounds leave 252 ps of that for clock skew, against at most 60 ps in each
+  domain. ``make unit-timeout`` runs 300 timeouts at +100 and at -100 ppm with the bounds plus
+  60 ps as crossing delays: every one reached 32 and none slipped. At the general crossing bound
+  (677 ps and 600 ps) 236 of 300 slipped.
+
 Trace and egress bandwidth
   A record is at most 21 words (20 payload words and the header) for each codeword, one every 75.5
   cycles, so a lane needs at most 0.28 words a cycle. The trace port carries 0.5. Eight lanes need at
