@@ -93,7 +93,8 @@
    "+test=ring +seed=6",
    "+test=resets +seed=7",
    "+test=cases +seed=8",
-   "+test=reset_cycles +seed=9"
+   "+test=reset_cycles +seed=9",
+   "+test=relock +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

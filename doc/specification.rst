@@ -911,6 +911,19 @@ Register ring at other clock ratios
   write and a read-back queued back to back, and the run fails unless each request gets exactly one
   response with the expected data and no packet follows the last one for 60 ring cycles.
 
+Loss of lock and relock
+  .. list-table::
+     :header-rows: 1
+
+     * - rule
+       - runs
+     * - a codeword cut by a loss of lock is the only one flagged incomplete, no write into the elastic
+         buffer slips, and the marker that gives the next lock is the first codeword decoded after it
+       - lane ``relock``: at spacing 16 three markers in a row arrive with 6 of their 12 marker symbols
+         wrong, and the lane locks again at a later clean marker. ``eb_slips`` must not change,
+         ``incomplete`` must rise by exactly 1, the locking marker must be counted and the first flit
+         after it traced whole, with the sequence numbers running on from the cut marker.
+
 Resets
   .. list-table::
      :header-rows: 1

@@ -222,6 +222,7 @@ module lcf_lane_tb;
   int gen_error_max = 0;                // random errors a codeword, 0 to this
   bit gen_marker_errors = 0;            // random errors also in markers, outside the marker symbols
   int gen_marker_wrong_max = 0;
+  int gen_marker_extra = 0;             // errors outside the marker symbols of every marker
   int gen_idle_percent = 0;
   int gen_error_plan [$];               // forced error counts for the next flits
   int gen_marker_wrong_plan [$];        // wrong marker symbols for the next markers
@@ -308,6 +309,8 @@ module lcf_lane_tb;
         int extra = random_range(0, gen_error_max);
         if (extra > CORRECTABLE - word.marker_wrong) extra = CORRECTABLE - word.marker_wrong;
         inject_errors(word, used, extra, 12, 543);
+      end else if (gen_marker_extra > 0) begin
+        inject_errors(word, used, gen_marker_extra, 12, 543);
       end
     end else begin
       bit idle = 0;
@@ -439,6 +442,12 @@ module lcf_lane_tb;
   bit epoch_have_sequence = 0;
   int unsigned epoch_last_sequence = 0;
 
+  // The relock run knows which codeword a loss of lock cuts, so it expects exact counts, sequence
+  // numbers and records across the relock.
+  bit relock_exact = 0;
+  int relock_cut = -1;                  // stream index of the codeword cut by the loss of lock
+  bit relock_first_seen = 0;
+
   // The epoch before the current one, for records still in flight at a relock.
   class epoch_state;
     int lock_index;
@@ -508,7 +517,7 @@ module lcf_lane_tb;
     previous_epoch = save_epoch();
     // At a relock the gearbox first fills the cut codeword with zeros for up to 68 cycles, while
     // 38 lane words arrive, so the buffer may slip a few words of the locking marker.
-    if (!next_epoch_strict) add_count(REG_EB_SLIPS, 10, 0, core_cycle, core_cycle + 200);
+    if (!next_epoch_strict && !relock_exact) add_count(REG_EB_SLIPS, 10, 0, core_cycle, core_cycle + 200);
     epoch_restart = next_epoch_strict;
     epoch_have_sequence = 0;
     epoch_lock_cycle = core_cycle;
@@ -517,6 +526,10 @@ module lcf_lane_tb;
     for (int i = epoch_lock_index; i < stream.size(); i++) stream[i].state = DECODE_CERTAIN;
     if (next_epoch_strict) begin
       epoch_base = epoch_lock_index;
+      epoch_synced = 1;
+    end else if (relock_exact && relock_cut >= 0) begin
+      // the cut codeword keeps its number, and the locking marker takes the next
+      epoch_base = longint'(epoch_lock_index) - (longint'(relock_cut) - epoch_base) - 1;
       epoch_synced = 1;
     end else begin
       epoch_synced = 0;
@@ -1112,7 +1125,7 @@ module lcf_lane_tb;
     epoch_have_sequence = 1;
     epoch_last_sequence = sequence_number;
 
-    if (incomplete) begin
+    if (incomplete && !relock_exact) begin
       if (core_cycle > incomplete_until) fail({name, ": incomplete with no lane reset or loss of lock before it"});
       return;
     end
@@ -1148,6 +1161,11 @@ module lcf_lane_tb;
     end
     record_next = stop;
     word = stream[first];
+    if (relock_cut >= 0 && epoch_lock_index > relock_cut && first == epoch_lock_index + 1) begin
+      relock_first_seen = 1;
+      name = {name, ", first flit after the relock"};
+    end
+    if (incomplete) fail({name, ": flagged incomplete"});
     if (word.state == DECODE_NONE) fail({name, ": codeword was not decoded"});
 
     // header against the stream
@@ -1170,7 +1188,7 @@ module lcf_lane_tb;
       longint unsigned earliest = word.cycle_last - 2;
       longint unsigned latest = word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES;
       // After a relock the gearbox first fills the cut codeword with zeros, so the words behind it queue.
-      if (!epoch_restart && word.index <= epoch_lock_index + 10) latest = latest + CODEWORD_CYCLES;
+      if (!epoch_restart && !relock_exact && word.index <= epoch_lock_index + 10) latest = latest + CODEWORD_CYCLES;
       if (cycle < earliest || cycle > latest)
         fail($sformatf("%s: timestamp at cycle %0d, codeword driven from cycle %0d to %0d", name, cycle,
                        word.cycle_first, word.cycle_last));
@@ -1630,6 +1648,74 @@ module lcf_lane_tb;
     low_half_block = -1;
     wait_codewords(4);
     finish_traffic("lock_search", 0);
+  endtask
+
+  // Three markers in a row with 6 of 12 symbols wrong lose lock at the third, which cuts that marker
+  // codeword. The lane then locks again at a later clean marker.
+  task automatic run_relock();
+    int from;
+    int first = -1;
+    int third;
+    int lock_marker;
+    longint unsigned bound;
+    relock_exact = 1;
+    bring_up(16, TRACE_LENGTH_MAX, 0, "relock first lock");
+    wait_codewords(8);
+
+    // three misses in a row
+    from = stream.size();
+    gen_marker_wrong_plan = '{6, 6, 6};
+    while (first < 0) begin
+      wait_codewords(1);
+      for (int i = from; i < stream.size() && first < 0; i++) if (stream[i].marker) first = i;
+    end
+    third = first + 2 * gen_spacing;
+    while (third >= stream.size()) wait_codewords(1);
+    while (!stream[third].driven_first) @(negedge core_clk);
+    if (!locked_seen || unlock_cycle > lock_cycle) fail("relock: lock lost before the third miss");
+    note_marker_misses();
+    add_count(REG_LOCK_LOSSES, 1, 1, stream[third].cycle_first, stream[third].cycle_first + 80);
+    bound = stream[third].cycle_first + 80;
+    while (locked_seen && core_cycle < bound) @(negedge core_clk);
+    if (locked_seen) begin
+      fail("relock: lock kept 80 cycles after the third miss in a row");
+      return;
+    end
+
+    // Every codeword before the third marker was written whole and none after it, so the marker is
+    // the only codeword cut.
+    for (int i = epoch_lock_index; i < third; i++) stream[i].state = DECODE_CERTAIN;
+    for (int i = third; i < stream.size(); i++) stream[i].state = DECODE_NONE;
+    relock_cut = third;
+
+    // Later markers carry 9 errors outside their marker symbols, a count that no other codeword of
+    // the run has, so histogram_9 counts the locking marker alone until the next marker.
+    gen_marker_extra = 9;
+
+    // relock at a later clean marker
+    search_start_word = stream[third].first_word + RESTART_WORDS;
+    search_margin = 8;
+    wait_lock(core_cycle, "relock after three misses");
+    if (!locked_seen) return;
+    lock_marker = last_marker_driven;
+    if (lock_marker <= third || stream[lock_marker].marker_wrong != 0)
+      fail($sformatf("relock: locked at codeword %0d, cut marker %0d", lock_marker, third));
+    add_count(REG_INCOMPLETE, 1, 1, stream[third].cycle_first, decode_deadline(stream[lock_marker]));
+
+    // the cut marker alone is incomplete, and the locking marker and the flit after it are whole
+    wait_decoded(lock_marker + 2);
+    check_counter(REG_HISTOGRAM + 9, "relock, histogram_9 with the locking marker alone");
+    check_counter(REG_EB_SLIPS, "relock, eb_slips");
+    check_counter(REG_INCOMPLETE, "relock, incomplete");
+    check_counter(REG_CODEWORDS, "relock, codewords");
+    check_counter(REG_MARKER_MISSES, "relock, marker_misses");
+    check_counter(REG_LOCK_LOSSES, "relock, lock_losses");
+    if (!relock_first_seen) fail($sformatf("relock: no record of codeword %0d, the first flit after the relock",
+                                           lock_marker + 1));
+
+    wait_codewords(2 * gen_spacing);
+    finish_traffic("relock");
+    if (drops_seen != 0) fail("relock: records dropped with ample credits");
   endtask
 
   // DESKEW
@@ -2497,6 +2583,7 @@ module lcf_lane_tb;
     power_up();
     case (test_name)
       "lock_search": run_lock_search();
+      "relock": run_relock();
       "decode": run_decode();
       "idle_trunc": run_idle_trunc();
       "capacity": run_capacity();
