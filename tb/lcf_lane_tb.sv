@@ -515,9 +515,6 @@ module lcf_lane_tb;
     if (cut_since_open) incomplete_until = core_cycle + 2000;
     cut_since_open = 0;
     previous_epoch = save_epoch();
-    // At a relock the gearbox first fills the cut codeword with zeros for up to 68 cycles, while
-    // 38 lane words arrive, so the buffer may slip a few words of the locking marker.
-    if (!next_epoch_strict && !relock_exact) add_count(REG_EB_SLIPS, 10, 0, core_cycle, core_cycle + 200);
     epoch_restart = next_epoch_strict;
     epoch_have_sequence = 0;
     epoch_lock_cycle = core_cycle;
@@ -1187,8 +1184,6 @@ module lcf_lane_tb;
       longint unsigned cycle = cycle_of_stamp(stamp);
       longint unsigned earliest = word.cycle_last - 2;
       longint unsigned latest = word.cycle_first + FRONT_END_CYCLES + eb_extra_cycles + DECODE_CYCLES;
-      // After a relock the gearbox first fills the cut codeword with zeros, so the words behind it queue.
-      if (!epoch_restart && !relock_exact && word.index <= epoch_lock_index + 10) latest = latest + CODEWORD_CYCLES;
       if (cycle < earliest || cycle > latest)
         fail($sformatf("%s: timestamp at cycle %0d, codeword driven from cycle %0d to %0d", name, cycle,
                        word.cycle_first, word.cycle_last));
