@@ -73,7 +73,7 @@ CROSSING_DELAYS = ("rtl/lcf_elastic_buffer.sv", {}, [
      "  always @(near_full) near_full_late <= #(near_full_delay) near_full;\n"
      "  always @(read_gray) read_gray_late <= #(read_gray_delay) read_gray;\n"),
     ("    .rst_n (write_rst_n),\n    .d     (read_gray),", "    .rst_n (write_rst_n),\n    .d     (read_gray_late),"),
-    ("    .rst_n (rrst_n),\n    .d     (near_full),", "    .rst_n (rrst_n),\n    .d     (near_full_late),"),
+    ("    .rst_n (read_rst_n),\n    .d     (near_full),", "    .rst_n (read_rst_n),\n    .d     (near_full_late),"),
 ])
 
 # NAME: [(source, {module: new name}, [(text, replacement)])]
