@@ -6,7 +6,10 @@ limits and errors, and budgets. A second review of the plan added five cases (S1
 runs and the extended benches found later, in the layout and in the RTL. Rows C14 to C20 are what
 the crossing check leaves to the benches, each now held by an assertion, and C17 is a fault that one of
 them found in the RTL. Row C21 is a mutant of that fix which the partition's ports cannot show,
-held by a unit bench. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
+held by a unit bench. Rows C22 to C25 are faults of the partition found after release 1.2: a relock
+that overflowed the elastic buffer, the lane reset's assertion taken as data in the core domain, a
+hold timeout that could lose a word at the crossing bounds, and, still open, the lane bridge's
+high-water sample taken across a lane reset. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
 
 .. list-table::
@@ -283,6 +286,46 @@ that shows the fix, and says where that test does not pass yet.
      - None in the design. The elastic buffer unit bench allows a toggle only for a write or for the
        resend after a lane or core reset, and each must be sent within seven core cycles.
      - elastic buffer unit bench; ``make unit`` fault ``unit-buffer-spacing_send``
+   * - C22
+     - After three marker misses the lane loses lock within the first words of a codeword. The
+       gearbox found the cut only when the relock entry reached it, and padded about 66 groups while
+       the relocked lane wrote a word every 1.78 core cycles: 7 slips, and the lock marker and the
+       next flit came out incomplete.
+     - high
+     - The front end writes a break entry, bit 137 alone, on the word after a loss of lock, so the
+       gearbox pads while the lane searches and drops the break entry.
+     - lane ``relock``
+   * - C23
+     - The lane reset's synchronizer output, which falls at any moment of ``core_clk``, fed about 50
+       gearbox registers, the read side's ``rd_valid`` into the gearbox's queue, and
+       ``deskew_timeout`` into its 32-bit counter, through logic of different depth. A layout that
+       delivers it at two edges leaves the gearbox's fill out of step with codeword starts, and every
+       later codeword misframed, until a core reset.
+     - high
+     - One flop (``lane_flush``) registers the level; the gearbox flushes from it, the read side's
+       reset synchronizer takes it with the core reset, and the read side's outputs are masked by it.
+       The lane bridge registers its synchronized lane reset once.
+     - ``make check-lane-reset`` on the RTL, with planted fault ``check-lane-reset-fault``
+   * - C24
+     - A hold that times out with the head and skid register both full reads its first word four
+       core edges after ``near_full`` is seen. At the general crossing bound (677 ps) and the Gray
+       bound (600 ps) the write side can see that read only after its fifth write past occupancy 28,
+       and a word is lost: up to 236 of 300 timeouts slipped.
+     - medium
+     - ``near_full`` is held to 250 ps and the read pointer to 400 ps, which leaves 252 ps of the
+       loop's 902 ps for clock skew (Fethiye-LCF specification, Sizes and margins).
+     - ``make unit-timeout``, and ``unit-timeout-wide`` at the old bounds, which must slip
+   * - C25
+     - The lane bridge's high-water sample and its running maximum are lane-domain registers on the
+       core reset only, and take the write side's occupancy, which the lane reset clears at any moment
+       of ``rx_lane_clk``. A lane reset in the lane cycle of a sample can report a high-water mark up
+       to the OR of the last occupancy and the running maximum, higher than either.
+     - low
+     - Open. The status registers would need the occupancy through a register stage that a lane-reset
+       flag masks, and that flag would have to rise before the occupancy clears, which only the
+       reset tree's order gives and no timing check holds.
+     - none; found by tracing the lane domain with the lane reset check, which covers the core and
+       ring domains only
 
 Lesser points, each settled in the specification:
 

@@ -382,6 +382,14 @@ Fethiye-LCF specification, Resets, and no port accepts a transfer while the logi
 reset (``egress_tvalid`` is low during a core reset). In the shift mode ``test_mode`` holds the
 synchronizers' outputs inactive.
 
+Inside the partition the lane reset reaches core-domain logic only through one flop, ``lane_flush``,
+which registers the output of its core-domain synchronizer. The gearbox flushes and the elastic
+buffer's read side is reset from the edge at which ``lane_flush`` rises, and the read side's outputs
+into other logic are masked by ``lane_flush`` from that edge, so no layout can split the assertion
+across two ``core_clk`` edges. The lane bridge registers its own synchronized lane reset the same way.
+``make check-lane-reset`` traces the partition's RTL and fails if any source that the lane reset
+clears asynchronously reaches more than one core-domain or ring-domain register.
+
 The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns, all three together,
 and an access in the first cycle after each, on the RTL and on the synthesized and routed netlists
 (gate-level runs of r14). After a core reset alone the front ends keep their lock with the reset

@@ -146,7 +146,8 @@ Slip
 
 Only words after lock are written to the elastic buffer. The first word written after lock is the one
 in which the marker codeword that gave the lock starts, so that codeword is the first that the decoder
-sees. The entry is 138 bits wide.
+sees. On a loss of lock the front end writes one more entry, the break entry, with bit 137 set and
+bits 130:128 clear, in place of the word after the last locked one. The entry is 138 bits wide.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,7 @@ sees. The entry is 138 bits wide.
    * - 136:131
      - ``perm[2]``, ``perm[1]``, ``perm[0]`` (two bits each, ``perm[0]`` lowest); ``perm[3]`` follows
    * - 137
-     - first word after lock
+     - first word after lock, or the break entry after a loss of lock
 
 Elastic buffer and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +177,10 @@ against the other side's synchronized pointer. A write into a full buffer is dro
 a slip. The elastic buffer's high-water mark is the largest occupancy that the write side has seen.
 
 A reset of either side empties the buffer. The write side is held empty while the lane reset or the
-core reset is asserted and until its release has crossed to both sides.
+core reset is asserted and until its release has crossed to both sides. In the core domain the lane
+reset is registered once (``lane_flush``), and the read side, the deskew state and the gearbox are
+flushed from the ``core_clk`` edge at which that register rises, one or two cycles after the
+assertion. Until that edge the read side goes on with the words written before the reset.
 
 The read side reads one entry a core cycle at most, while the gearbox has room for it. What it reads
 also depends on deskew.
@@ -214,8 +218,10 @@ codeword at each entry with bit 128 set, at bit 0 or bit 64 as bit 129 says, and
 every group of four back into FEC lane order with the entry's ``perm``. It numbers codewords with a
 32-bit sequence number that starts at 0 after a core reset or a lane reset and counts marker codewords
 too. A codeword can be cut short in two ways: the lane reset reaches the core side while it is coming
-in, or the lane loses lock and locks again (entry bit 137). The gearbox then completes it with zero
-symbols at eight a cycle and flags it incomplete.
+in, or the lane loses lock (the break entry, or the first word after lock, entry bit 137). The gearbox
+then completes it with zero symbols at eight a cycle and flags it incomplete. After a loss of lock
+this happens while the lane searches, and the break entry itself is dropped, so the relocked lane
+finds the gearbox reading again.
 
 The decoder takes one group a cycle at most and corrects up to 15 symbol errors.
 
@@ -553,7 +559,8 @@ Clock tree budgets:
      - at most 380 ps from the partition pin, skew at most 60 ps
 
 Every Gray pointer bus is held to 600 ps from source flop to first synchronizer, and 150 ps between
-bits.
+bits. The read pointer, which closes the hold timeout's loop, is held to 400 ps and ``near_full`` to
+250 ps (Sizes and margins).
 
 The 2,351 egress registers hang below one tap of their own (``clkbuf_egress_tap``), a BUFx24 at
 their centroid in the north strip. Once the rest of ``core_clk`` is built, the tree builder gives
