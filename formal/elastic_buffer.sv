@@ -90,4 +90,30 @@ module elastic_buffer_check (
   always @* if (wrst_n && !wrst_n_last) assume (lane_reset_wclk_edges == 3'd4 && lane_reset_rclk_edges == 3'd4);
   always @* if (rrst_n && !rrst_n_last) assume (core_reset_wclk_edges == 3'd4 && core_reset_rclk_edges == 3'd4);
 
+`ifdef CORE_CLOCK_FASTER
+  // CLOCK RATIO
+  // core_clk (677.966 ps) rises once or twice in every rx_lane_clk period (1,204.58 ps) and five or
+  // six times in every three. Each count is of the rises between two rises of the write clock.
+  logic [1:0] rclk_rises [3];
+
+  initial begin
+    rclk_rises[0] = '0;
+    rclk_rises[1] = 2'd2;
+    rclk_rises[2] = 2'd2;
+  end
+
+  always @($global_clock) begin
+    if (wclk_rise) begin
+      rclk_rises[0] <= 2'(rclk_rise);
+      rclk_rises[1] <= rclk_rises[0];
+      rclk_rises[2] <= rclk_rises[1];
+    end else if (rclk_rise && rclk_rises[0] != 2'd3) begin
+      rclk_rises[0] <= rclk_rises[0] + 2'd1;
+    end
+  end
+
+  always @* if (wclk_rise) assume (rclk_rises[0] != 2'd0 &&
+                                   3'(rclk_rises[0]) + 3'(rclk_rises[1]) + 3'(rclk_rises[2]) >= 3'd5);
+`endif
+
 endmodule

@@ -5,7 +5,7 @@
 FORMAL_DIR ?= build/formal
 FORMAL_WALL ?= 600
 FORMAL_CHECKS = ring_send deskew_threshold counted_last read_pointer_sync write_pointer_sync
-FORMAL_FAULTS = $(addsuffix _fault,$(FORMAL_CHECKS))
+FORMAL_FAULTS = $(addsuffix _fault,$(FORMAL_CHECKS)) write_pointer_sync_free_clocks_fault
 
 .PHONY: formal
 

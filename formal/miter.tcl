@@ -15,9 +15,13 @@ set checks [list \
   read_pointer_sync        [list lcf_elastic_buffer $buffer elastic_buffer {} \
                               u_read_pointer_sync.stage fakeregfile_32x46] \
   read_pointer_sync_fault  [list lcf_elastic_buffer $buffer elastic_buffer {} {} fakeregfile_32x46] \
-  write_pointer_sync       [list lcf_elastic_buffer $buffer elastic_buffer {} \
+  write_pointer_sync       [list lcf_elastic_buffer $buffer elastic_buffer -DCORE_CLOCK_FASTER \
                               u_write_pointer_sync.stage fakeregfile_32x46] \
-  write_pointer_sync_fault [list lcf_elastic_buffer $buffer elastic_buffer {} {} fakeregfile_32x46] \
+  write_pointer_sync_fault [list lcf_elastic_buffer $buffer elastic_buffer -DCORE_CLOCK_FASTER {} \
+                              fakeregfile_32x46] \
+  write_pointer_sync_free_clocks_fault \
+                           [list lcf_elastic_buffer $buffer elastic_buffer {} \
+                              u_write_pointer_sync.stage fakeregfile_32x46] \
 ]
 
 set check $::env(CHECK)

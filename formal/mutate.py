@@ -126,6 +126,7 @@ MUTANTS = {
     # the write pointer's survivor itself with the two clocks left free, which shows that its proof
     # needs the faster core clock.
     "write_pointer_sync_fault": pointer_sync_stages("u_write_pointer_sync"),
+    "write_pointer_sync_free_clocks_fault": pointer_sync("u_write_pointer_sync"),
     "read_pointer_sync_fault": pointer_sync_stages("u_read_pointer_sync"),
     "counted_last_fault": [
         ("rtl/lcf_forney.sv", {"lcf_forney": "lcf_forney_mutant"},
