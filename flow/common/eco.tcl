@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/common/route_repair.tcl
 set eco_hold_missed_only 0
+set eco_round_setup_margin 0
 source flow/$design/eco.tcl
 read_stage route
 
@@ -276,14 +277,17 @@ global_connect
 # added or taken out and hold keeps its padding, and the router goes over the nets that it touched.
 # Extraction drops the router's patches, so the router always runs again after it. A round follows
 # the first only while setup still misses: a crossbar net of 113 um, rerouted after the first round,
-# left a path 16.3 ps short (run r21).
+# left a path 16.3 ps short (run r21). Hold that the reroute left short is repaired in the same
+# round, where a cell may also be sized: a timestamp input of the partition missed hold in the shift
+# mode by 1.9 ps with 17 ps of setup in hand, less than a delay buffer costs at the slow corner, and
+# the shift mode's repair above sizes no cell down (run r29).
 set sizing_round 0
 while {$sizing_round < $eco_sizing_rounds} {
   read_extracted
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, round $sizing_round" $setup \
-    [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  if {$sizing_round > 0 && $setup >= 0} {
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts $log [format "%-28s setup %8.1f hold %8.1f" "routed, round $sizing_round" $setup $hold]
+  if {$sizing_round > 0 && $setup >= $eco_round_setup_margin && $hold >= 0} {
     break
   }
   set before [net_pins]
@@ -294,6 +298,7 @@ while {$sizing_round < $eco_sizing_rounds} {
   # (run r19)
   port_buffers_sizable
   repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
+  repair_failing_hold
   port_buffers $log "after sizing"
   keep_in_regions
   detailed_placement

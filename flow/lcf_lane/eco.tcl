@@ -9,10 +9,17 @@ set eco_test_controls {scan_en}
 set eco_test_slew_margin 0
 
 # HOLD MARGIN
-# The partition keeps the 5 ps with which it was signed off
-set eco_hold_margin 5
+# The timestamp inputs have about 15 ps between setup at the slow corner and hold at the fast corner
+# in the shift mode, where the core domain's registers come 41 ps after the mean arrival of scan_clk.
+# A 5 ps margin, the figure of the earlier sign-offs, took 12 ps of that and left them 0.5 ps short
+# of setup (run r29), so the partition keeps 3 ps.
+set eco_hold_margin 3
 
 # SIZING ROUNDS
 # With the spare cells and the pin keep-out around the clock pins, the reroute of the repaired nets
-# left three timestamp inputs up to 0.3 ps short of setup, so one round of sizing follows it
-set eco_sizing_rounds 1
+# left three timestamp inputs up to 0.3 ps short of setup, so a round of sizing follows it. The
+# timestamp inputs' window is narrow at both ends, and a round can leave one short of setup or of
+# hold in the shift mode (run r29), so up to three rounds follow. The final report read one of them
+# 0.7 ps worse than the ECO's own extraction did, so a round follows while setup has under 2 ps.
+set eco_sizing_rounds 3
+set eco_round_setup_margin 2
