@@ -12,13 +12,19 @@ proc count_markers {file} {
 # A call that stops with violations left is followed by another, which goes on from its wires, and
 # the nets at the markers lose their wires first: two end-of-line markers at a partition pin stayed
 # through three calls that kept the wires, and a short left after the first routing stopped the
-# ECO's extraction (run r19)
+# ECO's extraction (run r19). After the last call the wires stay: destroyed there, they left a
+# partition pin's reset net open, which stopped the top's ECO (run r29).
 proc route_touched {} {
-  for {set call 0} {$call < 3} {incr call} {
+  set calls 5
+  for {set call 0} {$call < $calls} {incr call} {
     detailed_route -output_drc $::reports/drc.rpt -droute_end_iter 64 -verbose 1
     run_hook detailed_route
     set left [count_markers $::reports/drc.rpt]
     if {!$left} {
+      break
+    }
+    if {$call == $calls - 1} {
+      puts "routing: $left router violations left after call $calls"
       break
     }
     set markers [open $::reports/drc.rpt]
