@@ -390,7 +390,8 @@ across two ``core_clk`` edges. The lane bridge registers its own synchronized la
 ``make check-lane-reset`` traces the partition's RTL and fails if any source that the lane reset
 clears asynchronously reaches more than one core-domain or ring-domain register.
 
-The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns, all three together,
+The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns (one lane's reset,
+then the other seven lanes' together without the core reset), all three together,
 and an access in the first cycle after each, on the RTL and on the synthesized and routed netlists
 (gate-level runs of r14). After a core reset alone the front ends keep their lock with the reset
 ``marker_spacing``, so the bench holds the lanes' ``rx_rst_n`` low while the configuration is written

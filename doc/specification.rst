@@ -938,7 +938,8 @@ Resets
      * - rule
        - runs
      * - each reset alone, in mid-traffic
-       - lane ``resets``; top ``resets``; top ``deskew_late`` (a lane reset in a bonded port, whose
+       - lane ``resets``; top ``resets`` (one lane's reset, then the other seven lanes' together
+         without the core reset, on all eight lanes); top ``deskew_late`` (a lane reset in a bonded port, whose
          partners carry on)
      * - an access in the first cycle after each reset ends
        - lane ``resets`` (a read after the lane reset, a credit and a write after the core reset, a

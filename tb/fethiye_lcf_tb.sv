@@ -1470,7 +1470,8 @@ module fethiye_lcf_tb;
     bit error_bit;
     int records_before [LANES];
     int victim;
-    active = 8'b1001_1001;
+    logic [LANES-1:0] others;
+    active = 8'hFF;
     lane_active = active;
     for (int k = 0; k < LANES; k++)
       set_lane_timing(k, LANE_PERIOD_PS * (1.0 + (rng.below(201) - 100) * 1.0e-6), 0.0, 0);
@@ -1509,6 +1510,28 @@ module fethiye_lcf_tb;
         fail($sformatf("lane %0d: records lost during the reset of lane %0d", k, victim));
     if (restart_pending[victim])
       fail("lane reset: no record with a new sequence");
+
+    // every other lane's reset, together and without the core reset, so that each partition's own
+    // flush of its core side is seen at the ports
+    others = active & ~(LANES'(1) << victim);
+    for (int k = 0; k < LANES; k++)
+      records_before[k] = records_seen[k];
+    wait_ps(rng.below(1000) * LANE_PERIOD_PS / 1000.0);
+    for (int k = 0; k < LANES; k++)
+      if (others[k]) begin
+        rx_rst_n[k] = 1'b0;
+        expect_incomplete[k] = 1'b1;
+        restart_pending[k] = 1'b1;
+      end
+    wait_ps(RESET_MIN_PS);
+    @(negedge ring_clk);
+    rx_rst_n = rx_rst_n | others;
+    for (int k = 0; k < LANES; k++)
+      if (others[k])
+        wait_records(k, records_before[k] + 4, LOCK_PS + 3.0 * MARKER_PERIOD_PS);
+    for (int k = 0; k < LANES; k++)
+      if (others[k] && restart_pending[k])
+        fail($sformatf("lane %0d: no record with a new sequence after its lane reset", k));
 
     // ring reset alone, with an access under way
     fork
