@@ -135,7 +135,7 @@ if {$mode ne "func"} {
   # domain and the read pointer back may take 902 ps together, and these bounds leave 252 ps of it
   # for clock skew in the two domains (Sizes and margins in the specification).
   # Timeout loop: near_full into its synchronizer
-  set_max_delay -ignore_clock_latency 250 -from [get_cells *.near_full] -to [get_cells *.u_near_full_sync.stage*]
+  set_max_delay -ignore_clock_latency 250 -from [get_cells *.near_full?*] -to [get_cells *.u_near_full_sync.stage*]
   # Timeout loop: read pointer into its synchronizer, within the Gray bound
   set_max_delay -ignore_clock_latency 400 -from [get_cells *.read_gray\[*] -to [get_cells *.u_read_pointer_sync.stage*]
 }
