@@ -19,6 +19,9 @@ hold_scan_clock 1
 
 # GLOBAL PLACEMENT
 run_hook place
+if {[info exists place_padding]} {
+  set_placement_padding -masters $place_padding -left 1 -right 1
+}
 global_placement -timing_driven -density $place_density
 source flow/common/scan_stitch.tcl
 hold_scan_clock 0

@@ -7,6 +7,9 @@ set upper_layer_rc 1
 
 # PLACEMENT
 set place_density 0.65
+# 233 of the top's 1,032 AND4 cells gathered in 130 um2 of the north strip, by the second reader, and
+# the router left a short there after five calls (run r29), so each keeps a free site on either side
+set place_padding {AND4x1_ASAP7_75t_R AND4x1_ASAP7_75t_L AND4x1_ASAP7_75t_SL}
 set place_path_reports {egress_tready}
 
 # SPARE CELLS
