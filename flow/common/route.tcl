@@ -45,6 +45,45 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $via_layer $x_min $y_min $x_max $y_max
 }
 
+# PARTITION SIDE PINS
+# A wire that climbed beside a partition's side edge on M3 met an M4 pin there through a 39 nm stub,
+# whose line end broke the end-of-line keep-out at the partition's blockage (u_lane_5 ring_rst_n, run
+# r29). M3 and V3 are kept 0.3 um clear of the edge beside each side pin, so that the wire reaches the
+# pin along M4.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set clear [expr {round(0.3 * $dbu)}]
+set margin [expr {round(0.15 * $dbu)}]
+set side_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] <= [$outline xMin]} {
+      set x0 [expr {[$outline xMin] - $clear}]
+      set x1 [$outline xMin]
+    } elseif {[$box xMax] >= [$outline xMax]} {
+      set x0 [$outline xMax]
+      set x1 [expr {[$outline xMax] + $clear}]
+    } else {
+      continue
+    }
+    foreach layer {M3 V3} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [expr {[$box yMin] - $margin}] $x1 \
+        [expr {[$box yMax] + $margin}]
+    }
+    incr side_pins
+  }
+}
+puts "partition side pins kept clear on M3 and V3: $side_pins"
+
 # GLOBAL ROUTE
 run_hook global_route
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
