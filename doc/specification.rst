@@ -984,7 +984,10 @@ crossing assertions (Gray pointers, held data, reset-domain crossings) and chang
 commit a16bca1 changed the lane bridge's spacing send after the new spacing assertion failed: a
 resend after the lane reset and a ``marker_spacing`` write within seven core cycles could toggle
 twice before the lane took the first. A send now waits seven core cycles after the one before, which
-adds four registers to the partition. The outlines below are frozen with the RTL and did not change.
+adds four registers to the partition. For release 1.3, commits 3505f7b, ea3016a and d427da2 changed
+the partition's front end, elastic buffer and lane bridge after the lane bench's ``relock`` run and
+the lane reset check failed on them (Fethiye-LCF release notes). The outlines below are frozen with the
+RTL and did not change.
 
 .. list-table::
    :header-rows: 1
