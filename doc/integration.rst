@@ -8,12 +8,11 @@ drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller
 function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
 interface. These notes give what the chip needs to build the block in.
 
-This is release 1.2 (Fethiye-LCF release notes). One ``make signoff`` from a clean checkout (run r27)
-laid out both levels and ended in SIGNOFF PASS at the partition. The top passed every sign-off check
-but faults, which failed on an error of the project's configuration and not of the design (Fethiye-LCF
-release notes), and flat timing, the scan shift simulation of every chain and the four-state
-simulation passed at both levels. Every figure below names the run that made it. Figures of r27 are those of the 1.2
-layouts. A row that gives an older run was not measured again on them, and says so.
+This is release 1.3 (Fethiye-LCF release notes). Run r29 laid out both levels from the committed
+files and signed off both levels (SIGNOFF PASS at each), with flat timing, the scan shift simulation
+of every chain and the four-state simulation passing at both. Every figure below names the run that made it.
+Figures of r29 are those of the 1.3 layouts. A row that gives an older run was not measured again on
+them, and says so.
 
 The trace banks and register files have a typical view only, which sign-off derates by 10% at every
 corner, and their power is the specification's figure per macro. Figures that rest on them are
@@ -515,7 +514,7 @@ gives each chain's parity.
      - 0
      - true
 
-The chains are those of the release 1.2 layouts (r27): 10,098 flops a partition and 24,032 at the
+The chains are those of the release 1.3 layouts (r29): 10,102 flops a partition and 24,032 at the
 top. The spare flops are on no chain. In the partition the core domain lies between the lane and
 ring domains, because those two clocks have no timed crossing and a lockup latch of one into a scan
 flop of the other would be timed against their nearest edges. All 36 chains shift together, so a
@@ -676,7 +675,7 @@ Each level has one constraints file for both modes, ``func`` and ``shift``, chos
 In the tables, P rows are the partition's exceptions and T rows the top's, one row for each statement
 as sign-off counts it. Endpoints are those that sign-off's audit of the functional mode found under
 each statement at SS in r13 for the partition and r14 for the top, and were not counted again row by
-row on the 1.2 layouts, whose totals are given below. The constraints are those that r27 read.
+row on the later layouts, whose totals are given below. The constraints are those that r29 read.
 
 No exception is a multicycle path, and no false path lies inside one clock. Every false path removes
 the hold check only and starts at an asynchronous or static input port or at a clock asynchronous to
@@ -784,6 +783,20 @@ are listed in each level's sign-off configuration and checked there.
        can help them, so each bit is held to the specification's 600 ps.
      - Slack check (r27). Flat timing measures each bus against 600 ps and 150 ps between bits:
        171.9 ps and 15.4 ps at most at SS (r27). ``FLAT_FAULT=gray`` slows one bit, which must fail.
+   * - P14
+     - func
+     - ``set_max_delay -ignore_clock_latency 250``
+     - ``u_elastic_buffer.near_full`` to ``u_near_full_sync`` stages (1)
+     - With P15 it closes the hold timeout's loop, so that the write side sees the first read after a
+       timeout before it fills (Fethiye-LCF specification, Sizes and margins).
+     - Slack and sdc checks (r29). ``make unit-timeout`` at the bound plus 60 ps, with a planted
+       fault at the general bound that must slip.
+   * - P15
+     - func
+     - ``set_max_delay -ignore_clock_latency 400``
+     - ``read_gray`` to ``u_read_pointer_sync`` stages (6)
+     - The read pointer's part of the same loop, inside the Gray bound of P13.
+     - As P14. Flat timing measures the bus at 151.8 ps at SS (r29).
 
 .. list-table:: Top (``fethiye_lcf``)
    :header-rows: 1
@@ -900,17 +913,17 @@ Count against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts one exception for each constraint statement, case analysis included, and a statement
-in a loop once. Its counts are 13 for the partition and 10 for the top (r27), with every
+in a loop once. Its counts are 15 for the partition (r29) and 10 for the top (r27), with every
 exception carrying its reason and matching paths, and no blanket exception. The tables match them
-row for row: P1 to P6 and T1 to T6 are the six case-analysis statements of each level, P7 to P13 the
-partition's seven path exceptions and T7 to T10 the top's four.
+row for row: P1 to P6 and T1 to T6 are the six case-analysis statements of each level, P7 to P15 the
+partition's nine path exceptions and T7 to T10 the top's four.
 
 The endpoint counts agree too. Sign-off's ``excepted_endpoints`` is the sum over the statements:
 2 x 8 + 2 x 22 + 2 x 1,131 + 12 = 2,334 for the partition in r13 and 2 x 54 + 2 x 706 = 1,520 for the
-top. In r27 they are 2,336 and 1,520: the partition's rows were not counted again, and two
-endpoints more lie under its statements.
-Its ``max_delays_ns``, 1.777 and 2.677, is the sum of each level's distinct bounds (0.5, 0.6 and
-0.677 ns, and 2.0 and 0.677 ns).
+top. In r27 they are 2,336 and 1,520, and in r29 the partition's is 2,337: the partition's rows
+were not counted again, P14's one endpoint is new, and P15's six already lay under P13.
+Its ``max_delays_ns``, 2.427 for the partition (r29) and 2.677 for the top, is the sum of each
+level's distinct bounds (0.25, 0.4, 0.5, 0.6 and 0.677 ns, and 2.0 and 0.677 ns).
 
 What the exceptions leave open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,61 @@
 Fethiye-LCF release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of the lane partition and states the rules of the documents that a
+reader had to guess. The top's RTL is unchanged, and both levels are laid out again.
+
+* Relock. A loss of lock now writes one break entry into the elastic buffer, with only bit 137 set,
+  on the word after the last locked one. The gearbox pads the cut codeword while the lane searches
+  and drops the break entry. Before, it found the cut only when the relock entry reached it, padded
+  about 66 groups while the relocked lane wrote on, and slipped (lane run ``relock``: 7 slips, and
+  the lock marker and the next flit came out incomplete).
+* Lane reset in the core domain. The synchronizer's output, which falls at any moment of
+  ``core_clk``, now feeds one flop, ``lane_flush``. The gearbox flushes from it, the read side's reset
+  synchronizer takes it beside the core reset, and the read side's outputs into other logic are
+  masked by it from the same edge. The lane bridge registers its synchronized lane reset once.
+  ``make check-lane-reset`` traces the partition's RTL for any source that the lane reset clears
+  asynchronously and that reaches more than one register. The partition gains about 15 registers.
+* Hold timeout. ``near_full`` into the core domain is held to 250 ps and the read pointer back to the
+  write side to 400 ps, so that a hold that times out frees an entry before the write side fills
+  (Fethiye-LCF specification, Sizes and margins). At the general bounds a word could be lost after a
+  timeout. ``make unit-timeout`` runs 300 timeouts at each end of the lane clock's range at the new
+  bounds with 60 ps of skew added, and sees no slip.
+* Documents. The specification and the interface now give rules that a reader had to guess: short
+  egress beats, unnamed register bits, the range checks of ``marker_spacing`` and
+  ``trace_length``, answers for other addresses, idle runs across a break, the lane-to-timestamp
+  latency, the edges of the core reset's release, the ring node's and ring master's rules for
+  answers, and the occupancy after a hold timeout.
+* Layout. The ECO's sizing rounds also repair hold that the reroute leaves short, and the partition
+  keeps a 2 ps hold margin for its timestamp and deskew inputs, whose window is about 15 ps. The
+  router's last call keeps its wires. Both levels' test controls get their slew repaired.
+
+Run r29 laid out both levels of release 1.3 and signed them off with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold
+     - flat timing, scan shift and four-state simulations
+   * - ``lcf_lane``
+     - SIGNOFF PASS, 29 checks
+     - +3.7 ps, +6.8 ps
+     - passed
+   * - ``fethiye_lcf``
+     - SIGNOFF PASS, 30 checks
+     - +18.5 ps, +7.1 ps
+     - @TOP_FLAT_RN@
+
+Release 1.3 is signed off at both levels. Its release bars (``--release``) have not been run, so no
+commit is marked as its release. The partition's static drop is 0.91% and 0.92% and the top's 1.45%
+and 1.39%. Two of the top's layouts failed on the way, one on a short in a cluster of AND4 cells and
+one on end-of-line markers at a partition's side pin, and the flow now places and routes around
+both (run r29).
+
 Release 1.2
 -----------
 

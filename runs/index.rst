@@ -449,3 +449,23 @@ edited by hand.
      -
      -
      -
+   * - `r29 <r29_lane_fixes_release_1_3.rst>`_
+     - lcf_lane
+     - f54b9a0
+     - make signoff-level with --record: SIGNOFF PASS, 29 checks; flat timing, scan shift (4 chains) and four-state runs passed
+     - +3.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,130 um2 cells
+   * - `r29 <r29_lane_fixes_release_1_3.rst>`_
+     - fethiye_lcf
+     - 68e28d5
+     - make signoff-level with --record: SIGNOFF PASS, 30 checks; flat timing, scan shift (36 chains) and four-state runs passed
+     - +18.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 341,942 um2 die, 20,236 um2 cells
