@@ -48,7 +48,7 @@ Run r29 laid out both levels of release 1.3 and signed them off with ``--record`
    * - ``fethiye_lcf``
      - SIGNOFF PASS, 30 checks
      - +18.5 ps, +7.1 ps
-     - @TOP_FLAT_RN@
+     - passed
 
 Release 1.3 is signed off at both levels. Its release bars (``--release``) have not been run, so no
 commit is marked as its release. The partition's static drop is 0.91% and 0.92% and the top's 1.45%

@@ -159,7 +159,7 @@ and the top's after it::
      - 10, 1,520
    * - flat timing, SS and FF, both modes, and the floorplan check of the final DEF
      - passed
-     - @TOP_FLAT@
+     - passed
    * - scan shift simulation of the final netlist
      - 4 chains (2,526, 2,525, 2,526, 2,525 flops), 0 of 256 bits wrong on each
      - 36 chains (the top's four of 6,008 flops and the partitions' 32), 0 of 256 bits wrong on each
