@@ -160,7 +160,7 @@ timeout_bound = $(shell sed -n 's/.*set_max_delay -ignore_clock_latency \([0-9]*
 
 unit: unit-timeout unit-timeout-wide
 
-unit-timeout: NEAR_FULL_DELAY = $(call timeout_bound,near_full)
+unit-timeout: NEAR_FULL_DELAY = $(call timeout_bound,near_full?\*)
 unit-timeout: READ_GRAY_DELAY = $(call timeout_bound,read_gray\\\[\*)
 unit-timeout-wide: NEAR_FULL_DELAY = 677
 unit-timeout-wide: READ_GRAY_DELAY = 600
