@@ -356,30 +356,33 @@ signoff-level:
 # Each sign-off call gets a folder of its own, because a run empties its folder first
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: check check-bench check-flow check-early
+.PHONY: check check-bench check-own check-flow check-lane-after check-top
 
-# The benches and mutants share no files with the flow, so the two run side by side
+# The sign-off benches, the project's own checks and the flow share no files, so the three run side
+# by side; the own checks are single-threaded and fill the cores that the other two leave
 check:
-	$(MAKE) -j 2 check-bench check-flow
-	$(MAKE) check-early
+	$(MAKE) -j 3 check-bench check-own check-flow
 
 check-bench:
 	$(SIGNOFF) signoff/lcf_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/lcf_lane_bench
 	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
+
+check-own:
 	$(MAKE) formal unit check-lane-reset check-lane-reset-fault
 
-# Both levels through detailed routing and GDS, each checked, then each level's last netlist proven
-# equal to the RTL
+# The partition through detailed routing and GDS, checked; then, side by side, the partition's
+# equivalence and early check, and the top through detailed routing and GDS, checked, proven equal
+# to its RTL and given its early check. Either side failing fails the target.
 check-flow:
 	$(MAKE) flow check-layout LEVEL=lcf_lane
 	$(MAKE) abstract
-	$(MAKE) flow check-layout LEVEL=fethiye_lcf
-	$(MAKE) equivalence LEVEL=lcf_lane
-	$(MAKE) equivalence LEVEL=fethiye_lcf
+	$(MAKE) -j 2 check-lane-after check-top
 
-# Both levels' early checks run at once, and either one failing fails the target
-check-early: check-flow
-	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early & \
-	lane=$$!; \
-	$(SIGNOFF) signoff/fethiye_lcf.toml --early $(FLOW_ROOT)/fethiye_lcf/place.def --out $(CHECK_DIR)/fethiye_lcf_early; \
-	top=$$?; wait $$lane && [ $$top -eq 0 ]
+check-lane-after:
+	$(MAKE) equivalence LEVEL=lcf_lane
+	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early
+
+check-top:
+	$(MAKE) flow check-layout LEVEL=fethiye_lcf
+	$(MAKE) equivalence LEVEL=fethiye_lcf
+	$(SIGNOFF) signoff/fethiye_lcf.toml --early $(FLOW_ROOT)/fethiye_lcf/place.def --out $(CHECK_DIR)/fethiye_lcf_early
