@@ -42,3 +42,35 @@ check-lane-reset-fault:
 	else \
 	  tail -n 20 $$work/report.txt; echo "lane reset fault: not caught, see $$work/report.txt"; exit 1; \
 	fi
+
+# THE ROUTED PARTITION
+# The same rule on the partition's final database, read by the timer in the functional mode, so that
+# a netlist that copied a register or moved a load fails where the RTL passes. The fault target
+# copies lane_flush in the session, which must fail at the lane reset's core-domain synchronizer.
+LANE_RESET_LAYOUT_SAYS = ^source u_lane_reset_core_sync.stage\[1\]\S* reaches 2 endpoints
+
+.PHONY: check-lane-reset-layout check-lane-reset-layout-fault
+
+check-lane-reset-layout check-lane-reset-layout-fault: LEVEL = lcf_lane
+check-lane-reset-layout-fault: export LANE_RESET_LAYOUT_FAULT = duplicate
+
+check-lane-reset-layout:
+	@work=$(LANE_RESET_DIR)/layout; rm -rf $$work; mkdir -p $$work; \
+	if [ ! -f $(FLOW_DIR)/final.odb ]; then echo "lane reset layout check: no $(FLOW_DIR)/final.odb"; exit 1; fi; \
+	$(LAYOUT) scripts/lane_reset_layout.tcl > $$work/run.log 2>&1; status=$$?; \
+	grep -E "^(lane reset check|reset synchronizers|asynchronous pins|registers cleared|endpoints in|source |  |LANE RESET CHECK)" \
+	  $$work/run.log > $$work/report.txt; \
+	cat $$work/report.txt; \
+	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt
+
+check-lane-reset-layout-fault:
+	@work=$(LANE_RESET_DIR)/layout_fault; rm -rf $$work; mkdir -p $$work; \
+	if [ ! -f $(FLOW_DIR)/final.odb ]; then echo "lane reset layout fault: no $(FLOW_DIR)/final.odb"; exit 1; fi; \
+	$(LAYOUT) scripts/lane_reset_layout.tcl > $$work/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^lane reset check: planted fault" $$work/run.log && \
+	  grep -qE "$(LANE_RESET_LAYOUT_SAYS)" $$work/run.log && \
+	  grep -q "^LANE RESET CHECK FAIL: [0-9]* of" $$work/run.log; then \
+	  echo "lane reset layout fault: caught, $$(grep -m 1 -E "$(LANE_RESET_LAYOUT_SAYS)" $$work/run.log | sed 's/:$$//')"; \
+	else \
+	  tail -n 20 $$work/run.log; echo "lane reset layout fault: not caught, see $$work/run.log"; exit 1; \
+	fi
