@@ -371,7 +371,7 @@ check-own:
 	$(MAKE) formal unit check-lane-reset check-lane-reset-fault
 
 # The partition through detailed routing and GDS, checked; then, side by side, the partition's
-# equivalence and early check, and the top through detailed routing and GDS, checked, proven equal
+# equivalence, the lane reset check of its final database with its planted fault and its early check, and the top through detailed routing and GDS, checked, proven equal
 # to its RTL and given its early check. Either side failing fails the target.
 check-flow:
 	$(MAKE) flow check-layout LEVEL=lcf_lane
@@ -380,6 +380,7 @@ check-flow:
 
 check-lane-after:
 	$(MAKE) equivalence LEVEL=lcf_lane
+	$(MAKE) check-lane-reset-layout check-lane-reset-layout-fault
 	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early
 
 check-top:
