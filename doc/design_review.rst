@@ -305,7 +305,9 @@ that shows the fix, and says where that test does not pass yet.
      - One flop (``lane_flush``) registers the level; the gearbox flushes from it, the read side's
        reset synchronizer takes it with the core reset, and the read side's outputs are masked by it.
        The lane bridge registers its synchronized lane reset once.
-     - ``make check-lane-reset`` on the RTL, with planted fault ``check-lane-reset-fault``
+     - ``make check-lane-reset`` on the RTL and ``make check-lane-reset-layout`` on the routed
+       partition, with planted faults ``check-lane-reset-fault`` and
+       ``check-lane-reset-layout-fault``
    * - C24
      - A hold that times out with the head and skid register both full reads its first word four
        core edges after ``near_full`` is seen. At the general crossing bound (677 ps) and the Gray

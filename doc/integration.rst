@@ -388,6 +388,9 @@ into other logic are masked by ``lane_flush`` from that edge, so no layout can s
 across two ``core_clk`` edges. The lane bridge registers its own synchronized lane reset the same way.
 ``make check-lane-reset`` traces the partition's RTL and fails if any source that the lane reset
 clears asynchronously reaches more than one core-domain or ring-domain register.
+``make check-lane-reset-layout`` applies the same rule to the routed partition's final database,
+through the timer's fanout in the functional mode, so that a copied register or a moved load in the
+netlist fails too.
 
 The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns (one lane's reset,
 then the other seven lanes' together without the core reset), all three together,

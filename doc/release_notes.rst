@@ -17,7 +17,8 @@ reader had to guess. The top's RTL is unchanged, and both levels are laid out ag
   synchronizer takes it beside the core reset, and the read side's outputs into other logic are
   masked by it from the same edge. The lane bridge registers its synchronized lane reset once.
   ``make check-lane-reset`` traces the partition's RTL for any source that the lane reset clears
-  asynchronously and that reaches more than one register. The partition gains about 15 registers.
+  asynchronously and that reaches more than one register, and ``make check-lane-reset-layout`` does
+  the same on the routed partition's database. The partition gains about 15 registers.
 * Hold timeout. ``near_full`` into the core domain is held to 250 ps and the read pointer back to the
   write side to 400 ps, so that a hold that times out frees an entry before the write side fills
   (Fethiye-LCF specification, Sizes and margins). At the general bounds a word could be lost after a
