@@ -323,9 +323,12 @@ that shows the fix, and says where that test does not pass yet.
        of ``rx_lane_clk``. A lane reset in the lane cycle of a sample can report a high-water mark up
        to the OR of the last occupancy and the running maximum, higher than either.
      - low
-     - Open. The status registers would need the occupancy through a register stage that a lane-reset
-       flag masks, and that flag would have to rise before the occupancy clears, which only the
-       reset tree's order gives and no timing check holds.
+     - Open. A mask would need a lane-reset flag that rises before the occupancy clears, which only
+       the reset tree's order gives and no timing check holds. A mend that needs no order: take the
+       occupancy through two lane-domain stages on the core reset only, ahead of the running
+       maximum; while the reset clears it each bit keeps its value or falls, so a sample is never
+       above the last real occupancy. It needs another layout and sign-off of both levels and is
+       not in release 1.3.
      - none; found by tracing the lane domain with the lane reset check, which covers the core and
        ring domains only
 
