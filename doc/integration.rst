@@ -171,23 +171,23 @@ a partition and 1.8% at the top. All figures are estimates.
      - 1.2%
      - 0.91% (6.4 mV), met
      - 0.92% (6.5 mV), met
-     - r27
+     - r29, r30
    * - ``fethiye_lcf``
      - 1.8%
-     - 1.56% (10.9 mV), met
-     - 1.38% (9.7 mV), met
-     - r27
+     - 1.45% (10.2 mV), met
+     - 1.39% (9.7 mV), met
+     - r29, r30
    * - both, added
      - 3%
-     - 2.47%, met
-     - 2.30%, met
+     - 2.36%, met
+     - 2.31%, met
      -
 
-The top's worst drop lies at a clock buffer of the banks at the top end of a channel (615, 345 um) on
-VDD and at a leaf buffer in the crossbar strip (501, 243 um) on VSS (r27). Rail ends in the bank channels, which
+The top's worst drop lies at a clock buffer in the bank row (442, 317 um) on VDD and at the egress
+tap's clock buffer in the north strip (489, 355 um) on VSS (r30). Rail ends in the bank channels, which
 dropped up to 2.59% where a clock buffer stood at them (r20, r21), now reach an M5 strap within 2.7 um
-(Fethiye-LCF specification, Power). Power at TT is 79.5 mW a partition and 0.90 W for the
-whole block with the partitions (904.5 mW), both estimates (r27).
+(Fethiye-LCF specification, Power). Power at TT is 79.85 mW a partition and 0.90 W for the
+whole block with the partitions (904.9 mW), both estimates (r29).
 
 Clocks
 ------
@@ -218,8 +218,8 @@ Clocks
 
 ``core_clk`` is shared with the capture-memory controller, whose registers take it 550 ps after the
 root pin at the slow corner. The top's tree aims the egress registers at that time, and every
-register of both levels must lie within 120 ps of every other. We count insertion from the top's pin
-for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
+register of both levels must lie within 120 ps of every other. Insertion is counted from the top's
+pin for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -231,35 +231,35 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - run
    * - ``core_clk``, top
      - 650 ps
-     - 509.4 to 601.2 ps, mean 543.9 ps
-     - 312.8 to 396.7 ps, mean 340.2 ps
-     - r27, flat timing
+     - 547.3 to 593.6 ps, mean 562.8 ps
+     - 321.8 to 368.5 ps, mean 336.5 ps
+     - r30, hand-off flat timing
    * - ``core_clk``, partitions, from the top pin
      - 650 ps
-     - 518.6 to 560.7 ps, 20.9 ps inside each
-     - 342.4 to 366.7 ps, 16.0 ps inside each
-     - r27, flat timing
+     - 546.7 to 568.5 ps, 17.3 ps inside each
+     - 348.4 to 366.9 ps, 13.6 ps inside each
+     - r30, hand-off flat timing
    * - ``core_clk``, every register of both levels
      - 120 ps apart
-     - 91.8 ps apart, met
-     - 83.9 ps apart
-     - r27, flat timing
+     - 46.9 ps apart, met
+     - 46.6 ps apart
+     - r30, hand-off flat timing
    * - ``core_clk``, partition alone, from its pin
      - 250 ps, 60 ps skew
-     - 229.9 to 250.8 ps, 20.9 ps skew: the skew is met, the insertion exceeds the plan's budget by
-       0.8 ps (see below)
+     - 230.2 to 247.5 ps, 17.3 ps skew, met
      -
-     - r27, flat timing of the partition
+     - r29, flat timing of the partition
    * - ``core_clk``, egress registers and ``egress_tready`` select copies
      - 550 +/- 25 ps at SS
-     - 533.8 to 550.4 ps, mean 541.5 ps, met
-     - 316.0 to 331.4 ps, mean 322.0 ps
-     - r27, flat timing
+     - 547.3 to 561.8 ps, mean 552.7 ps, met
+     - 321.8 to 336.4 ps, mean 326.0 ps
+     - r30, hand-off flat timing
    * - ``rx_lane_clk``, from the partition pin
      - 380 ps, 60 ps skew
-     - 163.3 to 186.2 ps, 22.9 ps skew; 196.2 to 219.2 ps from the top's pin through its buffer
-     - 116.7 to 133.3 ps from the top's pin, 16.5 ps skew
-     - r27, flat timing
+     - 147.1 to 162.9 ps, 15.8 ps skew (r29); 179.8 to 195.7 ps from the top's pin through its
+       buffer (r30)
+     - 107.5 to 119.1 ps from the top's pin, 11.6 ps skew (r30)
+     - r29, flat timing of the partition; r30, hand-off flat timing
    * - ``ring_clk``, mean arrival
      -
      - 581.4 ps at the top's registers, 292.7 ps at the partition pins and 150.6 ps in the partition from its pin
@@ -267,26 +267,22 @@ for ``core_clk`` and from the partition's pin for ``rx_lane_clk``.
      - r22 (the flow's final report), r13, on the release 1.1 layouts; not measured again
    * - ``scan_clk``, shift mode
      -
-     - top 714.0 to 871.3 ps, partitions 796.6 to 845.7 ps
-     - top 484.9 to 585.0 ps, partitions 506.2 to 533.2 ps
-     - r27, flat timing
+     - top 677.8 to 894.9 ps, partitions 850.3 to 887.2 ps
+     - top 440.0 to 560.4 ps, partitions 525.3 to 550.5 ps
+     - r30, hand-off flat timing
 
-In r27 the registers of both levels lie at 509.4 to 601.2 ps at SS, 91.8 ps apart (65.0 ps in r22),
-and the egress registers within 16.6 ps of each other at 533.8 to 550.4 ps. The top's own tree is padded as a whole
+On the release 1.3 layouts (r29, timed by the hand-off's flat timing in r30) the registers of both
+levels lie at 546.7 to 593.6 ps at SS, 46.9 ps apart, and the egress registers within 14.5 ps of
+each other at 547.3 to 561.8 ps. The top's own tree is padded as a whole
 at its root to the egress registers' time, and the ECO sets the delay ahead of the egress tap on its
 extracted wires 8 ps before the mean of the top's other registers (Fethiye-LCF specification,
 Clocks and modes; Runs, r21 and r22). The ring clock's tree is not balanced against the partitions'
-views, so the top's ring registers lie about 140 ps after the partitions' at SS. The ring paths
-between them have 4 ns, and every ``ring_clk`` path met hold by 22.9 ps at FF and 65.1 ps at SS in
-the flow's final report (r27).
+views, so the top's ring registers lie about 140 ps after the partitions' at SS (r22). The ring
+paths between them have 4 ns, and every ``ring_clk`` path met hold by 22.6 ps at FF and 65.0 ps at
+SS in the flow's final report (r29).
 
-The partition's own tree reaches its registers 229.9 to 250.8 ps after its pin at SS (r27), 7 to
-8 ps later than in release 1.1 (222.0 to 242.5 ps, r13), and its latest register lies 0.8 ps past the
-250 ps that the plan gives the partition out of the specification's 650 ps. The specification's
-limits are met: every register of both levels within 601.2 ps of the top's pin and 91.8 ps of every
-other, 20.9 ps inside a partition. The likely cause is the denser M5 straps, which leave the
-clock's M4 to M6 routing fewer tracks; no run has isolated it. The budget miss is listed as open in
-the README.
+The partition's own tree reaches its registers 230.2 to 247.5 ps after its pin at SS (r29), inside
+the 250 ps that the plan gives the partition out of the specification's 650 ps.
 
 Egress port
 -----------
@@ -302,10 +298,10 @@ counted from its own clock edge:
 * ``egress_tready`` must be driven within 305 ps of the edge and held until the next edge.
 
 Sign-off counts both budgets from the register whose clock arrival is nearest the mean of the top's
-``core_clk`` registers, not from 550 ps. That mean is 543.9 ps at SS in r27, about 2 ps after the
-egress registers, so the outputs gain that much setup and ``egress_tready`` loses it. Sign-off holds
-the egress registers within 33.9 ps of that mean at every corner (8.6 ps at SS, 16.2 ps at TT and
-22.6 ps at FF in r27).
+``core_clk`` registers, not from 550 ps. That mean is 569.8 ps at SS in sign-off's timing of the
+release 1.3 layout (r30), 13.0 ps after the earliest egress register, so the outputs gain up to that
+much setup and ``egress_tready`` loses it. Sign-off holds the egress registers within 33.9 ps of that
+mean at every corner (13.0 ps at SS, 10.1 ps at TT and 12.9 ps at FF in r30).
 
 .. list-table::
    :header-rows: 1
@@ -317,33 +313,33 @@ the egress registers within 33.9 ps of that mean at every corner (8.6 ps at SS, 
      - run
    * - egress outputs
      - 340 ps max, 0 ps min output delay
-     - +8.1 ps at SS
-     - +15.8 ps at FF
-     - r27, the flow's final report
+     - +65.6 ps at SS (``egress_tdata[966]``)
+     - +61.1 ps at FF (``egress_tdata[477]``)
+     - r30, sign-off slack
    * - ``egress_tready`` to the select copies
      - 305 ps max, 0 ps min input delay
-     - at least +13.2 ps at SS (the select copies' worst setup)
+     - +18.5 ps at SS (``u_egress.select[31]``), the top's worst setup
      - met
-     - r27, the flow's final report
+     - r30, sign-off slack
    * - every path of the top, sign-off slack
      -
      - met in both modes at SS, TT and FF
-     - met
-     - r27
+     - met, +7.1 ps at FF at worst
+     - r30
 
 Lane, deskew, trace and ring ports
 ----------------------------------
 
 ``rx_data`` is timed at 480 ps max and 0 ps min from ``rx_lane_clk`` at the partition's pin, since
 the SerDes launches it from its own recovered clock. The partition's input registers met it with
-+363.8 ps of setup and +126.3 ps of hold at SS (r13, the release 1.1 partition; not measured again
-on 1.2). The top adds only its wire from the south pin to
-the partition's pin right above it.
++384.3 ps of setup at SS and +117.0 ps of hold at SS, +34.9 ps at FF (r29, the partition's flow
+final report). The top adds only its wire from the south pin to the partition's pin right above it.
 
 The deskew, timestamp, trace and credit pins between the top and the partitions stay inside the
-block, with a register at each end. Flat timing of the release 1.2 layouts passed every one of them
-at SS and FF (r27), the worst at +60.3 ps of setup at SS (``trace_credit`` into ``u_lane_7``) and
-+16.6 ps of hold at FF (``lane_locked`` from ``u_lane_3`` into the deskew controller).
+block, with a register at each end. Flat timing of the release 1.3 layouts passed every one of them
+at SS and FF (r30, the hand-off's flat timing of the r29 layouts), the worst at +65.5 ps of setup at
+SS (``deskew_arm`` into ``u_lane_6``) and +22.9 ps of hold at FF (``lane_locked`` from ``u_lane_3``
+into the deskew controller).
 
 The chip ring enters and leaves on the west edge at 2.0 ns input and output delay against
 ``ring_clk`` as it reaches the ring master. A packet is three 16-bit flits on consecutive cycles
@@ -535,26 +531,26 @@ domain selects ``scan_clk``, and every data port is timed at 2.0 ns input and ou
      - value
      - run
    * - setup slack, the top's worst
-     - +1,119.2 ps at SS
-     - r27, sign-off slack
+     - +1,112.4 ps at SS (``scan_in[7]`` into ``u_lane_1``)
+     - r30, sign-off slack
    * - hold slack, sign-off
-     - +7.7 ps at FF, +22.0 ps at SS (top, ``u_crossbar.mid_data[1666]`` into the scan input of
-       ``u_crossbar.mid_data[1888]``); +8.8 ps at FF (partition, ``timestamp[62]``)
-     - r27
+     - +7.1 ps at FF (top, ``u_crossbar.mid_data[1605]`` into the scan input of
+       ``u_crossbar.mid_data[1766]``), +23.7 ps at SS; +6.8 ps at FF (partition, ``timestamp[28]``)
+     - r30
    * - hold across the boundary and from the scan inputs into the partitions' chains
      - met at SS and FF
-     - r27, flat timing (-11.5 ps at ``scan_in[31]`` in r12)
+     - r30, flat timing
    * - the partitions' 32 ``scan_out`` ports at the top
      - constrained against ``scan_clk``
-     - r27, sign-off constrained (unconstrained in r14)
+     - r30, sign-off constrained
 
 Every ``make signoff`` runs the scan shift simulation (``make scan-sim``) on each level's final
 netlist, the one written with its GDS, in the four-state simulator. It holds ``test_mode`` and
 ``scan_en`` at 1, shifts a 256-bit random pattern into every chain and compares each chain's output
 with the pattern after the chain's length, allowing for the chain's parity. At the top the
-partitions' 32 chains run through the top's pins beside the top's four. In r27 every chain of both
-levels returned its 256 bits with none wrong (4 chains at the partition, 36 at the top), in 10 s and
-about 20 minutes.
+partitions' 32 chains run through the top's pins beside the top's four. In r29 and again in r30
+every chain of both levels returned its 256 bits with none wrong (4 chains at the partition, 36 at
+the top), in 10 s and about 20 minutes.
 
 Spare cells
 -----------
