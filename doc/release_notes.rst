@@ -51,8 +51,11 @@ Run r29 laid out both levels of release 1.3 and signed them off with ``--record`
      - +18.5 ps, +7.1 ps
      - passed
 
-Release 1.3 is signed off at both levels. Its release bars (``--release``) have not been run, so no
-commit is marked as its release. The partition's static drop is 0.91% and 0.92% and the top's 1.45%
+Release 1.3 is signed off at both levels. Run r30 ran the release bars on the same layouts: SIGNOFF
+PASS with ``--release`` at ``lcf_lane`` (30 checks) and ``fethiye_lcf`` (31 checks), every recorded
+figure within r29's, with flat timing, the scan shift and the four-state runs passed again, ``make
+handoff`` (all 18 views read back) and the partition's DRC on two more seeds. The partition's
+static drop is 0.91% and 0.92% and the top's 1.45%
 and 1.39%. Two of the top's layouts failed on the way, one on a short in a cluster of AND4 cells and
 one on end-of-line markers at a partition's side pin, and the flow now places and routes around
 both (run r29).

@@ -469,3 +469,23 @@ edited by hand.
      - 0
      - 0
      - 341,942 um2 die, 20,236 um2 cells
+   * - `r30 <r30_release_1_3.rst>`_
+     - lcf_lane
+     - cbaef48
+     - make signoff-level with --release on r29's layout: SIGNOFF PASS, 30 checks, record 16 of 16; flat timing, scan shift (4 chains) and four-state runs passed; DRC seeds 2 and 3 passed
+     - +3.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 20,832 um2 die, 12,130 um2 cells
+   * - `r30 <r30_release_1_3.rst>`_
+     - fethiye_lcf
+     - 29d367f
+     - make signoff-level with --release on r29's layout: SIGNOFF PASS, 31 checks, record 17 of 17; flat timing, scan shift (36 chains) and four-state runs passed; make handoff: 18 of 18 views read back
+     - +18.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 341,942 um2 die, 20,236 um2 cells
