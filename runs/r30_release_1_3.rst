@@ -88,8 +88,9 @@ alone on the machine, passed in 1,551 s. Both levels' final DEF came out byte fo
 after 1,879 s: ``make unit-timeout`` read its near_full bound from the constraints by a pattern that
 the constraint no longer had (commit 5dbe107 reads the present one).
 
-After that run the lane reset check of the routed partition joined CI. On the r29 partition it
-passes with the RTL check's figures, 167 sources of which 10 reach one core or ring endpoint and
+The lane reset check of the routed partition then joined CI, and ``.ci/run`` in a clean export of
+commit 0e7a0b3, the same way, passed in 1,536 s; both levels' final DEF and GDS came out byte for
+byte r29's. On the r29 partition the check passes with the RTL check's figures, 167 sources of which 10 reach one core or ring endpoint and
 none more, 166 registers cleared by the lane reset, 4 of them in the core and ring domains; its
 planted fault copies ``lane_flush`` and is caught at ``u_lane_reset_core_sync.stage[1]`` (2
 endpoints).
