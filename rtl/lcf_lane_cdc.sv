@@ -116,9 +116,25 @@ module lcf_lane_cdc
   logic       sample_ack;
   logic       request_seen;
   logic       ack_seen;
+  logic [5:0] occupancy_capture;
+  logic [5:0] occupancy_seen;
   logic [5:0] occupancy_max;
 
-  assign occupancy_max = (occupancy > interval_max) ? occupancy : interval_max;
+  // The lane reset clears the write side's occupancy at any moment of lane_clk, and these registers
+  // follow the core reset only. Each bit of the occupancy goes straight into one flop and then a
+  // second, so that a clear inside a flop's window leaves that bit at its old value or at zero, settled
+  // a cycle later, and the running maximum never takes a value above the last real occupancy.
+  always_ff @(posedge lane_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      occupancy_capture <= '0;
+      occupancy_seen <= '0;
+    end else begin
+      occupancy_capture <= occupancy;
+      occupancy_seen <= occupancy_capture;
+    end
+  end
+
+  assign occupancy_max = (occupancy_seen > interval_max) ? occupancy_seen : interval_max;
 
   lcf_sync u_ack_sync (
     .clk   (lane_clk),
