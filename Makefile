@@ -368,7 +368,7 @@ check-bench:
 	$(SIGNOFF) signoff/fethiye_lcf.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/fethiye_lcf_bench
 
 check-own:
-	$(MAKE) formal unit check-lane-reset check-lane-reset-fault
+	$(MAKE) formal unit check-lane-reset check-lane-reset-fault check-lane-reset-lane-fault
 
 # The partition through detailed routing and GDS, checked; then, side by side, the partition's
 # equivalence, the lane reset check of its final database with its planted fault and its early check, and the top through detailed routing and GDS, checked, proven equal

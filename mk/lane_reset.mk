@@ -5,9 +5,23 @@
 # flop inputs, macro pins and output ports of the core and ring domains that they reach. A source
 # that reaches more than one fails. The fault target runs it on a copy of the RTL with
 # tests/faults/lane_reset_seen.patch, which must fail at the gearbox.
+#
+# In the lane domain the lane reset clears most registers itself. Those that it does not clear and
+# that keep a value across it (the lane bridge's, on the core reset) are the endpoints there, and a
+# register with neither reset, enable nor its own output among its inputs is traced through, since it
+# passes on at the next edge what it took. An endpoint that a source reaches is a capture stage, whose
+# output may load one register bit of its domain only. The register files' write pins are not
+# endpoints: the lane reset empties both pointer pairs, so nothing written across it is read after it
+# (the one window that is left is listed in the design review, row C25). The lane-domain faults take
+# the high-water mark's occupancy straight from the write side again, and through one stage only.
 LANE_RESET_DIR ?= $(CHECK_DIR)/lane_reset
-LANE_RESET_ARGS = --clock core=u_core_clock_mux --clock lane=u_lane_clock_mux --clock ring=u_ring_clock_mux \
-  --domain core --domain ring $(foreach lib,$(MACRO_LIBS),--liberty $(lib))
+LANE_RESET_CLOCKS = --clock core=u_core_clock_mux --clock lane=u_lane_clock_mux --clock ring=u_ring_clock_mux \
+  $(foreach lib,$(MACRO_LIBS),--liberty $(lib))
+LANE_RESET_ARGS = $(LANE_RESET_CLOCKS) --domain core --domain ring
+LANE_RESET_LANE_ARGS = $(LANE_RESET_CLOCKS) --domain lane --survivors lane
+LANE_RESET_LANE_FAULTS = high_water_direct high_water_one_stage
+LANE_RESET_LANE_SAYS_high_water_direct = ^source u_elastic_buffer.wr_occupancy\[5:0\] reaches 12 endpoint bits
+LANE_RESET_LANE_SAYS_high_water_one_stage = ^capture u_lane_cdc.occupancy_capture\[5:0\] passes its value to 12 register bits
 LANE_RESET_FAULT = tests/faults/lane_reset_seen.patch
 LANE_RESET_FAULT_SAYS = ^source u_lane_reset_core_sync.stage\[1\] reaches .* endpoint bits
 
@@ -18,16 +32,20 @@ define lane_reset_run
 	  echo "lane reset check: failed, no netlist, see $(1)/netlist.log"; exit 1; \
 	fi; \
 	python3 scripts/check_lane_reset.py $(1)/lcf_lane.json $(LANE_RESET_ARGS) > $(1)/report.txt 2>&1; \
-	status=$$?
+	status=$$?; \
+	python3 scripts/check_lane_reset.py $(1)/lcf_lane.json $(LANE_RESET_LANE_ARGS) > $(1)/report_lane.txt 2>&1; \
+	status_lane=$$?
 endef
 
-.PHONY: check-lane-reset check-lane-reset-fault
+.PHONY: check-lane-reset check-lane-reset-fault check-lane-reset-lane-fault \
+  $(addprefix check-lane-reset-lane-fault-,$(LANE_RESET_LANE_FAULTS))
 
 check-lane-reset:
 	@work=$(LANE_RESET_DIR)/rtl_check; rm -rf $$work; mkdir -p $$work; \
 	$(call lane_reset_run,$$work,$(RTL_FILES)); \
-	cat $$work/report.txt; \
-	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt
+	cat $$work/report.txt $$work/report_lane.txt; \
+	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt && \
+	[ $$status_lane -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report_lane.txt
 
 check-lane-reset-fault:
 	@work=$(LANE_RESET_DIR)/fault; rm -rf $$work; mkdir -p $$work; \
@@ -73,4 +91,20 @@ check-lane-reset-layout-fault:
 	  echo "lane reset layout fault: caught, $$(grep -m 1 -E "$(LANE_RESET_LAYOUT_SAYS)" $$work/run.log | sed 's/:$$//')"; \
 	else \
 	  tail -n 20 $$work/run.log; echo "lane reset layout fault: not caught, see $$work/run.log"; exit 1; \
+	fi
+
+check-lane-reset-lane-fault: $(addprefix check-lane-reset-lane-fault-,$(LANE_RESET_LANE_FAULTS))
+
+$(addprefix check-lane-reset-lane-fault-,$(LANE_RESET_LANE_FAULTS)): check-lane-reset-lane-fault-%:
+	@work=$(LANE_RESET_DIR)/fault_$*; rm -rf $$work; mkdir -p $$work; \
+	cp -r rtl $$work/rtl; \
+	if ! patch -s -p1 -d $$work < tests/faults/$*.patch; then \
+	  echo "lane reset fault $*: failed, tests/faults/$*.patch does not apply"; exit 1; \
+	fi; \
+	$(call lane_reset_run,$$work,$(patsubst rtl/%,$$work/rtl/%,$(RTL_FILES))); \
+	if [ $$status_lane -eq 1 ] && grep -q "$(LANE_RESET_LANE_SAYS_$*)" $$work/report_lane.txt && \
+	  grep -q "^LANE RESET CHECK FAIL: " $$work/report_lane.txt; then \
+	  echo "lane reset fault $*: caught, $$(grep -m 1 "$(LANE_RESET_LANE_SAYS_$*)" $$work/report_lane.txt | sed 's/:$$//')"; \
+	else \
+	  tail -n 20 $$work/report_lane.txt; echo "lane reset fault $*: not caught, see $$work/report_lane.txt"; exit 1; \
 	fi

@@ -12,6 +12,9 @@ parser.add_argument("--reset", default="rx_rst_n", help="input port of the lane 
 parser.add_argument("--clock", action="append", required=True, metavar="DOMAIN=INSTANCE",
                     help="clock domain and the clock select cell that drives it")
 parser.add_argument("--domain", action="append", required=True, help="domain whose logic is checked")
+parser.add_argument("--survivors", action="append", default=[], metavar="DOMAIN",
+                    help="checked domain whose endpoints are only the registers that keep a value across the "
+                         "lane reset; its other registers are traced through and its macros are not endpoints")
 parser.add_argument("--liberty", action="append", default=[], help="Liberty file of a macro")
 args = parser.parse_args()
 
@@ -239,18 +242,21 @@ for name in macros:
 
 
 # COMBINATIONAL CONES
-# Every net reached through logic cells and clock select cells
-def cone(start_bits):
+# Every net reached through logic cells and clock select cells, and through the data pins of the
+# flops in passing, if given
+def cone(start_bits, passing=frozenset()):
     reached = set(bit for bit in start_bits if isinstance(bit, int))
     stack = list(reached)
     while stack:
         bit = stack.pop()
-        for name, _, _ in sinks.get(bit, ()):
+        for name, pin, index in sinks.get(bit, ()):
             cell_type = cells[name]["type"]
             if cell_type in COMBINATIONAL:
                 outputs = cells[name]["connections"]["Y"]
             elif cell_type == "lcf_clock_mux":
                 outputs = cells[name]["connections"]["clk"]
+            elif cell_type in FLOPS and pin != "CLK" and (name, index if pin in PER_BIT else 0) in passing:
+                outputs = flops[(name, index if pin in PER_BIT else 0)]["Q"]
             else:
                 continue
             for out in outputs:
@@ -283,6 +289,54 @@ while changed:
 cleared = [flop for flop in flops if any(bit in lane_reset_nets for bit in flop_async(flop))]
 if not any(flop_domain[flop] in args.domain for flop in cleared):
     fail(f"no flop of {', '.join(args.domain)} is cleared by {args.reset}")
+for domain in args.survivors:
+    if domain not in args.domain:
+        fail(f"the survivors' domain {domain} is not checked")
+
+
+# REGISTERS THAT KEEP A VALUE
+# In a survivors' domain, a register that the lane reset does not clear keeps a value across it if
+# it has an asynchronous reset or set of its own (the core reset), an enable, or its own output
+# among the inputs of its data pins. Any other register of the domain is reloaded at every edge while
+# the lane reset is held, and passes on at the next edge what it took: the trace goes through it.
+q_flop = {pins["Q"][0]: flop for flop, pins in flops.items()}
+
+
+def fan_in(start_bits):
+    seen = set()
+    found = set()
+    stack = [bit for bit in start_bits if isinstance(bit, int)]
+    while stack:
+        bit = stack.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit in q_flop:
+            found.add(q_flop[bit])
+            continue
+        kind, name = driver.get(bit, ("none", None))
+        if kind == "cell" and cells[name]["type"] in COMBINATIONAL:
+            for pin in COMBINATIONAL[cells[name]["type"]]:
+                stack.extend(connection(name, pin))
+    return found
+
+
+def clocked_bits(flop):
+    return [bit for pin in FLOPS[cells[flop[0]]["type"]][1] for bit in flops[flop][pin]]
+
+
+cleared_set = set(cleared)
+keeping = set()
+passing = set()
+for flop in flops:
+    if flop_domain[flop] not in args.survivors or flop in cleared_set:
+        continue
+    cell_type = cells[flop[0]]["type"]
+    if FLOPS[cell_type][0] or "EN" in FLOPS[cell_type][1] or flop in fan_in(clocked_bits(flop)):
+        keeping.add(flop)
+    else:
+        passing.add(flop)
+passing = frozenset(passing)
 
 # SOURCES AND ENDPOINTS
 # A source is where the lane reset's edge first appears: the port and the output of each flop that
@@ -293,13 +347,13 @@ sources = [(args.reset if len(reset_bits) == 1 else f"{args.reset}[{index}]", [b
            for index, bit in enumerate(reset_bits)]
 sources += [(flop_name(flop), flops[flop]["Q"]) for flop in cleared]
 
-cleared_set = set(cleared)
 endpoint_flops = defaultdict(list)       # (cell, pin, index): flop endpoints that the pin bit feeds
 for flop, pins in flops.items():
     if flop_domain[flop] not in args.domain:
         continue
     name, index = flop
-    checked = ["CLK"] if flop in cleared_set else ["CLK"] + list(FLOPS[cells[name]["type"]][1])
+    kept = flop not in cleared_set and (flop_domain[flop] not in args.survivors or flop in keeping)
+    checked = ["CLK"] + list(FLOPS[cells[name]["type"]][1]) if kept else ["CLK"]
     for pin in checked:
         endpoint_flops[(name, pin, index if pin in PER_BIT else 0)].append((flop, pin))
 output_bits = defaultdict(list)
@@ -309,18 +363,38 @@ for name, port in ports.items():
             output_bits[bit].append(name if len(port["bits"]) == 1 else f"{name}[{index}]")
 
 
+label_flop = {}                          # endpoint label: its flop
+
+
 def endpoint_label(flop, pin):
-    return flop_name(flop) + {"D": "", "CLK": " (clock)"}.get(pin, f" ({pin})")
+    label = flop_name(flop) + {"D": "", "CLK": " (clock)"}.get(pin, f" ({pin})")
+    label_flop[label] = flop
+    return label
+
+
+# A register of a survivors' domain that a source reaches takes the lane reset's edge inside its
+# window at any moment of its clock, and can settle late. It is a capture stage: its output may go to
+# one register bit of its domain only (itself, or a second stage), never into logic that feeds more.
+def capture_loads(flop):
+    loads = set()
+    for bit in cone(flops[flop]["Q"]):
+        for name, pin, index in sinks.get(bit, ()):
+            if cells[name]["type"] in FLOPS and pin != "CLK":
+                load = (name, index if pin in PER_BIT else 0)
+                if flop_domain[load] == flop_domain[flop]:
+                    loads.add(load)
+    return loads
 
 
 def endpoints_of(bits):
     found = set()
-    for bit in cone(bits):
+    for bit in cone(bits, passing):
         for sink in sinks.get(bit, ()):
             name, pin, index = sink
             if sink in endpoint_flops:
                 found.update(endpoint_label(flop, flop_pin) for flop, flop_pin in endpoint_flops[sink])
-            elif macro_pin_domain.get((name, pin)) in args.domain:
+            elif macro_pin_domain.get((name, pin)) in args.domain and \
+                    macro_pin_domain.get((name, pin)) not in args.survivors:
                 width = len(cells[name]["connections"][pin])
                 found.add(f"{name}.{pin}" + (f"[{index}]" if width > 1 else ""))
         found.update(f"port {label}" for label in output_bits.get(bit, ()))
@@ -356,9 +430,15 @@ print(f"lane reset check of {args.top}: {args.reset} into the {domains}")
 print(f"reset synchronizers: {', '.join(sorted(flop_name(flop) for flop in synchronizers)) or 'none'}")
 print(f"flops cleared by the lane reset: {len(cleared)}, "
       f"{sum(flop_domain[flop] in args.domain for flop in cleared)} of them in the {domains}")
-print(f"endpoints in the {domains}: {sum(domain in args.domain for domain in flop_domain.values())} flops, "
-      f"{sum(domain in args.domain for domain in macro_pin_domain.values())} macro pins, "
-      f"{len(output_bits)} output bits")
+print(f"endpoints in the {domains}: "
+      f"{sum(domain in args.domain for domain in flop_domain.values()) - len(passing)} flops, "
+      f"{sum(domain in args.domain and domain not in args.survivors for domain in macro_pin_domain.values())} "
+      f"macro pins, {len(output_bits)} output bits")
+for domain in args.survivors:
+    print(f"registers of the {domain} domain that keep a value across the lane reset: "
+          f"{sum(flop_domain[flop] == domain for flop in keeping)}; traced through: "
+          f"{sum(flop_domain[flop] == domain for flop in passing)}; macro pins not checked: "
+          f"{sum(pin_domain == domain for pin_domain in macro_pin_domain.values())}")
 
 # Source bits of one register that reach the same registers print together
 failing = defaultdict(list)
@@ -384,9 +464,38 @@ for (register, _), members in sorted(failing.items()):
     for endpoint, _ in grouped(reached):
         print(f"  {endpoint}")
 
-if failing:
+# Captures of the survivors' domains, one line for the bits of a register that load the same registers
+captures = sorted(set(label_flop[label] for label in set().union(*(endpoints_of(bits) for _, bits in sources))
+                      if label in label_flop and flop_domain[label_flop[label]] in args.survivors),
+                  key=flop_name)
+failing_captures = defaultdict(list)
+for flop in captures:
+    loads = capture_loads(flop)
+    if len(loads) <= 1:
+        print(f"capture {flop_name(flop)} passes its value to "
+              f"{flop_name(next(iter(loads))) if loads else 'no register'} only")
+    else:
+        registers = tuple(register for register, _ in grouped(flop_name(load) for load in loads))
+        failing_captures[(re.sub(r"\[\d+\]$", "", flop_name(flop)), registers)].append((flop_name(flop), loads))
+failed_captures = 0
+for _, members in sorted(failing_captures.items()):
+    labels = [label for label, _ in members]
+    loads = set().union(*(found for _, found in members))
+    failed_captures += len(members)
+    name = grouped(labels)[0][0] if len(labels) > 1 else labels[0]
+    print(f"capture {name} passes its value to {len(loads)} register bits of its domain:")
+    for register, _ in grouped(flop_name(load) for load in loads):
+        print(f"  {register}")
+
+if failing or failed_captures:
     registers = grouped(all_reached)
-    print(f"LANE RESET CHECK FAIL: {failed_sources} of {len(sources)} sources reach more than one endpoint, "
-          f"{len(all_reached)} endpoint bits in {len(registers)} registers")
+    text = []
+    if failing:
+        text.append(f"{failed_sources} of {len(sources)} sources reach more than one endpoint, "
+                    f"{len(all_reached)} endpoint bits in {len(registers)} registers")
+    if failed_captures:
+        text.append(f"{failed_captures} of {len(captures)} captures pass their value to more than one register bit")
+    print(f"LANE RESET CHECK FAIL: {'; '.join(text)}")
     sys.exit(1)
-print(f"LANE RESET CHECK PASS: each of {len(sources)} sources reaches at most one endpoint")
+print(f"LANE RESET CHECK PASS: each of {len(sources)} sources reaches at most one endpoint"
+      + (f", each of {len(captures)} captures passes its value to at most one register bit" if args.survivors else ""))
