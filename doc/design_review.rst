@@ -8,8 +8,9 @@ the crossing check leaves to the benches, each now held by an assertion, and C17
 them found in the RTL. Row C21 is a mutant of that fix which the partition's ports cannot show,
 held by a unit bench. Rows C22 to C25 are faults of the partition found after release 1.2: a relock
 that overflowed the elastic buffer, the lane reset's assertion taken as data in the core domain, a
-hold timeout that could lose a word at the crossing bounds, and, still open, the lane bridge's
-high-water sample taken across a lane reset. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
+hold timeout that could lose a word at the crossing bounds, and the lane bridge's high-water sample
+taken across a lane reset. Row C26, still open, is the register files' write in the lane cycle of a
+lane reset, which the lane-domain rule of C25's check leaves out. Each fault below was shown with a concrete case and the plan was changed. The last column names the test or run
 that shows the fix, and says where that test does not pass yet.
 
 .. list-table::
@@ -323,14 +324,30 @@ that shows the fix, and says where that test does not pass yet.
        of ``rx_lane_clk``. A lane reset in the lane cycle of a sample can report a high-water mark up
        to the OR of the last occupancy and the running maximum, higher than either.
      - low
-     - Open. A mask would need a lane-reset flag that rises before the occupancy clears, which only
-       the reset tree's order gives and no timing check holds. A mend that needs no order: take the
-       occupancy through two lane-domain stages on the core reset only, ahead of the running
-       maximum; while the reset clears it each bit keeps its value or falls, so a sample is never
-       above the last real occupancy. It needs another layout and sign-off of both levels and is
-       not in release 1.3.
-     - none; found by tracing the lane domain with the lane reset check, which covers the core and
-       ring domains only
+     - The occupancy goes through two lane-domain registers on the core reset ahead of the running
+       maximum. A clear inside the first one's window leaves each bit at its old value or at zero,
+       settled before the second takes it, so a sample is never above an occupancy that was held. A
+       mask would have needed a lane-reset flag that rises before the occupancy clears, an order that
+       no timing check holds. Release 1.4.
+     - ``make check-lane-reset``, lane-domain rule: registers that the lane reset does not clear and
+       that keep a value across it may take each source once, and each such capture loads one
+       register bit of its domain. It failed before the mend (``wr_occupancy[5:0]`` into 12 bits of
+       ``interval_max`` and ``sample``) and passes after it; planted faults
+       ``check-lane-reset-lane-fault`` (the old form, one stage)
+   * - C26
+     - The register files' write pins take the write pointer, which the lane reset clears at any
+       moment of ``rx_lane_clk``, and the write enable, whose terms it clears too. A write in the lane
+       cycle of the assertion can go to an entry whose address holds only some of the pointer's bits,
+       so an unread word can be overwritten. After the reset no entry is read, since both pointer pairs
+       are empty. Before it the read side reads only until ``lane_flush`` rises and masks its outputs,
+       so such a word reaches them only if the lane reset reaches ``lane_flush`` later than the write
+       side by more than the register file's write-to-read time. The two are asynchronous paths that
+       no timing check holds against each other.
+     - low
+     - Open, found while the lane-domain rule of C25 was written, which leaves the register files'
+       pins out for this reason. A mend would give the write side a synchronous clear from the lane
+       reset, so that the pointer changes only at clock edges.
+     - none
 
 Lesser points, each settled in the specification:
 

@@ -388,6 +388,15 @@ clears asynchronously reaches more than one core-domain or ring-domain register.
 through the timer's fanout in the functional mode, so that a copied register or a moved load in the
 netlist fails too.
 
+In the lane domain the lane reset clears most registers itself. The lane bridge's lane-side
+registers follow the core reset only and keep their values across it. They take each event bit
+straight into its toggle, and the write side's occupancy through two registers
+(``occupancy_capture``, ``occupancy_seen``) ahead of the running maximum, so a lane reset can never
+raise the high-water mark. The lane reset check's second run holds the lane domain to this. Each
+source may reach one register that keeps a value across the lane reset, registers without a reset,
+enable or feedback are traced through, and each register so reached may load only one register bit
+of its domain. The register files' write pins are left out (design review, row C26).
+
 The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns (one lane's reset,
 then the other seven lanes' together without the core reset), all three together,
 and an access in the first cycle after each, on the RTL and on the synthesized and routed netlists

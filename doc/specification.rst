@@ -175,6 +175,10 @@ read on ``core_clk``. Pointers are six-bit binary counters, and each side passes
 other in Gray code through a two-stage synchronizer. Occupancy on either side is its own pointer
 against the other side's synchronized pointer. A write into a full buffer is dropped and counted as
 a slip. The elastic buffer's high-water mark is the largest occupancy that the write side has seen.
+The lane bridge takes the occupancy through two ``rx_lane_clk`` registers on the core reset before
+its running maximum, so the mark follows the occupancy two lane cycles late. A lane reset clears the
+occupancy at any moment of the lane clock, and each bit then keeps its old value or falls to zero in
+the first register, so the mark never exceeds an occupancy that the write side held.
 
 A reset of either side empties the buffer. The write side is held empty while the lane reset or the
 core reset is asserted and until its release has crossed to both sides. In the core domain the lane
@@ -986,7 +990,9 @@ resend after the lane reset and a ``marker_spacing`` write within seven core cyc
 twice before the lane took the first. A send now waits seven core cycles after the one before, which
 adds four registers to the partition. For release 1.3, commits 3505f7b, ea3016a and d427da2 changed
 the partition's front end, elastic buffer and lane bridge after the lane bench's ``relock`` run and
-the lane reset check failed on them (Fethiye-LCF release notes). The outlines below are frozen with the
+the lane reset check failed on them (Fethiye-LCF release notes). For release 1.4, commit 87e18b6
+put two registers ahead of the lane bridge's running maximum after the lane reset check of the lane
+domain failed on the high-water sample (design review, row C25). The outlines below are frozen with the
 RTL and did not change.
 
 .. list-table::

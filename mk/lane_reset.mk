@@ -12,7 +12,7 @@
 # passes on at the next edge what it took. An endpoint that a source reaches is a capture stage, whose
 # output may load one register bit of its domain only. The register files' write pins are not
 # endpoints: the lane reset empties both pointer pairs, so nothing written across it is read after it
-# (the one window that is left is listed in the design review, row C25). The lane-domain faults take
+# (the one window that is left is row C26 of the design review). The lane-domain faults take
 # the high-water mark's occupancy straight from the write side again, and through one stage only.
 LANE_RESET_DIR ?= $(CHECK_DIR)/lane_reset
 LANE_RESET_CLOCKS = --clock core=u_core_clock_mux --clock lane=u_lane_clock_mux --clock ring=u_ring_clock_mux \
