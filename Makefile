@@ -380,7 +380,7 @@ check-flow:
 
 check-lane-after:
 	$(MAKE) equivalence LEVEL=lcf_lane
-	$(MAKE) check-lane-reset-layout check-lane-reset-layout-fault
+	$(MAKE) check-lane-reset-layout check-lane-reset-layout-fault check-lane-reset-layout-lane-fault
 	$(SIGNOFF) signoff/lcf_lane.toml --early $(FLOW_ROOT)/lcf_lane/place.def --out $(CHECK_DIR)/lcf_lane_early
 
 check-top:

@@ -63,23 +63,32 @@ check-lane-reset-fault:
 
 # THE ROUTED PARTITION
 # The same rule on the partition's final database, read by the timer in the functional mode, so that
-# a netlist that copied a register or moved a load fails where the RTL passes. The fault target
-# copies lane_flush in the session, which must fail at the lane reset's core-domain synchronizer.
+# a netlist that copied a register or moved a load fails where the RTL passes. A second run applies
+# the lane domain's rules, and on a correct netlist gives the RTL check's sources and captures. The
+# fault target copies lane_flush in the session, which must fail at the lane reset's core-domain
+# synchronizer. The lane fault target moves the loads of occupancy_seen onto wr_occupancy, which
+# must fail at the elastic buffer's occupancy.
+LANE_RESET_LAYOUT_LINES = ^(lane reset check|reset synchronizers|asynchronous pins|registers cleared|registers of the|endpoints in|source |capture |  |LANE RESET CHECK)
 LANE_RESET_LAYOUT_SAYS = ^source u_lane_reset_core_sync.stage\[1\]\S* reaches 2 endpoints
+LANE_RESET_LAYOUT_LANE_SAYS = ^source u_elastic_buffer.wr_occupancy\[[0-9]+\]\S* reaches [0-9]+ endpoints
 
-.PHONY: check-lane-reset-layout check-lane-reset-layout-fault
+.PHONY: check-lane-reset-layout check-lane-reset-layout-fault check-lane-reset-layout-lane-fault
 
-check-lane-reset-layout check-lane-reset-layout-fault: LEVEL = lcf_lane
+check-lane-reset-layout check-lane-reset-layout-fault check-lane-reset-layout-lane-fault: LEVEL = lcf_lane
 check-lane-reset-layout-fault: export LANE_RESET_LAYOUT_FAULT = duplicate
+check-lane-reset-layout-lane-fault: export LANE_RESET_LAYOUT_FAULT = bypass
+check-lane-reset-layout-lane-fault: export LANE_RESET_LAYOUT_DOMAIN = lane
 
 check-lane-reset-layout:
 	@work=$(LANE_RESET_DIR)/layout; rm -rf $$work; mkdir -p $$work; \
 	if [ ! -f $(FLOW_DIR)/final.odb ]; then echo "lane reset layout check: no $(FLOW_DIR)/final.odb"; exit 1; fi; \
 	$(LAYOUT) scripts/lane_reset_layout.tcl > $$work/run.log 2>&1; status=$$?; \
-	grep -E "^(lane reset check|reset synchronizers|asynchronous pins|registers cleared|endpoints in|source |  |LANE RESET CHECK)" \
-	  $$work/run.log > $$work/report.txt; \
-	cat $$work/report.txt; \
-	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt
+	LANE_RESET_LAYOUT_DOMAIN=lane $(LAYOUT) scripts/lane_reset_layout.tcl > $$work/run_lane.log 2>&1; status_lane=$$?; \
+	grep -E "$(LANE_RESET_LAYOUT_LINES)" $$work/run.log > $$work/report.txt; \
+	grep -E "$(LANE_RESET_LAYOUT_LINES)" $$work/run_lane.log > $$work/report_lane.txt; \
+	cat $$work/report.txt $$work/report_lane.txt; \
+	[ $$status -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report.txt && \
+	[ $$status_lane -eq 0 ] && grep -q "^LANE RESET CHECK PASS" $$work/report_lane.txt
 
 check-lane-reset-layout-fault:
 	@work=$(LANE_RESET_DIR)/layout_fault; rm -rf $$work; mkdir -p $$work; \
@@ -91,6 +100,18 @@ check-lane-reset-layout-fault:
 	  echo "lane reset layout fault: caught, $$(grep -m 1 -E "$(LANE_RESET_LAYOUT_SAYS)" $$work/run.log | sed 's/:$$//')"; \
 	else \
 	  tail -n 20 $$work/run.log; echo "lane reset layout fault: not caught, see $$work/run.log"; exit 1; \
+	fi
+
+check-lane-reset-layout-lane-fault:
+	@work=$(LANE_RESET_DIR)/layout_lane_fault; rm -rf $$work; mkdir -p $$work; \
+	if [ ! -f $(FLOW_DIR)/final.odb ]; then echo "lane reset layout lane fault: no $(FLOW_DIR)/final.odb"; exit 1; fi; \
+	$(LAYOUT) scripts/lane_reset_layout.tcl > $$work/run.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^lane reset check: planted fault" $$work/run.log && \
+	  grep -qE "$(LANE_RESET_LAYOUT_LANE_SAYS)" $$work/run.log && \
+	  grep -q "^LANE RESET CHECK FAIL: [0-9]* of" $$work/run.log; then \
+	  echo "lane reset layout lane fault: caught, $$(grep -m 1 -E "$(LANE_RESET_LAYOUT_LANE_SAYS)" $$work/run.log | sed 's/:$$//')"; \
+	else \
+	  tail -n 20 $$work/run.log; echo "lane reset layout lane fault: not caught, see $$work/run.log"; exit 1; \
 	fi
 
 check-lane-reset-lane-fault: $(addprefix check-lane-reset-lane-fault-,$(LANE_RESET_LANE_FAULTS))

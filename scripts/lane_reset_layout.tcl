@@ -4,8 +4,8 @@
 # and ring domains, so that a netlist that copied lane_flush or sent a synchronizer's output to a
 # second register fails. The timer's fanout walk stops at reset pins and register clock pins, so a
 # register that the lane reset clears is a source of its own and its walk starts at its outputs.
-# With LANE_RESET_LAYOUT_FAULT set to duplicate, lane_flush is copied in the session first (same clock,
-# data and reset nets, half of its loads moved to the copy), and the check must then fail.
+# With LANE_RESET_LAYOUT_DOMAIN set to lane, a run of its own applies the RTL check's rules of the
+# lane domain, with its capture stages, to the same netlist.
 source flow/common/setup.tcl
 read_stage final
 
@@ -16,15 +16,36 @@ proc check_failed {text} {
 }
 
 set reset_port rx_rst_n
-set checked_clocks {core_clk ring_clk}
 set block [ord::get_db_block]
 
-# PLANTED FAULT
-# A second lane_flush register: the synchronizer's output then reaches two registers
-if {[info exists ::env(LANE_RESET_LAYOUT_FAULT)] && $::env(LANE_RESET_LAYOUT_FAULT) ne ""} {
-  if {$::env(LANE_RESET_LAYOUT_FAULT) ne "duplicate"} {
-    check_failed "unknown fault $::env(LANE_RESET_LAYOUT_FAULT)"
+# CHECKED DOMAINS
+set lane_run 0
+set checked_clocks {core_clk ring_clk}
+set domains "core and ring domains"
+if {[info exists ::env(LANE_RESET_LAYOUT_DOMAIN)] && $::env(LANE_RESET_LAYOUT_DOMAIN) ne ""} {
+  if {$::env(LANE_RESET_LAYOUT_DOMAIN) ne "lane"} {
+    check_failed "unknown domain $::env(LANE_RESET_LAYOUT_DOMAIN)"
   }
+  set lane_run 1
+  set checked_clocks {rx_lane_clk}
+  set domains "lane domain"
+}
+
+# PLANTED FAULTS
+# With LANE_RESET_LAYOUT_FAULT set to duplicate, lane_flush is copied in the session first (same
+# clock, data and reset nets, half of its loads moved to the copy). With bypass, in the lane domain
+# run, every load of each occupancy_seen bit moves onto the output net of the same wr_occupancy bit,
+# which is the high-water mark before its mend. Either must make the check fail.
+set fault ""
+if {[info exists ::env(LANE_RESET_LAYOUT_FAULT)]} {
+  set fault $::env(LANE_RESET_LAYOUT_FAULT)
+}
+if {$fault ne "" && $fault ne [expr {$lane_run ? "bypass" : "duplicate"}]} {
+  check_failed "unknown fault $fault for the $domains"
+}
+
+# A second lane_flush register: the synchronizer's output then reaches two registers
+if {$fault eq "duplicate"} {
   set original ""
   foreach inst [$block getInsts] {
     if {[string match {lane_flush$*} [$inst getName]]} {
@@ -65,6 +86,56 @@ if {[info exists ::env(LANE_RESET_LAYOUT_FAULT)] && $::env(LANE_RESET_LAYOUT_FAU
     }
   }
   puts "lane reset check: planted fault, [$original getName] copied as lane_flush_copy"
+}
+
+# The high-water mark on the write side's occupancy again. The database escapes the brackets of its
+# names, and tie cells take their register's name with a number added, so only cells with a clock pin
+# are matched.
+if {$fault eq "bypass"} {
+  set seen [dict create]
+  set occupancy [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_lane_cdc\.occupancy_seen\[(\d+)\]\$} $name -> bit]} {
+      dict set seen $bit $inst
+    } elseif {[regexp {^u_elastic_buffer\.wr_occupancy\[(\d+)\]\$} $name -> bit]} {
+      dict set occupancy $bit $inst
+    }
+  }
+  if {[dict size $seen] == 0 || [lsort [dict keys $seen]] ne [lsort [dict keys $occupancy]]} {
+    check_failed "no matching bits of u_lane_cdc.occupancy_seen and u_elastic_buffer.wr_occupancy"
+  }
+  foreach bit [lsort -integer [dict keys $seen]] {
+    set nets {}
+    foreach register [list [dict get $seen $bit] [dict get $occupancy $bit]] {
+      foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    if {[llength $nets] != 2} {
+      check_failed "bit $bit of occupancy_seen or wr_occupancy has no single output net"
+    }
+    lassign $nets seen_net occupancy_net
+    set moved 0
+    foreach load [$seen_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $occupancy_net
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      check_failed "bit $bit of occupancy_seen has no loads"
+    }
+    set from [string map {\\ {}} [[dict get $seen $bit] getName]]
+    set to [string map {\\ {}} [[dict get $occupancy $bit] getName]]
+    puts "lane reset check: planted fault, $moved loads of $from moved to the output of $to"
+  }
 }
 
 set ::clock_tree_built 1
@@ -189,7 +260,7 @@ dict for {name pins} $inputs_of {
   }
 }
 if {[dict size $checked_data] == 0 || [dict size $checked_clock] == 0} {
-  check_failed "no data or clock pins in the core and ring domains"
+  check_failed "no data or clock pins in the $domains"
 }
 set output_port [dict create]
 foreach port [all_outputs] {
@@ -247,7 +318,7 @@ foreach register $cleared {
   }
 }
 if {$cleared_checked == 0} {
-  check_failed "no register of the core or ring domain is cleared by $reset_port"
+  check_failed "no register of the [expr {$lane_run ? "lane domain" : "core or ring domain"}] is cleared by $reset_port"
 }
 
 # SOURCES AND ENDPOINTS
@@ -268,11 +339,182 @@ proc endpoints_of {objects} {
   return [lsort -unique $found]
 }
 
-puts "lane reset check of the routed partition: $reset_port into the core and ring domains"
+proc register_of {pin} {
+  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+# Fanout of a register's outputs through logic, kept for the walks of the lane domain
+set fanout [dict create]
+proc fanout_of {register} {
+  global fanout outputs_of
+  if {![dict exists $fanout $register]} {
+    set pins {}
+    if {[dict exists $outputs_of $register]} {
+      foreach pin [get_fanout -from [dict get $outputs_of $register] -flat] {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    dict set fanout $register $pins
+  }
+  return [dict get $fanout $register]
+}
+
+# The walk of the lane domain goes on through the registers that pass their value on
+proc lane_endpoints_of {pins} {
+  global lane_endpoint through output_port
+  set found {}
+  set walked [dict create]
+  while {[llength $pins]} {
+    set next {}
+    foreach name $pins {
+      if {[dict exists $lane_endpoint $name]} {
+        lappend found [dict get $lane_endpoint $name]
+      } elseif {[dict exists $output_port $name] && [string first / $name] < 0} {
+        lappend found "port $name"
+      } elseif {[dict exists $through $name] && ![dict exists $walked [dict get $through $name]]} {
+        dict set walked [dict get $through $name] 1
+        lappend next {*}[fanout_of [dict get $through $name]]
+      }
+    }
+    set pins $next
+  }
+  return [lsort -unique $found]
+}
+
+# LANE DOMAIN REGISTERS
+# A scan flop's SI is left out, because the functional mode holds scan_en at 0 by case analysis. The
+# timer still has a setup check at SI, and its walk reaches SI from the flop before it on the chain,
+# so SI is dropped once its SE is seen to be held.
+#
+# A register that the lane reset does not clear keeps a value across it if an asynchronous pin of its
+# own is driven (the core reset) or its own output reaches its data pins (an enable). Any other is
+# reloaded at every edge while the lane reset is held, and passes on at the next edge what it took.
+# The register files' pins are not endpoints: the lane reset empties both pointer pairs, so nothing
+# written across it is read after it.
+if {$lane_run} {
+  set scan_input [dict create]
+  dict for {name inst} $registers {
+    set scan_in [get_pins -quiet -of_objects $inst -filter "lib_pin_name==SI"]
+    if {[llength $scan_in] == 0} {
+      continue
+    }
+    set scan_enable [get_pins -quiet -of_objects $inst -filter "lib_pin_name==SE"]
+    if {[llength $scan_enable] != 1 || [sta::pin_sim_logic_value $scan_enable] ne "0"} {
+      check_failed "the scan enable of $name is not held at 0"
+    }
+    dict set scan_input [get_full_name $scan_in] $name
+  }
+  if {[dict size $scan_input] == 0} {
+    check_failed "no scan flop with SE and SI"
+  }
+
+  set macro_pins 0
+  set lane_clock [dict create]
+  foreach pin [dict keys $checked_clock] {
+    set register [register_of $pin]
+    if {[get_property [dict get $registers $register] is_memory]} {
+      incr macro_pins
+    } else {
+      dict set lane_clock $pin $register
+    }
+  }
+  set data_of [dict create]
+  set scan_inputs_left 0
+  foreach pin [dict keys $checked_data] {
+    set register [register_of $pin]
+    if {[get_property [dict get $registers $register] is_memory]} {
+      incr macro_pins
+    } elseif {[dict exists $scan_input $pin]} {
+      incr scan_inputs_left
+    } else {
+      dict lappend data_of $register $pin
+    }
+  }
+  set async_of [dict create]
+  dict for {name pins} $inputs_of {
+    foreach pin $pins {
+      if {[dict exists $async_pin [get_full_name $pin]]} {
+        dict lappend async_of $name $pin
+      }
+    }
+  }
+
+  set lane_register [dict create]
+  set keeping 0
+  set passing 0
+  foreach register [lsort -unique [dict values $lane_clock]] {
+    if {[dict exists $cleared_set $register]} {
+      dict set lane_register $register cleared
+      continue
+    }
+    set keeps 0
+    if {[dict exists $async_of $register]} {
+      foreach pin [dict get $async_of $register] {
+        if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+          set keeps 1
+        }
+      }
+    }
+    if {!$keeps && [dict exists $data_of $register]} {
+      set reached [fanout_of $register]
+      foreach pin [dict get $data_of $register] {
+        if {[lsearch -exact $reached $pin] >= 0} {
+          set keeps 1
+        }
+      }
+    }
+    if {$keeps} {
+      dict set lane_register $register keeping
+      incr keeping
+    } else {
+      dict set lane_register $register passing
+      incr passing
+    }
+  }
+  if {$keeping == 0} {
+    check_failed "no register of the lane domain keeps a value across the lane reset"
+  }
+
+  # Endpoints are the clock pins of the domain's registers and the data pins of those that keep a
+  # value. Loads of a capture are all their inputs but clock pins and scan inputs.
+  set lane_endpoint [dict create]
+  set through [dict create]
+  set load_pin [dict create]
+  dict for {pin register} $lane_clock {
+    dict set lane_endpoint $pin "$pin (clock)"
+  }
+  dict for {register pins} $data_of {
+    if {![dict exists $lane_register $register]} {
+      continue
+    }
+    foreach pin $pins {
+      dict set load_pin $pin $register
+      switch [dict get $lane_register $register] {
+        keeping {dict set lane_endpoint $pin $pin}
+        passing {dict set through $pin $register}
+      }
+    }
+  }
+  dict for {register pins} $async_of {
+    if {[dict exists $lane_register $register]} {
+      foreach pin $pins {
+        dict set load_pin [get_full_name $pin] $register
+      }
+    }
+  }
+}
+
+# REPORT
+puts "lane reset check of the routed partition: $reset_port into the $domains"
 puts "reset synchronizers: [join [lsort $synchronizers] {, }]"
 puts "asynchronous pins: [join [lmap {master pins} $async_names {expr {[llength $pins] ? "$master [join $pins /]" : [continue]}}] {, }]"
-puts "registers cleared by the lane reset: [llength $cleared], $cleared_checked of them in the core and ring domains"
-puts "endpoints in the core and ring domains: [dict size $checked_data] data pins, [dict size $checked_clock] clock pins, [dict size $output_port] output ports"
+puts "registers cleared by the lane reset: [llength $cleared], $cleared_checked of them in the $domains"
+if {$lane_run} {
+  puts "endpoints in the $domains: [expr {[dict size $lane_endpoint] - [dict size $lane_clock]}] data pins, [dict size $lane_clock] clock pins, [dict size $output_port] output ports"
+  puts "registers of the lane domain that keep a value across the lane reset: $keeping; traced through: $passing; macro pins not checked: $macro_pins; scan inputs not checked: $scan_inputs_left"
+} else {
+  puts "endpoints in the $domains: [dict size $checked_data] data pins, [dict size $checked_clock] clock pins, [dict size $output_port] output ports"
+}
 
 set sources [list [list $reset_port [get_ports $reset_port]]]
 foreach register [lsort $cleared] {
@@ -282,9 +524,16 @@ foreach register [lsort $cleared] {
 }
 set failed 0
 set single 0
+set captures {}
 foreach source $sources {
   lassign $source label objects
-  set reached [endpoints_of $objects]
+  if {!$lane_run} {
+    set reached [endpoints_of $objects]
+  } elseif {$label eq $reset_port} {
+    set reached [lane_endpoints_of [lmap pin [get_fanout -from $objects -flat] {get_full_name $pin}]]
+  } else {
+    set reached [lane_endpoints_of [fanout_of $label]]
+  }
   if {[llength $reached] == 1} {
     incr single
     puts "source $label reaches [lindex $reached 0] only"
@@ -295,9 +544,51 @@ foreach source $sources {
       puts "  $endpoint"
     }
   }
+  foreach endpoint $reached {
+    if {$lane_run && ![string match "port *" $endpoint]} {
+      lappend captures [register_of [regsub { \(clock\)$} $endpoint {}]]
+    }
+  }
 }
-if {$failed} {
-  puts "LANE RESET CHECK FAIL: $failed of [llength $sources] sources of the routed partition reach more than one endpoint"
+
+# A capture of the lane domain takes the lane reset's edge inside its window at any moment of its
+# clock and can settle late, so its output may load one register bit of its domain only (itself, or a
+# second stage)
+set failed_captures 0
+if {$lane_run} {
+  set captures [lsort -unique $captures]
+  if {[llength $captures] == 0} {
+    check_failed "no source reaches a register of the lane domain"
+  }
+  foreach capture $captures {
+    set loads {}
+    foreach pin [fanout_of $capture] {
+      if {[dict exists $load_pin $pin]} {
+        lappend loads [dict get $load_pin $pin]
+      }
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] <= 1} {
+      puts "capture $capture passes its value to [expr {[llength $loads] ? [lindex $loads 0] : "no register"}] only"
+    } else {
+      incr failed_captures
+      puts "capture $capture passes its value to [llength $loads] register bits of its domain:"
+      foreach load $loads {
+        puts "  $load"
+      }
+    }
+  }
+}
+
+if {$failed || $failed_captures} {
+  set text {}
+  if {$failed} {
+    lappend text "$failed of [llength $sources] sources of the routed partition reach more than one endpoint"
+  }
+  if {$failed_captures} {
+    lappend text "$failed_captures of [llength $captures] captures pass their value to more than one register bit"
+  }
+  puts "LANE RESET CHECK FAIL: [join $text {; }]"
   exit 1
 }
-puts "LANE RESET CHECK PASS: each of [llength $sources] sources of the routed partition reaches at most one endpoint, $single of them one"
+puts "LANE RESET CHECK PASS: each of [llength $sources] sources of the routed partition reaches at most one endpoint, $single of them one[expr {$lane_run ? ", each of [llength $captures] captures passes its value to at most one register bit" : ""}]"
