@@ -15,16 +15,16 @@ fethiye_lcf,synth_cells,80784
 fethiye_lcf,timed_endpoints,108257
 fethiye_lcf,wire_length_um,3.15608e+06
 lcf_lane,bench_cw_cycles,68
-lcf_lane,cell_area_um2,12130.4
+lcf_lane,cell_area_um2,12190.4
 lcf_lane,core_area_um2,20176.4
 lcf_lane,die_area_um2,20831.9
-lcf_lane,excepted_endpoints,2337
+lcf_lane,excepted_endpoints,2335
 lcf_lane,exceptions,15
-lcf_lane,hold_slack_ns,0.006793
+lcf_lane,hold_slack_ns,0.009357
 lcf_lane,max_delays_ns,2.427
 lcf_lane,period_ns,0.677966
-lcf_lane,power_mw,79.8504
-lcf_lane,setup_slack_ns,0.003712
-lcf_lane,synth_cells,74723
-lcf_lane,timed_endpoints,39828
-lcf_lane,wire_length_um,439804
+lcf_lane,power_mw,79.4887
+lcf_lane,setup_slack_ns,0.003753
+lcf_lane,synth_cells,75319
+lcf_lane,timed_endpoints,39875
+lcf_lane,wire_length_um,450824
