@@ -3,6 +3,7 @@ source flow/common/corners.tcl
 source flow/common/route_repair.tcl
 set eco_hold_missed_only 0
 set eco_round_setup_margin 0
+set eco_round_hold_buffers 0
 source flow/$design/eco.tcl
 read_stage route
 
@@ -129,20 +130,23 @@ proc port_buffers_sizable {} {
 # inputs, on a window of 155 ps), they are taken out and hold is repaired again to the ECO's margin.
 # Every failing endpoint's worst path is searched: the hundred worst paths alone left 1,018 egress
 # outputs up to 21 ps short behind their hold buffers (run r19).
-set padding {}
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set inst [[get_property $point pin] instance]
-    set name [get_full_name $inst]
-    if {[regexp {^hold[0-9]+$} $name] && $name ni $padding} {
-      lappend padding $name
+proc remove_setup_padding {log when} {
+  set padding {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name] && $name ni $padding} {
+        lappend padding $name
+      }
     }
   }
+  puts $log [format "%-28s %d" "hold buffers taken out$when" [llength $padding]]
+  if {[llength $padding]} {
+    remove_buffers {*}$padding
+  }
 }
-puts $log "hold buffers taken out       [llength $padding]"
-if {[llength $padding]} {
-  remove_buffers {*}$padding
-}
+remove_setup_padding $log ""
 # The nets that the repairs touch are routed again, and a first trial lost 4.6 ps of setup in that
 # reroute, so setup is repaired to a margin of 10 ps
 repair_design
@@ -293,6 +297,11 @@ while {$sizing_round < $eco_sizing_rounds} {
   set before [net_pins]
   remove_fillers
   global_route -start_incremental
+  # Where the level's settings ask for it, hold buffers on paths that now miss setup come out first,
+  # and hold is padded again below where it then fails
+  if {$eco_round_hold_buffers} {
+    remove_setup_padding $log ", round $sizing_round"
+  }
   # Sizing alone can't take a port's buffer out, so the port buffers are free to be sized here: kept
   # as they were, the egress_tready buffer (BUFx4 at RVT) stayed 46 ps long on a path 9.8 ps short
   # (run r19)

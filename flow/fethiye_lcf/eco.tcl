@@ -26,6 +26,11 @@ set eco_hold_missed_only 1
 # and a crossbar path 16.3 ps short of the sizing round (run r21)
 set eco_sizing_rounds 3
 
+# A hold buffer that the tree step put on a select register's net to 13 egress outputs, with 38 ps of
+# hold in hand through it, left egress_tdata[54] 2.2 ps short of setup after every sizing round (run
+# r31), since the ECO takes hold buffers off failing paths only before its first repair
+set eco_round_hold_buffers 1
+
 # PARTITION INPUTS
 # Hold at the partitions' pins is kept 15 ps clear of zero in both modes, for the 8 ps by which
 # sign-off's extraction judged the scan input to u_lane_6 worse than the ECO's (run r17)
