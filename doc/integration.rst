@@ -392,10 +392,10 @@ In the lane domain the lane reset clears most registers itself. The lane bridge'
 registers follow the core reset only and keep their values across it. They take each event bit
 straight into its toggle, and the write side's occupancy through two registers
 (``occupancy_capture``, ``occupancy_seen``) ahead of the running maximum, so a lane reset can never
-raise the high-water mark. The lane reset check's second run holds the lane domain to this. Each
-source may reach one register that keeps a value across the lane reset, registers without a reset,
-enable or feedback are traced through, and each register so reached may load only one register bit
-of its domain. The register files' write pins are left out (design review, row C26).
+raise the high-water mark. Both lane reset checks, of the RTL and of the routed partition, hold the
+lane domain to this in a second run. Each source may reach one register that keeps a value across
+the lane reset, registers without a reset, enable or feedback are traced through, and each register
+so reached may load only one register bit of its domain. The register files' write pins are left out (design review, row C26).
 
 The top bench's ``resets`` run applies each reset alone in mid-traffic at 40 ns (one lane's reset,
 then the other seven lanes' together without the core reset), all three together,
