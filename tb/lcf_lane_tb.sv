@@ -1815,6 +1815,15 @@ module lcf_lane_tb;
 
   int hold_read_offset = 0;
 
+  // After near_full the write side goes on writing a word at every lane edge until it sees the first
+  // read, and the word of the edge that sees it still counts. The read comes more than two core cycles
+  // after near_full (its synchronizer, then the timeout edge, which can already read) and is seen a lane
+  // cycle later at the soonest (the read pointer's second synchronizer edge).
+  function automatic int timeout_peak_min();
+    real loop_ps = 2.0 * core_period_ps + lane_period_ps;
+    return EB_TIMEOUT_OCCUPANCY + int'($floor(loop_ps / lane_period_ps)) + 1;
+  endfunction
+
   task automatic run_deskew();
     marker_event_t item;
     longint sum = 0;
@@ -1869,9 +1878,14 @@ module lcf_lane_tb;
       reg_write(REG_STATUS, 32'(random64()));
       hold_read_offset = 12 * attempt - 24;
       hold_to_timeout(status_seen);
+
+      // The peak comes up to five lane cycles after near_full and reaches lane_status with the next round
+      // of the status handshake, so the read waits.
+      wait_cycles(40);
       reg_read(REG_STATUS, value);
-      if (value[13:8] < EB_TIMEOUT_OCCUPANCY || value[13:8] > EB_DEPTH)
-        fail($sformatf("deskew: high-water mark %0d after a timeout", value[13:8]));
+      if (value[13:8] < timeout_peak_min() || value[13:8] > EB_DEPTH)
+        fail($sformatf("deskew: high-water mark %0d after a timeout, expected %0d to %0d", value[13:8],
+                       timeout_peak_min(), EB_DEPTH));
       if (value[2:1] != 0) fail($sformatf("deskew: lane_status 0x%08x after a timeout", value));
       check_pulses(1, 0, "after a timeout");
       release_pulse();
