@@ -489,3 +489,23 @@ edited by hand.
      - 0
      - 0
      - 341,942 um2 die, 20,236 um2 cells
+   * - `r31 <r31_high_water_release_1_4.rst>`_
+     - lcf_lane
+     - 0f1e326
+     - make signoff-level with --record on the high-water mend: SIGNOFF PASS, 29 checks; flat timing, scan shift (4 chains) and four-state runs passed; --release with the bench of 8e6c686: SIGNOFF PASS, 30 checks, record 16 of 16
+     - +3.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 20,832 um2 die, 12,190 um2 cells
+   * - `r31 <r31_high_water_release_1_4.rst>`_
+     - fethiye_lcf
+     - 0edd8b3
+     - first layout 2.2 ps short at egress_tdata[54] after the ECO; second, with hold buffers taken off failing paths in each sizing round: make signoff-level with --record, SIGNOFF PASS, 30 checks; flat timing, scan shift (36 chains) and four-state runs passed
+     - +16.7
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 341,942 um2 die, 20,179 um2 cells
