@@ -8,11 +8,13 @@ drains them onto a 1,024-bit AXI4-Stream egress to the capture-memory controller
 function, ports and registers are given in the Fethiye-LCF specification and the Fethiye-LCF
 interface. These notes give what the chip needs to build the block in.
 
-This is release 1.3 (Fethiye-LCF release notes). Run r29 laid out both levels from the committed
+This is release 1.4 (Fethiye-LCF release notes). Run r31 laid out both levels from the committed
 files and signed off both levels (SIGNOFF PASS at each), with flat timing, the scan shift simulation
-of every chain and the four-state simulation passing at both. Every figure below names the run that made it.
-Figures of r29 are those of the 1.3 layouts. A row that gives an older run was not measured again on
-them, and says so.
+of every chain and the four-state simulation passing at both. Every figure below names the run that
+made it. Figures of r29 and r30 are those of the 1.3 layouts, whose partition differs by the two
+registers of the high-water mend, and were not measured again on the 1.4 layouts unless a row gives
+r31. The hand-off (``make handoff``) was not run on 1.4. The main figures of the 1.4 layouts are in
+the README (Targets and results) and in the record of run r31.
 
 The trace banks and register files have a typical view only, which sign-off derates by 10% at every
 corner, and their power is the specification's figure per macro. Figures that rest on them are

@@ -1,6 +1,52 @@
 Fethiye-LCF release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of the lane partition. The top's RTL is unchanged, and both levels are
+laid out again.
+
+* High-water mark. The lane bridge's running maximum and sample are lane-domain registers on the core
+  reset only, and took the write side's occupancy through a comparator and a multiplexer. The lane
+  reset clears the occupancy at any moment of ``rx_lane_clk``, so a lane reset in a flop's window
+  could mix bits of the old occupancy and of the running maximum, and report a mark above any
+  occupancy held (16 after 15 read 31). The occupancy now goes through two registers on the core
+  reset first, and the mark follows it two lane cycles late (design review, row C25). The partition
+  gains 12 registers.
+* Lane reset check. ``make check-lane-reset`` and ``make check-lane-reset-layout`` also trace the
+  lane domain. The registers there that keep a value across the lane reset may take each of its
+  sources once, and each such capture may load one register bit of its domain. Both fail on the old
+  form of the high-water mark. The register files' write pins are left out, and the write in the
+  lane cycle of a lane reset that this leaves is listed as open (design review, row C26).
+* Lane bench. After a hold timeout the deskew run holds the high-water mark to the least peak of the
+  timeout loop, 31 words at the bench's clocks, which catches a sample register loaded in every lane
+  cycle.
+* Layout. The top's ECO also takes hold buffers off paths that miss setup in each sizing round.
+
+Run r31 laid out both levels of release 1.4 and signed them off with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold
+     - flat timing, scan shift and four-state simulations
+   * - ``lcf_lane``
+     - SIGNOFF PASS, 29 checks
+     - +3.8 ps, +9.4 ps
+     - passed
+   * - ``fethiye_lcf``
+     - SIGNOFF PASS, 30 checks
+     - +16.7 ps, +2.6 ps
+     - passed
+
+Release 1.4 is signed off at both levels. The partition passed the release bars on the same layout
+(SIGNOFF PASS with ``--release``, 30 checks). The top's release bars were not run on
+1.4. The partition's static drop is 0.91%
+and 0.92% and the top's 1.44% and 1.42%. The hand-off views were not written again for 1.4.
+
 Release 1.3
 -----------
 
