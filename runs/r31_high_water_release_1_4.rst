@@ -177,3 +177,11 @@ Not run
 
 * ``make handoff`` and the extra DRC seeds were not run on the 1.4 layouts.
 * The first top layout, 2.2 ps short, was not signed off.
+
+CI
+--
+
+``.ci/run`` passed in a clean checkout of commit f447413 with an empty build folder and an empty
+``HOME`` in 2,134 s, while the top's release sign-off ran beside it with 8 jobs. Both levels' final
+DEF and GDS came out byte for byte as above, and the lane reset checks of the RTL and of the routed
+partition passed with their planted faults caught.
