@@ -42,9 +42,9 @@ Run r31 laid out both levels of release 1.4 and signed them off with ``--record`
      - +16.7 ps, +2.6 ps
      - passed
 
-Release 1.4 is signed off at both levels. The partition passed the release bars on the same layout
-(SIGNOFF PASS with ``--release``, 30 checks). The top's release bars were not run on
-1.4. The partition's static drop is 0.91%
+Release 1.4 is signed off at both levels, and both passed the release bars on the same layouts
+(SIGNOFF PASS with ``--release``, 30 checks at ``lcf_lane`` and 31 at ``fethiye_lcf``, every
+recorded figure within r31's). The partition's static drop is 0.91%
 and 0.92% and the top's 1.44% and 1.42%. The hand-off views were not written again for 1.4.
 
 Release 1.3

@@ -502,7 +502,7 @@ edited by hand.
    * - `r31 <r31_high_water_release_1_4.rst>`_
      - fethiye_lcf
      - 0edd8b3
-     - first layout 2.2 ps short at egress_tdata[54] after the ECO; second, with hold buffers taken off failing paths in each sizing round: make signoff-level with --record, SIGNOFF PASS, 30 checks; flat timing, scan shift (36 chains) and four-state runs passed
+     - first layout 2.2 ps short at egress_tdata[54] after the ECO; second, with hold buffers taken off failing paths in each sizing round: make signoff-level with --record, SIGNOFF PASS, 30 checks; flat timing, scan shift (36 chains) and four-state runs passed; --release: SIGNOFF PASS, 31 checks, record 17 of 17
      - +16.7
      - 0
      - +2.6

@@ -90,9 +90,11 @@ the top's after its second layout::
 
     make signoff-level LEVEL=fethiye_lcf THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record
 
-and the partition's release bars, with the bench of commit 8e6c686, beside the top's sign-off::
+and the partition's release bars, with the bench of commit 8e6c686, beside the top's sign-off, and
+the top's after it, beside CI::
 
     signoff run -j 4 signoff/lcf_lane.toml --release --out build/check/lcf_lane_release
+    signoff run -j 8 signoff/fethiye_lcf.toml --release --out build/check/fethiye_lcf_release
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +107,7 @@ and the partition's release bars, with the bench of commit 8e6c686, beside the t
      - SIGNOFF PASS, 30 checks
    * - verdict, with ``--release``
      - SIGNOFF PASS, 30 checks, record 16 of 16
-     - not run
+     - SIGNOFF PASS, 31 checks, record 17 of 17
    * - setup, hold (sign-off slack)
      - +3.8 ps (``timestamp[52]``), +9.4 ps (FF)
      - +16.7 ps (a crossbar register into a trace bank's address), +2.6 ps (TT, both modes)
@@ -152,8 +154,8 @@ the partition's pin, the Gray buses 161.6 ps (write pointer) and 149.8 ps (read 
 4.0% and 7.1% SLVT cells. The egress port registers stand at most 9.5, 18.0 and 26.3 ps from the
 top's mean at SS, TT and FF (limit 33.9 ps). The report lines are in
 ``reports/r31_lcf_lane_signoff.txt``, ``reports/r31_lcf_lane_own_checks.txt``,
-``reports/r31_lcf_lane_release.txt``, ``reports/r31_fethiye_lcf_signoff.txt`` and
-``reports/r31_fethiye_lcf_own_checks.txt``.
+``reports/r31_lcf_lane_release.txt``, ``reports/r31_fethiye_lcf_signoff.txt``,
+``reports/r31_fethiye_lcf_own_checks.txt`` and ``reports/r31_fethiye_lcf_release.txt``.
 
 Layouts
 -------
