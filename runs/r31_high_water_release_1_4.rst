@@ -186,4 +186,5 @@ CI
 ``.ci/run`` passed in a clean checkout of commit f447413 with an empty build folder and an empty
 ``HOME`` in 2,134 s, while the top's release sign-off ran beside it with 8 jobs. Both levels' final
 DEF and GDS came out byte for byte as above, and the lane reset checks of the RTL and of the routed
-partition passed with their planted faults caught.
+partition passed with their planted faults caught. Run again alone on the machine, in a clean
+checkout of commit 6e5aab5, it passed in 1,727 s with the same DEF and GDS.
